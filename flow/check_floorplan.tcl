@@ -21,12 +21,22 @@ proc verdict {name ok detail} {
   }
 }
 
-# utilization
+# outline and utilization. The outline is frozen at 56% of the area measured
+# after repair, so a placed database lies below 56% and a routed one near it;
+# either fails above 57%.
+set core [$block getCoreArea]
+lassign $core_outline outline_width outline_height
+set width [microns [$core dx]]
+set height [microns [$core dy]]
+verdict outline [expr {abs($width - $outline_width) < 0.001 && abs($height - $outline_height) < 0.001}] \
+  [format "core %.2f x %.2f um, frozen outline %.2f x %.2f um" $width $height $outline_width $outline_height]
+verdict aspect_ratio [expr {abs($width / $height - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
+  [format "width over height %.3f against %.2f +-1%%" [expr {$width / $height}] $aspect_ratio]
 set figures [block_utilization]
 set percent [dict get $figures percent]
 set target [expr {100.0 * $utilization}]
-verdict utilization [expr {abs($percent - $target) <= 1.0}] \
-  [format "%.2f%% against %.0f%% +-1" $percent $target]
+verdict utilization [expr {$percent <= $target + 1.0}] \
+  [format "%.2f%%, at most %.0f%% + 1" $percent $target]
 
 # macro orientation, rows and band
 set core [$block getCoreArea]

@@ -42,11 +42,13 @@ proc read_constraints {} {
 
   # Leave the test controls free, so that repair also sees the scan paths and
   # the enable and reset bypass trees that each mode holds constant. They
-  # start at the clk edge, because a tester changes them only between shift
-  # cycles of 40 ns.
+  # start at the registers' mean clk arrival, like the other ports, because
+  # a tester changes them only between shift cycles of 40 ns. From the bare
+  # clk edge they would ask for hold delay of a whole insertion delay on
+  # every scan enable and reset bypass net.
   set controls [get_ports {scan_mode scan_en}]
   unset_case_analysis $controls
-  set_input_delay -clock clk 0.0 $controls
+  set_input_delay {*}[at_mean_arrival clk] 0.0 $controls
 }
 
 # Instances of a macro master whose names match a pattern
@@ -93,4 +95,44 @@ proc block_utilization {} {
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   return [dict create cells $cells macros $macros core $core_area count $count \
     percent [expr {100.0 * ($cells + $macros) / $core_area}]]
+}
+
+# Cells that repair or the tree builder added inside an exclusive region join
+# its group, since the detailed placer would otherwise move them out of it
+proc adopt_fenced_cells {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $fences {
+      lassign $fence group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "flow: $adopted new cells joined their fence's group"
+}
+
+# Detailed placement after the fenced groups have taken in new cells
+proc legalize {} {
+  adopt_fenced_cells
+  detailed_placement
 }

@@ -73,6 +73,14 @@ set aspect_ratio 1.5
 set site CoreSite
 set die_margin 10.08
 
+# The frozen core outline, a 3:2 rectangle at 56% utilization of the area
+# measured after repair. Run R07's final database held 1,363,647 um2 of
+# standard cells (tree, hold and antenna cells included) and 1,853,909 um2
+# of macros: 3,217,556 um2 / 0.56 = 5,745,636 um2, that is 1,958.04 um high
+# (518 rows) and 2,934.72 um wide (6,114 sites). The floorplan reports the
+# utilization that the netlist's own estimate would have given.
+set core_outline {2934.72 1958.04}
+
 # Rows narrower than this beside the outer columns are removed, because no
 # TopMetal1 strap pair is sure to cross them.
 set row_min_width 60.0
@@ -123,7 +131,11 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set top_signal_layer Metal5
 set forbidden_layer TopMetal2
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# One reserve for placement and global routing, so that the placer's
+# routability model sees the capacity that the router gets. The placement's
+# former 0.65, 0.5, 0.15 and 0.15 overflowed by 2,168 once the clock trees
+# of the gated list entries were in (run R07).
+set layer_adjustment {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.0}
 set track_pitch {x 0.48 y 0.42}
 
 # placement

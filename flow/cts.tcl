@@ -324,7 +324,7 @@ dict for {net_name iterms} $slow_pins {
 puts "cts: split [dict size $slow_pins] leaf nets with a slow edge"
 
 # Legalize the tree buffers
-detailed_placement
+legalize
 
 # Count port budgets from the built tree's mean arrival
 set ::clock_tree_built 1
@@ -338,7 +338,7 @@ set hold_cells [repair_setup_and_hold 0]
 puts "cts: $hold_cells hold cells"
 
 # Legalize the repair and write the stage
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

@@ -40,9 +40,19 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
 set core_area [expr {($placed_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: core %.2f x %.2f um, %.3f mm2" $core_width $core_height [expr {$core_width * $core_height / 1e6}]]
+set estimate_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set estimate_width [expr {ceil($core_area / $estimate_height / $site_width) * $site_width}]
+puts [format "floorplan: the netlist's estimate gives a core of %.2f x %.2f um" $estimate_width $estimate_height]
+
+# Take the frozen outline, which must lie on whole sites and rows
+lassign $core_outline core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: outline $core_outline is not on whole sites and rows"
+}
+puts [format "floorplan: core %.2f x %.2f um, %.3f mm2, %.2f%% utilization by the estimate" \
+  $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
+  [expr {100.0 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Round the margins to whole sites and rows, so the core edges fall on the grid
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
@@ -158,6 +168,53 @@ foreach macro $placed {
 
 # Keep the halo free of cells by cutting the rows around every macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Keep the strip under the user table for RE bank 2's wrapper alone. The
+# table and bank 2 cover the strip on Metal1 to Metal4 from above and below,
+# so any other cell there sits in a pocket that its nets can leave only at
+# the strip's two ends (run R07 detoured clock nets by up to 4 mm there).
+set bank2 [lindex [find_macros [string map {bank* bank2} [lindex $macro_columns 0]]] 0]
+set bank2_box [$bank2 getBBox]
+set table_box [$table getBBox]
+set strip_box [list [$table_box xMin] [$bank2_box yMax] [$table_box xMax] [$table_box yMin]]
+set strip_region [odb::dbRegion_create $block strip_under_table]
+$strip_region setRegionType EXCLUSIVE
+odb::dbBox_create $strip_region {*}$strip_box
+set strip_group [odb::dbGroup_create $strip_region strip_under_table]
+set wrapper_prefix [string map {.u_macro .} [$bank2 getName]]
+set wrapper_cells {}
+foreach inst [$block getInsts] {
+  if {[string match $wrapper_prefix* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    lappend wrapper_cells $inst
+  }
+}
+
+# The cells on the bank's own pins belong there too: its read data
+# registers, which take their names from the ingest unit's bus, and the tie
+# cells of its test and mask inputs. The clock and other nets of more than
+# eight cells are left out.
+foreach iterm [$bank2 getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 9} {
+    continue
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend wrapper_cells $inst
+    }
+  }
+}
+set wrapper_cells [lsort -unique $wrapper_cells]
+foreach inst $wrapper_cells {
+  $strip_group addInst $inst
+}
+set wrapper_cells [llength $wrapper_cells]
+puts [format "floorplan: %d cells of %s* fenced in the strip %.2f %.2f %.2f %.2f" $wrapper_cells $wrapper_prefix \
+  {*}[lmap v $strip_box {microns $v}]]
+if {$wrapper_cells == 0} {
+  error "floorplan: no wrapper cells found for $wrapper_prefix"
+}
 
 # Keep the column gaps beside the inner rows free for the channels' traffic
 # to the band, with soft blockages that global placement leaves clear

@@ -55,7 +55,7 @@ global_route -start_incremental
 repair_design
 set hold_cells [repair_setup_and_hold 1]
 puts "grt: $hold_cells hold cells"
-detailed_placement
+legalize
 lassign [route_and_count -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt] overflow failed
 puts "grt: overflow $overflow after repair"
 if {$failed} {

@@ -42,7 +42,7 @@ report_stage_timing "global placement" $out_dir/global.rpt
 repair_design
 set eco_margin [expr {$::clk_period - $eco_period}]
 repair_timing -setup -setup_margin $eco_margin -repair_tns 100
-detailed_placement
+legalize
 
 # Take out the series chains of rebuffer cells that repair_timing strings on
 # side paths, where they cost more than they save, and repair once more
@@ -65,7 +65,7 @@ if {[llength $chained] > 0} {
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -skip_buffering
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -68,12 +68,33 @@ proc center_y {inst} {
   expr {([$box yMin] + [$box yMax]) / 2}
 }
 
+# Flip-flops behind one clock gate keep together on a chain: they sort by
+# their gate group's centre, and by their own place within it. On the tree,
+# gated branches can differ by much more than a branch's own skew, so a
+# chain that hops between groups at every flip-flop asks hold repair for
+# delay at each hop (run R05 stalled there at -2.236 ns).
+set gate_group_limit 200
+
+proc key_x {inst} {
+  global sort_keys
+  lindex [dict get $sort_keys [$inst getName]] 0
+}
+
+proc key_y {inst} {
+  global sort_keys
+  lindex [dict get $sort_keys [$inst getName]] 1
+}
+
 proc by_x {a b} {
-  expr {[center_x $a] - [center_x $b]}
+  set order [expr {[key_x $a] - [key_x $b]}]
+  if {$order == 0} {
+    set order [expr {[center_x $a] - [center_x $b]}]
+  }
+  return $order
 }
 
 proc by_y {a b} {
-  expr {[center_y $a] - [center_y $b]}
+  expr {[key_y $a] - [key_y $b]}
 }
 
 set block [ord::get_db_block]
@@ -131,6 +152,39 @@ dict for {port insts} $groups {
   }
   dict set groups $port $ordered
 }
+
+# Sort keys: a gated group's centre, or the flip-flop's own centre when it
+# hangs on a net of more than gate_group_limit flip-flops
+set members_by_net {}
+dict for {port insts} $groups {
+  foreach inst $insts {
+    dict lappend members_by_net [[$inst findITerm CLK] getNet] $inst
+  }
+}
+set sort_keys {}
+set gated 0
+dict for {net insts} $members_by_net {
+  set small [expr {[llength $insts] <= $gate_group_limit}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set sum_x [expr {$sum_x + [center_x $inst]}]
+    set sum_y [expr {$sum_y + [center_y $inst]}]
+  }
+  set mean_x [expr {round($sum_x / [llength $insts])}]
+  set mean_y [expr {round($sum_y / [llength $insts])}]
+  foreach inst $insts {
+    if {$small} {
+      dict set sort_keys [$inst getName] [list $mean_x $mean_y]
+    } else {
+      dict set sort_keys [$inst getName] [list [center_x $inst] [center_y $inst]]
+    }
+  }
+  if {$small} {
+    incr gated
+  }
+}
+puts "scan: $gated clock nets of at most $gate_group_limit flip-flops kept together"
 
 # Cut each clock's flip-flops into bands from south to north, one chain a
 # band, and run every chain from west to east
