@@ -291,6 +291,55 @@ foreach line $hang_report {
   puts "cts: $line"
 }
 
+# Split the tree's nets of more than eight loads, which the kit's fanout
+# limit forbids. The builder leaves them at the roots of small or gated
+# trees (16 and 32 loads in run R07). Each group of eight loads, taken in
+# order of x, gets a buffer at its centre, so every path through the net
+# gains the same level.
+set clock_fanout 8
+set split_nets 0
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend wide_nets $net
+  }
+}
+foreach net $wide_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= $clock_fanout} {
+    continue
+  }
+  set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
+  set groups [expr {int(ceil(double([llength $loads]) / $clock_fanout))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set iterms [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set location [list [microns [expr {$x / [llength $iterms]}]] [microns [expr {$y / [llength $iterms]}]]]
+    set pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+      -buffer_name clock_split_buffer_${split_nets}_$group -net_name clock_split_${split_nets}_$group
+  }
+  puts "cts: split [$net getName] of [llength $loads] loads into $groups nets"
+  incr split_nets
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_split_buffer_* [$inst getName]]} {
+    [[$inst findITerm X] getNet] setSigType CLOCK
+  }
+}
+
 # Split the leaf nets whose far registers see a slow clock edge, so that
 # every register clock pin stays under sign-off's 150 ps at the typical
 # corner once the wires are extracted. Those registers move behind a buffer
