@@ -41,6 +41,6 @@ signoff:
 	signoff run $(CONFIG) -j $(THREADS) --only power,ir -D clk_period=8.138 --out build/signoff/ir_eco || failed=1; \
 	$(MAKE) scan-check || failed=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD_DIR)/final/final.v || failed=1; \
-	$(MAKE) check-floorplan || failed=1; \
+	CHECK_ODB=$(BUILD_DIR)/final/final.odb $(MAKE) check-floorplan || failed=1; \
 	echo "signoff: project checks $$([ $$failed = 0 ] && echo passed || echo FAILED)"; \
 	exit $$failed

@@ -82,3 +82,8 @@ endif
 	@vvp -n $(XCHECK_DIR)/netlist.vvp +netlist 2>&1 | tee $(XCHECK_DIR)/netlist.log
 	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/netlist.log
 endif
+
+# IR feed points at the chip's TopMetal2 crossings, from the power grid
+.PHONY: power-sources
+power-sources:
+	$(CHECK_OPENROAD) scripts/power_sources.tcl

@@ -21,8 +21,8 @@ step() {
   fi
 }
 
-# run the function checks on the RTL
-step function signoff run "$config" --only lock,design,bench,mutants --out build/ci/function
+# run the function checks and coverage on the RTL
+step function signoff run "$config" --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # build through global placement
 step place make place THREADS="$THREADS"

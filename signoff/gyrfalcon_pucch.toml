@@ -1,4 +1,4 @@
-include = "signoff/gyrfalcon_pucch.limits.toml"
+include = ["signoff/gyrfalcon_pucch.limits.toml", "signoff/gyrfalcon_pucch.sources.toml"]
 design = "design.json"
 
 # -D clk_period=8.138 times the base database at the ECO clock (the IR check of make signoff)
