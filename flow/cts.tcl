@@ -27,6 +27,32 @@ foreach macro [find_macros *] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins held back"
 
+# Drive each clock gate's output from a buffer beside the gate. The gate
+# cell is weak, and the tree builder puts the gated tree's first buffer at
+# the centre of its sinks: on routed wires one such branch of run R08 had a
+# 1.2 ns edge and arrived 0.7 ns after the rest.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [microns $x] [microns $y]] \
+    -buffer_name clock_gate_buffer_$gate_buffers -net_name clock_gate_net_$gate_buffers
+  incr gate_buffers
+}
+puts "cts: $gate_buffers clock gate outputs buffered"
+
 # Build the clk and pclk trees. Leaves drive at most eight sinks because the
 # kit's fanout limit of 8 binds clock nets too. Non-default rules are left
 # off, since repair after the tree can stop on them (ODB-0445).
@@ -94,12 +120,13 @@ proc clock_arrival {iterm} {
 
 # Hang each SRAM clock pin on the ungated tree above the registers that
 # launch into its port, by a branch of its own, so that the pin is clocked
-# about 0.5 ns ahead of those registers at the slow corner. The advance
-# clears most of the SRAM input hold without delay cells. The branch has a
+# about 0.7 ns ahead of those registers at the slow corner. The advance
+# clears the SRAM input hold of 0.65 ns without delay cells, and lengthens
+# the read path by as much, while the input paths keep more than 5 ns. The branch has a
 # repeater every 250 um and ends in a buffer at the pin, which keeps the
 # pin's edge sharp, since the macro's hold time grows with its clock slew.
 # No net below a clock gate is taken, since that would change the function.
-set sram_advance 0.5
+set sram_advance 0.7
 set sram_tolerance 0.1
 set sram_spacing 250.0
 set sram_clock_buffer sg13g2_buf_8

@@ -56,9 +56,15 @@ repair_design
 set hold_cells [repair_setup_and_hold 1]
 puts "grt: $hold_cells hold cells"
 legalize
+file delete $out_dir/congestion_repair.rpt
 lassign [route_and_count -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt] overflow failed
+if {$overflow eq "unknown"} {
+  # The incremental route prints no congestion table, and writes its
+  # report only where it overflows
+  set overflow [expr {[file exists $out_dir/congestion_repair.rpt] && [file size $out_dir/congestion_repair.rpt] > 0 ? "reported" : 0}]
+}
 puts "grt: overflow $overflow after repair"
-if {$failed} {
+if {$failed || $overflow ne "0"} {
   write_db $out_dir/grt_failed.odb
   error "grt: rerouting after repair failed with overflow $overflow"
 }

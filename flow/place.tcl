@@ -13,8 +13,50 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Move every register and tie cell that shares a two-pin net with a macro
+# pin to that pin, just outside the halo on the pin edge. The placer leaves
+# them partway to their other loads, which puts hundreds of um of wire
+# behind an SRAM output (run R08's RE read path lost 0.7 ns there), and the
+# address and data inputs have slack to spare on their far side.
+proc move_to_macro_pins {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set moved 0
+  foreach macro [find_macros *] {
+    set box [$macro getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $macro} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_sdf* $master] && ![string match sg13g2_tie* $master]} {
+          continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+        if {([$pin_box yMin] + [$pin_box yMax]) / 2 < $middle} {
+          set y [expr {[$box yMin] - [dbu $macro_halo] - [[$inst getMaster] getHeight]}]
+        } else {
+          set y [expr {[$box yMax] + [dbu $macro_halo]}]
+        }
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved registers and tie cells moved to their macro pins"
+}
+
 # Spread the cells once without pins, to stitch the chains by location
 global_placement -skip_io -density $place_density
+move_to_macro_pins
 source flow/scan_chains.tcl
 
 # Place the pins against the stitched netlist
@@ -34,6 +76,7 @@ if {$unconstrained ne ""} {
 
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
+move_to_macro_pins
 
 # Repair slew, load and fanout, then setup at both corners. Setup is
 # repaired to the ECO clock, so that the ECO rounds start close to it.

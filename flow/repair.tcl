@@ -19,13 +19,14 @@ proc rebuffer_chains {} {
 # of cells that hold repair added. Setup repair can string dozens of
 # rebuffer cells on one path and then fail on it, so the chains are stripped
 # and setup is repaired again without new buffers. Once nets are routed,
-# remove_buffers crashes the router, so setup repair then adds no buffers at
-# all.
+# remove_buffers crashes the router, so the chains then stay. Buffering is
+# still needed there, because routed wires put long nets behind small
+# drivers (a clock gate's enable on 0.15 pF in run R08).
 proc repair_setup_and_hold {routed} {
   global setup_margin hold_margin
   set block [ord::get_db_block]
   if {$routed} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   } else {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     # remove_buffers strips every buffer, the clock trees too, when it gets
