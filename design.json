@@ -55,7 +55,8 @@
       "+test=reset_apb",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=apb",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=descriptors"
     ]
   },
   "spec": "doc/specification.rst",

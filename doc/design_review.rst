@@ -9,7 +9,7 @@ onward were found while the specification was being written, against the interfa
 sections and the RTL as they then stood.
 
 A case counts as covered only when the named run passes. "Passes on RTL" means that the named
-run passed in ``make bench``, with all eleven runs passing, on the RTL as it stood when this
+run passed in ``make bench``, with all twelve runs passing, on the RTL as it stood when this
 table was written.
 The open items after the table list what nothing covers yet.
 
@@ -224,9 +224,10 @@ The open items after the table list what nothing covers yet.
      - minor
      - The hop tracker section defines all three (the setup restarts the user, the descriptor
        is dropped and counted, ``job_ready`` stays low), and the interface now has all three
-       rows. No run yet sends a setup in the middle of a transmission.
-     - ``errors`` (subframe descriptor rows only)
-     - partly open
+       rows.
+     - ``descriptors`` (setups in mid-transmission, a job count of 31 and a subframe number of
+       12 on an open list, both job lists full), ``errors``
+     - passes on RTL
    * - R-10
      - The base clock comes from a fractional divider, whose cycles are not all equal. A
        divider that counts 8 or 9 cycles of a 983.04 MHz source to reach 119.04 MHz gives
@@ -271,11 +272,11 @@ The open items after the table list what nothing covers yet.
        are 0.15 ns short and need delay cells. One tree level above the flops, where the
        architecture hangs the SRAM clock pins, gives only 0.14 to 0.27 ns.
      - minor
-     - The clock tree script now gives each SRAM clock pin a branch of its own and measures
-       its advance, but aims at 0.5 ns. The target should be at least 0.65 ns at the slow
-       corner. The input paths keep more than 5 ns of setup slack with up to 1.5 ns.
-     - Post-CTS hold timing and hold-cell count
-     - open
+     - The clock tree script gives each SRAM clock pin a branch of its own, measures its
+       advance, and aims at 0.7 ns at the slow corner since run R09 (0.5 ns before). The
+       input paths keep more than 5 ns of setup slack with up to 1.5 ns.
+     - Post-CTS hold timing and hold-cell count, ``cts/hang.rpt``
+     - in place from R09
 
    * - R-15
      - The architecture's Metal5 straps over the cell area run parallel to the Metal1 rails. With the
@@ -300,5 +301,12 @@ The following are not covered by any run yet:
 - The SRAM clock advance of DR-12 and R-14 was measured after the clock tree in run R05
   (0.33 to 0.64 ns), not yet on a routed layout, and the port skew of DR-14 is unmeasured.
 - ``make signoff`` has not been run, so neither IR analysis of DR-13 and R-6 exists.
-- No run sends a user setup in the middle of a transmission (R-9).
+- Six mutants of sign-off's draw survive every run (29 of 30 modules and 15 of 20 control
+  mutants are killed, above the bars). Each changes only timing or state that the ports
+  cannot see within the interface's own bounds: ``dq_rd_valid`` or ``running`` left without
+  reset (read or used only after a restart), the rotation stored one cycle later (still
+  before any subframe descriptor can use it), the status copy started one ``clk`` cycle
+  earlier or landed one ``pclk`` cycle later (within the specified staleness), and
+  ``CORE_LOADED`` rising one ``pclk`` cycle earlier after ``presetn`` alone (still a true
+  report). No check that the interface supports can tell them from the design.
 - R-10 and R-11 can only be closed by the chip team's own analysis.

@@ -476,8 +476,106 @@ def backpressure():
     return case
 
 
+# User setups in mid-transmission, bad subframe descriptors on an open list, both job lists full
+
+def descriptors():
+    case = Case("descriptors", cell_id=119, seed=1212, dtx_threshold=DTX_THRESHOLD)
+
+    # five transmissions, each on its own PRB
+    first = [(10, 4, 1), (11, 2, 1), (12, 3, 1), (13, 4, 1), (14, 3, 2)]
+    for prb, (user, count, interval) in enumerate(first):
+        size = [6, 13, 22, 9, 17][prb]
+        case.start(user=user, payload_size=size, payload=case.payload(size), rnti=case.rnti(),
+                   repetitions=count, hop_interval=interval, prbs=(prb, prb), cover=prb % 5,
+                   channels=case.channel_pair())
+    case.subframe(0, NOISE)
+
+    # restart user 11 after its first repetition, with more repetitions than before
+    restart(case, 11, repetitions=4, hop_interval=2, payload_size=4)
+    case.subframe(1, NOISE)
+
+    # restart user 14 after its jobs in the list of subframe 1
+    restart(case, 14, repetitions=2, hop_interval=1, payload_size=20, after_jobs=True)
+
+    # restart users 10 and 12, one with a longer hop interval and one before its final repetition
+    restart(case, 10, repetitions=3, hop_interval=3, payload_size=11)
+    restart(case, 12, repetitions=1, hop_interval=1, payload_size=2)
+
+    # a setup for user 13 whose later jobs keep the old repetition index, so both are dropped
+    case.part.descriptors.append(tx.setup_descriptor(13, 4, 1, 9, 0x1313))
+    for subframe in (2, 3, 4):
+        case.subframe(subframe, NOISE)
+
+    # a job count of 31 closes a short list, drops the two jobs after it and clears the rotations
+    case.new_part()
+    for index, (user, count) in enumerate([(20, 3), (21, 2), (22, 1)]):
+        size = [8, 15, 3][index]
+        case.start(user=user, payload_size=size, payload=case.payload(size), rnti=case.rnti(),
+                   repetitions=count, hop_interval=1, prbs=(index, index), cover=index,
+                   channels=case.channel_pair())
+    case.subframe(5, NOISE)
+    mark = len(case.part.descriptors)
+    case.subframe(6, NOISE)
+    recount(case.part.descriptors, mark, 1)
+    plan = case.host.subframe(7, send_rotation=False)
+    stray = plan.descriptors[job_positions(plan.descriptors, 0)[20]]
+    case.part.descriptors += [tx.rotation_descriptor(7, case.cell.rotation_fields(7)),
+                              tx.subframe_descriptor(7, 31, case.cell.data_shift_fields(7)),
+                              stray, stray]
+    case.part.descriptors += plan.descriptors
+    case.re_subframe(7, plan.transmissions, NOISE)
+
+    # subframe number 12 on an open list, then a job of user 24 that must not move its index
+    case.start(user=24, payload_size=12, payload=case.payload(12), rnti=case.rnti(), repetitions=2,
+               hop_interval=1, prbs=(4, 4), cover=1, channels=case.channel_pair())
+    mark = len(case.part.descriptors)
+    case.subframe(8, NOISE)
+    recount(case.part.descriptors, mark, 1)
+    plan = case.host.subframe(9)
+    case.part.descriptors += [tx.subframe_descriptor(12, 1, [0] * 10),
+                              plan.descriptors[job_positions(plan.descriptors, 0)[24]]]
+    case.part.descriptors += plan.descriptors
+    case.re_subframe(9, plan.transmissions, NOISE)
+
+    # Lists of subframes 3 and 4 fill both lists before any RE arrives. Subframe 4's half then
+    # releases list 3 unpaired, and list 5 fills while list 4 is still in its passes.
+    case.new_part()
+    starts = {3: (range(30, 32), 1), 4: (range(32, 37), 1), 5: (range(40, 43), 2)}
+    for subframe in (3, 4, 5, 6):
+        users, count = starts.get(subframe, ((), 0))
+        for user in users:
+            size = int(case.rng.integers(1, 23))
+            case.start(user=user, payload_size=size, payload=case.payload(size), rnti=case.rnti(),
+                       repetitions=count, hop_interval=1, prbs=(user % 6, user % 6), cover=user // 6 % 5,
+                       channels=case.channel_pair())
+        plan = case.host.subframe(subframe)
+        case.part.descriptors += plan.descriptors
+        if subframe != 3:
+            case.re_subframe(subframe, plan.transmissions, NOISE)
+    return case
+
+
+# Replace a user's transmission with a new one, its setup sent now or before its next job
+
+def restart(case, user, after_jobs=False, **fields):
+    old = next(plan for plan in case.host.active if plan.user == user)
+    case.host.active.remove(old)
+    case.sent.remove(old)
+    size = fields["payload_size"]
+    plan = tx.UserPlan(user=user, payload=case.payload(size), rnti=case.rnti(), prbs=old.prbs, cover=old.cover,
+                       channels=case.channel_pair(), **fields)
+    if after_jobs:
+        case.part.descriptors.append(tx.setup_descriptor(user, plan.repetitions, plan.hop_interval,
+                                                         plan.payload_size, plan.rnti))
+        case.host.active.append(plan)
+        case.sent.append(plan)
+    else:
+        case.host.start(plan)
+        case.sent.append(plan)
+
+
 GENERATORS = [workload, latency, payloads, repetitions, multiuser, errors, reset_core, reset_apb,
-              reset_both, apb, backpressure]
+              reset_both, apb, backpressure, descriptors]
 
 # Levels of the received signal
 NOISE = 300.0

@@ -13,6 +13,8 @@
 // descriptor of a part are offered in the first clk cycle after rst_n is released, so a part
 // begins with what ingest and the tracker drop after a reset. The reset_apb case keeps the
 // configuration registers at their reset values, so that presetn can be pulsed under traffic.
+// The last part of the descriptors case holds its RE stream back until both job lists are
+// complete.
 
   localparam int RE_DEPTH     = 131_072;
   localparam int JOB_DEPTH    = 16_384;

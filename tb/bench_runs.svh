@@ -283,6 +283,29 @@
     check_counters();
 
     pulse_apb_reset_in_core_reset();
+    for (int offset = 0; offset < 3; offset++) begin
+      core_reset_within_apb_reset(offset);
+    end
+  endtask
+
+  // Assert rst_n while presetn is low, then release presetn alone. The synchronizer of
+  // CORE_LOADED was reset with the core still loaded, and the core has no copy from then on, so
+  // STATUS must read COPY_BUSY 1 and CORE_LOADED 0 in every read until rst_n is released. The
+  // offset in pclk cycles moves the reads against the release.
+  task automatic core_reset_within_apb_reset(input int offset);
+    random_phase(pclk_period_ns);
+    assert_apb_reset();
+    random_phase(pclk_period_ns);
+    assert_core_reset();
+    release_apb_reset();
+    repeat (offset) @(posedge pclk);
+    for (int read = 0; read < 4; read++) begin
+      apb_check(REG_STATUS, 32'h0000_0001, 32'h0000_0003);
+    end
+    note($sformatf("rst_n within presetn, STATUS read %0d pclk cycles after presetn", offset));
+
+    release_core_reset();
+    wait_config_loaded();
   endtask
 
   // Pulse presetn while rst_n holds the core, whose counters are then 0. No status copy can
@@ -480,6 +503,148 @@
     check_counters();
   endtask
 
+  // Place in the case of the descriptor that completes the given list (1 for the first), counting
+  // only lists that a valid subframe descriptor opens.
+  function automatic int list_end(input int number);
+    int remaining = 0;
+    int lists = 0;
+
+    for (int index = 0; index < job_total; index++) begin
+      logic [63:0] word = job_mem[index];
+      if (word[63:62] == 2'd0) begin
+        if (remaining > 0) begin
+          lists++;
+          if (lists == number) return index;
+        end
+        remaining = 0;
+        if (word[61:58] <= 4'd9 && word[57:53] != 5'd31) begin
+          remaining = word[57:53];
+          if (remaining == 0) begin
+            lists++;
+            if (lists == number) return index;
+          end
+        end
+      end else if (word[63:62] == 2'd2 && remaining > 0) begin
+        remaining--;
+        if (remaining == 0) begin
+          lists++;
+          if (lists == number) return index;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  localparam int SUBFRAME_BEATS   = 1008;
+  localparam int FULL_HOLD_CYCLES = 1000;
+
+  task automatic watch_list_end(input int descriptor);
+    full_at = -1;
+    full_ready_at = -1;
+    re_resumed_at = -1;
+    re_stall_from = -1;
+    full_descriptor = descriptor;
+    while (full_at < 0 && !run_done) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // The part's first two lists fill before any RE beat is offered, so neither can be released
+  // and job_ready must stay low. The first half then carries the second list's subframe, which
+  // releases the first list unpaired in cycle 3 after its re_tlast (half full in cycle 2, pair
+  // released one cycle later). The third list then fills while the second is in its passes, and
+  // the release of the second shows on the RE stream, which stalls on the full buffer until
+  // re_tready rises in the cycle after the release.
+  task automatic check_full_lists();
+    int         second      = list_end(2);
+    int         third       = list_end(3);
+    logic [3:0] first_half  = re_mem[1][67:64];
+    logic [3:0] second_half = re_mem[1 + SUBFRAME_BEATS][67:64];
+    longint     released;
+
+    if (second < 0 || third < 0 || re_total < 1 + 2 * SUBFRAME_BEATS) begin
+      fail($sformatf("%s: the part needs three job lists and two subframes", case_dir));
+      return;
+    end
+
+    // both lists complete, no RE offered
+    watch_list_end(second);
+    note($sformatf("descriptor %0d completed the second list, RE stream held", second));
+    repeat (FULL_HOLD_CYCLES) @(posedge clk);
+    if (full_ready_at >= 0) begin
+      fail($sformatf("job_ready high %0d cycles after both job lists were complete, with no RE offered",
+                     full_ready_at - full_at));
+    end else if (job_accepted != second + 1 || job_valid !== 1'b1) begin
+      fail($sformatf("no descriptor waiting while both job lists were complete (%0d of %0d taken)",
+                     job_accepted, job_total));
+    end else begin
+      note($sformatf("job_ready low for %0d cycles with both job lists complete", FULL_HOLD_CYCLES));
+    end
+
+    // a mismatched half releases the first list
+    start_re_stream();
+    while (full_ready_at < 0 && !run_done) begin
+      @(posedge clk);
+    end
+    released = tlast_cycle[first_half] + 3;
+    if (tlast_cycle[first_half] < 0 || full_ready_at <= released || full_ready_at > released + 2) begin
+      fail($sformatf("job_ready high in cycle %0d, the first list is released in cycle %0d (re_tlast of subframe %0d in %0d)",
+                     full_ready_at, released, first_half, tlast_cycle[first_half]));
+    end else begin
+      note($sformatf("job_ready high %0d cycles after re_tlast of subframe %0d released the first list",
+                     full_ready_at - tlast_cycle[first_half], first_half));
+    end
+
+    // the second list in its passes and the third complete
+    watch_list_end(third);
+    note($sformatf("descriptor %0d completed the third list while the second is in use", third));
+    while (full_ready_at < 0 && !run_done) begin
+      @(posedge clk);
+    end
+    for (int wait_cycles = 0; re_resumed_at < 0 && wait_cycles < 20_000 && !run_done; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (re_resumed_at < 0) begin
+      fail("the RE stream never stalled on the full buffer, so the release of the second list was not seen");
+    end else if (re_stall_from != tlast_cycle[second_half] + 1) begin
+      fail($sformatf("RE stall from cycle %0d, expected from the cycle after re_tlast of subframe %0d in %0d",
+                     re_stall_from, second_half, tlast_cycle[second_half]));
+    end else if (full_at >= re_resumed_at - 1) begin
+      fail($sformatf("the third list completed in cycle %0d, after the release in cycle %0d", full_at,
+                     re_resumed_at - 1));
+    end else if (full_ready_at < re_resumed_at || full_ready_at > re_resumed_at + 1) begin
+      fail($sformatf("job_ready high in cycle %0d, the second list is released in cycle %0d", full_ready_at,
+                     re_resumed_at - 1));
+    end else begin
+      note($sformatf("job_ready low for %0d cycles, until the second list was released", full_ready_at - full_at - 1));
+    end
+    full_descriptor = -1;
+  endtask
+
+  task automatic run_descriptors();
+    string dir = {case_root, "/descriptors"};
+
+    // user setups in the middle of a transmission
+    power_up_with_case(dir);
+    wait (streams_running == 0);
+    wait_for_results();
+    check_counters();
+
+    // subframe descriptors out of range while a list is open
+    cut_with_core_reset({dir, "/part2"});
+    wait (streams_running == 0);
+    wait_for_results();
+    check_counters();
+
+    // both job lists full
+    hold_re_stream = 1'b1;
+    cut_with_core_reset({dir, "/part3"});
+    check_full_lists();
+    wait (streams_running == 0);
+    wait_for_results();
+    check_counters();
+  endtask
+
   initial begin : main
     seed = plusarg_seed();
     random_state = seed * 32'h9e37_79b9 + 32'h7f4a_7c15;
@@ -501,6 +666,7 @@
       "reset_both":   run_reset_both();
       "apb":          run_apb();
       "backpressure": run_backpressure();
+      "descriptors":  run_descriptors();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -73,19 +73,32 @@
     job_valid = 1'b0;
   endtask
 
-  // run both streams in the background, counted so that a reset can wait for them to stop
+  // Run both streams in the background, counted so that a reset can wait for them to stop. With
+  // hold_re_stream set, the RE stream waits for start_re_stream.
+  bit hold_re_stream = 1'b0;
+
   task automatic start_streams(input bit immediately = 1'b0);
     if (!immediately) begin
       @(negedge clk);
     end
-    streams_running += 2;
+    if (!hold_re_stream) begin
+      start_re_stream();
+    end
+    streams_running++;
+    fork
+      begin
+        drive_jobs(0, job_total);
+        streams_running--;
+      end
+    join_none
+  endtask
+
+  task automatic start_re_stream();
+    hold_re_stream = 1'b0;
+    streams_running++;
     fork
       begin
         drive_re(0, re_total);
-        streams_running--;
-      end
-      begin
-        drive_jobs(0, job_total);
         streams_running--;
       end
     join_none
@@ -106,6 +119,25 @@
   int     job_spacing    = 0;
   int     list_remaining = 0;
 
+  // After a handshake job_ready is low while the tracker works on the descriptor. It must be
+  // high again exactly 2 cycles later for a setup, a rotation or a job with no open list, and 5
+  // for a job that leaves its list open. A job that completes a list and a subframe descriptor
+  // may wait for a free list, so only their low cycles are checked.
+  longint      job_low_until       = -1;
+  longint      job_ready_due       = -1;
+  logic [63:0] job_taken_data      = '0;
+  bit          job_ready_rule_seen = 1'b0;
+
+  // Watch one descriptor, by its place in the case, that completes a list while the other list is
+  // in use. Record the first cycle after it with job_ready high, and the first RE stall that ends
+  // after it.
+  int     full_descriptor = -1;
+  longint full_at         = -1;
+  longint full_ready_at   = -1;
+  longint re_blocked_from = -1;
+  longint re_stall_from   = -1;
+  longint re_resumed_at   = -1;
+
   // Ingest drops everything up to the first re_tlast after rst_n, so until the third re_tlast at
   // most one half can be in use and the half in turn is free. Once the configuration has
   // arrived, re_tready must then be high in every cycle but the one after a re_tlast.
@@ -122,7 +154,39 @@
       tlast_since_reset = 0;
       ready_since_reset = 1'b0;
       half_rule_seen = 1'b0;
+      job_low_until = -1;
+      job_ready_due = -1;
+      re_blocked_from = -1;
     end else if (core_armed && !run_done) begin
+      // descriptor work and the ready-again cycle
+      if (cycle <= job_low_until && job_ready === 1'b1 && !job_ready_rule_seen) begin
+        fail($sformatf("job_ready high %0d cycles after the handshake of descriptor %016h, low until cycle %0d",
+                       cycle - job_taken_at, job_taken_data, job_low_until - job_taken_at));
+        job_ready_rule_seen = 1'b1;
+      end
+      if (cycle == job_ready_due && job_ready !== 1'b1 && !job_ready_rule_seen) begin
+        fail($sformatf("job_ready %b %0d cycles after the handshake of descriptor %016h, high expected",
+                       job_ready, cycle - job_taken_at, job_taken_data));
+        job_ready_rule_seen = 1'b1;
+      end
+
+      // both lists full, and the RE stream held by a full buffer
+      if (full_at >= 0 && full_ready_at < 0 && cycle > full_at && job_ready === 1'b1) begin
+        full_ready_at = cycle;
+      end
+      if (re_tvalid && re_tready !== 1'b1) begin
+        if (re_blocked_from < 0) begin
+          re_blocked_from = cycle;
+        end
+      end else begin
+        if (re_tvalid && full_at >= 0 && re_resumed_at < 0 && re_blocked_from >= 0 &&
+            cycle - re_blocked_from >= 2) begin
+          re_stall_from = re_blocked_from;
+          re_resumed_at = cycle;
+        end
+        re_blocked_from = -1;
+      end
+
       if (tlast_taken && re_tready === 1'b1) begin
         fail("re_tready high in the cycle after a beat with re_tlast");
       end
@@ -144,7 +208,20 @@
                          job_data, cycle - job_taken_at, job_spacing));
         end
         job_taken_at = cycle;
+        job_taken_data = job_data;
         job_spacing = 2;
+        job_ready_due = -1;
+        case (job_data[63:62])
+          2'd0:    job_low_until = cycle + 2;
+          2'd2:    job_low_until = cycle + (list_remaining > 0 ? 4 : 1);
+          default: job_low_until = cycle + 1;
+        endcase
+        if (job_data[63:62] != 2'd0 && !(job_data[63:62] == 2'd2 && list_remaining == 1)) begin
+          job_ready_due = job_low_until + 1;
+        end
+        if (job_accepted == full_descriptor) begin
+          full_at = cycle;
+        end
         if (job_data[63:62] == 2'd0) begin
           list_remaining = (job_data[61:58] <= 4'd9 && job_data[57:53] != 5'd31) ? job_data[57:53] : 0;
         end else if (job_data[63:62] == 2'd2 && list_remaining > 0) begin

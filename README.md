@@ -32,7 +32,7 @@ the table of runs.
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model and cases, the RTL of every unit, the
-testbench (eleven runs passing on the RTL and, in sign-off's gate-level check, on the
+testbench (twelve runs passing on the RTL and, in sign-off's gate-level check, on the
 synthesized netlist), mutants and coverage on the RTL, constraints for the `func` and `shift`
 modes, and the flow through placement with scan chains stitched, placed timing within both
 clocks and the early sign-off passing (`make ci`). Sign-off's size, structure, equivalence
@@ -57,7 +57,7 @@ platform under `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function checks on the RTL, the flow through placement, early sign-off and the floorplan check. `.ci/run` installs what it needs and calls it. |
-| `make bench` | Builds the testbench with Verilator and runs the eleven runs. |
+| `make bench` | Builds the testbench with Verilator and runs the twelve runs. |
 | `make cases`, `make model-check` | Regenerates the test cases from the reference model, and runs the model's self-test. |
 | `make synth`, `make place` | Runs the flow to synthesis or placement under `build/gyrfalcon_pucch/`. |
 | `make scan-check`, `make xcheck` | The scan shift simulation and the four-state reset check. |
