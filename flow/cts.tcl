@@ -27,32 +27,6 @@ foreach macro [find_macros *] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins held back"
 
-# Drive each clock gate's output from a buffer beside the gate. The gate
-# cell is weak, and the tree builder puts the gated tree's first buffer at
-# the centre of its sinks: on routed wires one such branch of run R08 had a
-# 1.2 ns edge and arrived 0.7 ns after the rest.
-set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins [sta::find_pin [$iterm getName]]
-    }
-  }
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [microns $x] [microns $y]] \
-    -buffer_name clock_gate_buffer_$gate_buffers -net_name clock_gate_net_$gate_buffers
-  incr gate_buffers
-}
-puts "cts: $gate_buffers clock gate outputs buffered"
-
 # Build the clk and pclk trees. Leaves drive at most eight sinks because the
 # kit's fanout limit of 8 binds clock nets too. Non-default rules are left
 # off, since repair after the tree can stop on them (ODB-0445).
@@ -317,6 +291,45 @@ dict for {clock_pin hang} $hangs {
 foreach line $hang_report {
   puts "cts: $line"
 }
+
+# Buffer each clock gate's output where its tree starts far from the gate.
+# The gate cell is weak, and the tree builder puts the gated tree's first
+# buffer at the centre of its sinks: on routed wires one such branch of run
+# R08 had a 1.2 ns edge and arrived 0.7 ns after the rest. A buffer ahead of
+# the tree, as in run R09, keeps the builder from building the tree at all.
+set gate_reach 100.0
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set reach 0
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+  }
+  if {[microns $reach] <= $gate_reach} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [microns $x] [microns $y]] \
+    -buffer_name clock_gate_buffer_$gate_buffers -net_name clock_gate_net_$gate_buffers
+  incr gate_buffers
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_gate_buffer_* [$inst getName]]} {
+    [[$inst findITerm X] getNet] setSigType CLOCK
+  }
+}
+puts "cts: $gate_buffers clock gate outputs buffered, whose tree starts over $gate_reach um away"
 
 # Split the tree's nets of more than eight loads, which the kit's fanout
 # limit forbids. The builder leaves them at the roots of small or gated
