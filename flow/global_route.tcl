@@ -52,6 +52,7 @@ if {$failed} {
 estimate_parasitics -global_routing
 report_stage_timing "global route before repair" $out_dir/before_repair.rpt
 global_route -start_incremental
+split_slow_leaves clock_routed_leaf
 repair_design
 set hold_cells [repair_setup_and_hold 1]
 puts "grt: $hold_cells hold cells"

@@ -59,3 +59,44 @@ proc report_corner_slack {label file} {
   }
   close $handle
 }
+
+# Split the clock leaf nets whose far registers see a slow edge, so that
+# every register clock pin stays under sign-off's 150 ps at the typical
+# corner once the wires are extracted. Those registers move behind a buffer
+# placed at their centre. Run after the tree and again on global-route
+# wires, which made leaf edges of 0.41 ns out of 0.13 ns in run R08.
+proc split_slow_leaves {prefix} {
+  set leaf_slew 0.13
+  set block [ord::get_db_block]
+  set slow_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $leaf_slew} {
+      dict lappend slow_pins [[$iterm getNet] getName] $iterm
+    }
+  }
+  set index 0
+  dict for {net_name iterms} $slow_pins {
+    incr index
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set location [list [microns [expr {$x / [llength $iterms]}]] [microns [expr {$y / [llength $iterms]}]]]
+    set pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+      -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_buffer_* [$inst getName]]} {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+  }
+  puts "repair: split [dict size $slow_pins] clock leaf nets with a slow edge"
+}
