@@ -88,7 +88,22 @@ proc split_slow_leaves {prefix} {
       incr x $inst_x
       incr y $inst_y
     }
-    set location [list [microns [expr {$x / [llength $iterms]}]] [microns [expr {$y / [llength $iterms]}]]]
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+
+    # Put the buffer on the register nearest the centre, since the centre
+    # itself can fall on a macro, where insert_buffer crashes (SIGFPE in
+    # Opendp::pointOffMacro, run R10)
+    set nearest ""
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [list $inst_x $inst_y]
+        set best $distance
+      }
+    }
+    set location [lmap value $nearest {microns $value}]
     set pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
       -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index
