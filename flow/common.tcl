@@ -23,7 +23,32 @@ proc open_stage {odb} {
   puts "flow: reading $odb"
   read_db $odb
   source $platform_dir/setRC.tcl
+  corner_wire_models $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Give each corner the wire model that sign-off extracts with: the kit's
+# nominal capacitance times 1.12 at the slow corner and 0.88 at the fast
+# one, and the technology LEF's cut resistances, which the platform's model
+# lowers tenfold. With the platform's model alone, run R08 met -0.49 ns on
+# global-route wires and missed by 1.81 ns once extracted.
+proc corner_wire_models {rc_file} {
+  set cut_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+  set handle [open $rc_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms cap]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$cap * $scale}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms cap]} {
+        set_wire_rc -corner $corner $kind -resistance $ohms -capacitance [expr {$cap * $scale}]
+      }
+    }
+    dict for {via ohms} $cut_ohms {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
 }
 
 # Read every constraint file of the functional mode, and fail on a name

@@ -68,6 +68,7 @@ proc report_corner_slack {label file} {
 proc split_slow_leaves {prefix} {
   set leaf_slew 0.13
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
   set slow_pins {}
   foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -91,9 +92,10 @@ proc split_slow_leaves {prefix} {
     set x [expr {$x / [llength $iterms]}]
     set y [expr {$y / [llength $iterms]}]
 
-    # Put the buffer on the register nearest the centre, since the centre
-    # itself can fall on a macro, where insert_buffer crashes (SIGFPE in
-    # Opendp::pointOffMacro, run R10)
+    # Put the buffer on the register nearest the centre, where the next
+    # legalization finds it a site. The buffer is made in the database,
+    # because insert_buffer crashes during an incremental global route
+    # (SIGFPE in Opendp::pointOffMacro, run R10).
     set nearest ""
     foreach iterm $iterms {
       lassign [[$iterm getInst] getLocation] inst_x inst_y
@@ -103,14 +105,17 @@ proc split_slow_leaves {prefix} {
         set best $distance
       }
     }
-    set location [lmap value $nearest {microns $value}]
-    set pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-      -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index
-  }
-  foreach inst [$block getInsts] {
-    if {[string match ${prefix}_buffer_* [$inst getName]]} {
-      [[$inst findITerm X] getNet] setSigType CLOCK
+    set net [[lindex $iterms 0] getNet]
+    set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$index]
+    $buffer setLocation {*}$nearest
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${prefix}_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf
     }
   }
   puts "repair: split [dict size $slow_pins] clock leaf nets with a slow edge"
