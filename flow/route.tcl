@@ -37,10 +37,11 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-# Repair antennas left by the detailed route, with a route after each round
+# Repair antennas left by the detailed route, with a route after each
+# round. Three rounds without a margin left one net at a ratio of 240 in R08.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route \
     -output_drc $out_dir/route_drc.rpt \
     -output_maze $out_dir/maze.log \
