@@ -13,11 +13,11 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Move every register and tie cell that shares a two-pin net with a macro
-# pin to that pin, just outside the halo on the pin edge. The placer leaves
-# them partway to their other loads, which puts hundreds of um of wire
-# behind an SRAM output (run R08's RE read path lost 0.7 ns there), and the
-# address and data inputs have slack to spare on their far side.
+# Move each SRAM read-data register to its output pin, just outside the
+# halo. The placer leaves it partway to its loads, which put up to 0.5 pF
+# behind an output pin whose limit is 64 fF (run R08). Moving the input
+# registers and tie cells as well (R10) crowded the channels and doubled
+# the global route's wire.
 proc move_to_macro_pins {} {
   global macro_halo
   set block [ord::get_db_block]
@@ -27,7 +27,7 @@ proc move_to_macro_pins {} {
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach iterm [$macro getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
         continue
       }
       foreach other [$net getITerms] {
@@ -36,7 +36,7 @@ proc move_to_macro_pins {} {
           continue
         }
         set master [[$inst getMaster] getName]
-        if {![string match sg13g2_sdf* $master] && ![string match sg13g2_tie* $master]} {
+        if {![string match sg13g2_sdf* $master]} {
           continue
         }
         set pin_box [$iterm getBBox]
@@ -51,7 +51,7 @@ proc move_to_macro_pins {} {
       }
     }
   }
-  puts "place: $moved registers and tie cells moved to their macro pins"
+  puts "place: $moved read-data registers moved to their macro pins"
 }
 
 # Spread the cells once without pins, to stitch the chains by location
