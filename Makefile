@@ -21,6 +21,7 @@ help:
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 
 # lint the RTL

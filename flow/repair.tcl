@@ -26,7 +26,12 @@ proc repair_setup_and_hold {routed} {
   global setup_margin hold_margin
   set block [ord::get_db_block]
   if {$routed} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    # Rebuffering on global routes can stop with RSZ-0074 (a route that
+    # reaches fewer pins than its net has). Finish by resizing then.
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
+      puts "repair: setup repair with buffering stopped ($message), going on without buffering"
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+    }
   } else {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     # remove_buffers strips every buffer, the clock trees too, when it gets
