@@ -22,8 +22,15 @@ puts "synth: reading [llength $::env(RTL_FILES)] RTL files"
 read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# Elaborate, flatten, and map adders to parallel-prefix carry trees
-synth -top $design -flatten -run :fine
+# Elaborate, flatten, and map adders to parallel-prefix carry trees. Every
+# register is kept, so that no two equal registers are merged and none is
+# dropped as constant: sign-off's comparison with the RTL pairs registers by
+# name, and left 27 merged or dropped ones without a partner.
+synth -top $design -flatten -run :coarse
+yosys proc
+yosys flatten
+yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$aldff} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$dffsr}
+synth -top $design -flatten -run coarse:fine
 synth -top $design -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
 opt -purge
 
