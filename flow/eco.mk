@@ -1,0 +1,33 @@
+# Timing ECO on the final database
+
+ECO_START ?= $(BUILD_DIR)/final/final.odb
+ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
+ECO_DIR := $(BUILD_DIR)/eco
+export ECO_START
+
+.PHONY: eco eco-signoff
+
+eco: $(ECO_DIR)/eco.gds
+
+# ECO rounds at the raised clock, from the routed database and its parasitics
+$(ECO_DIR)/inputs.md5: FORCE | $(ECO_START)
+	$(call write_digest,$(ECO_START) flow/eco.tcl $(BACKEND_SETTINGS) $(SDC_FILES),ECO_ROUNDS=$(ECO_ROUNDS) ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.md5 $(ECO_START)
+	$(call run_stage,eco,$(OPENROAD) -log $(ECO_DIR)/eco.log flow/eco.tcl)
+
+# Stream the GDS from the DEF's own folder, as for the final stage
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(ECO_DIR)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) \
+	  --reference-dir $(ECO_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+	$(call run_stage,eco-gds,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' $(KLAYOUT) -zz \
+	  -rd design_name=$(DESIGN) -rd in_def=$(ECO_DIR)/eco.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_DIR)/klayout.lyt \
+	  -rd out_file=$(@:.gds=.partial.gds) -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 && mv $(@:.gds=.partial.gds) $@)
+
+# Sign-off of the ECO revision at 122.88 MHz
+eco-signoff: eco
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco
