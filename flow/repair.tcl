@@ -100,7 +100,9 @@ proc split_slow_leaves {prefix} {
     # Put the buffer on the register nearest the centre, where the next
     # legalization finds it a site. The buffer is made in the database,
     # because insert_buffer crashes during an incremental global route
-    # (SIGFPE in Opendp::pointOffMacro, run R10).
+    # (SIGFPE in Opendp::pointOffMacro, run R10). On routed wires the split
+    # comes before the incremental route, since the estimator then stops on
+    # the new nets (EST-0104, run R11).
     set nearest ""
     foreach iterm $iterms {
       lassign [[$iterm getInst] getLocation] inst_x inst_y
@@ -124,4 +126,5 @@ proc split_slow_leaves {prefix} {
     }
   }
   puts "repair: split [dict size $slow_pins] clock leaf nets with a slow edge"
+  dict size $slow_pins
 }
