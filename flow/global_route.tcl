@@ -48,19 +48,11 @@ if {$failed} {
   error "grt: global routing failed with overflow $overflow"
 }
 
-# Split the clock leaves that are slow on routed wires, and route again
+# Repair on routed wires from here. Clock leaves are split only at the
+# tree stage: on routed wires a split stopped the estimator (EST-0104, runs
+# R10 and R11) whether it came before or after the incremental route.
 estimate_parasitics -global_routing
 report_stage_timing "global route before repair" $out_dir/before_repair.rpt
-if {[split_slow_leaves clock_routed_leaf] > 0} {
-  legalize
-  lassign [route_and_count -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt] overflow failed
-  puts "grt: overflow $overflow after the clock leaf split"
-  if {$failed} {
-    write_db $out_dir/grt_failed.odb
-    error "grt: global routing after the clock leaf split failed with overflow $overflow"
-  }
-  estimate_parasitics -global_routing
-}
 
 # Repair on routed wires, legalize, and reroute the nets that changed
 global_route -start_incremental
