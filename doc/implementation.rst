@@ -3,10 +3,27 @@ Implementation
 
 The block is implemented flat, with OpenROAD and Yosys, from the scripts in ``flow/`` and the
 settings in ``flow/config.tcl``. This section derives the floorplan, the clock plan, the power
-grid and the timing budgets from the kit's data and the data flow. When it was written the
-recorded runs reached synthesis (R01) and placement (R02, R03). Figures from those runs name
-the run. Everything after placement, such as the clock advance, the slack with a built tree,
-power and IR drop, is an estimate and is marked as such.
+grid and the timing budgets from the kit's data and the data flow. Figures that come from a
+run name it, and runs/index.rst lists the runs. Figures without a run are estimates and are
+marked as such.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``dd4cbf3`` on, together with the outline below. Every later
+RTL change needs a reason from a report, a review entry or a failing test, and is recorded in
+runs/. At the freeze the twelve testbench runs pass on the RTL, sign-off's coverage check
+measures 99.5% of lines and 98.7% of branches (R08's sign-off run), and its mutant check
+passes. ``make ci`` runs both.
+
+Synthesis
+~~~~~~~~~
+
+Yosys reads the RTL with ``read_slang``, flattens it, maps adders to Kogge-Stone carry trees and
+maps for delay with ABC. Every register is kept through synthesis (the ``keep`` attribute on
+each flip-flop cell after ``proc``), so that equal registers are not merged and constant ones
+are not dropped. Sign-off compares the final netlist with the RTL register by register, and
+with merged registers 27 of them had no partner (run R08). Keeping them costs 38 flip-flops.
 
 Floorplan
 ---------
@@ -52,51 +69,38 @@ on Metal1 to Metal4. Only Metal5 can be routed across a macro.
 Outline
 ~~~~~~~
 
-The core is a 3:2 rectangle (width to height) at 56% utilization, counting standard cells and
-macros over the core. The floorplan script measures the cell area of the synthesized netlist,
-adds the growth of swapping every flip-flop for its scan twin, and adds 7% for repair buffers,
-tie cells and port buffers. It then rounds the height to whole rows (3.78 um) and the width to
-whole sites (0.48 um). The die adds a margin of 10.08 um at the west and east edges and
-11.34 um (three rows) at the north and south edges.
+The outline is frozen with the RTL. It is a 3:2 rectangle (width to height) at 56%
+utilization, counting standard cells and macros over the core, of the area measured after
+repair. Run R07, the first to reach a final database, held 1,363,647 um2 of standard cells
+(clock tree, hold and antenna cells included) and 1,853,909 um2 of macros.
 
-The architecture expected 0.75 to 0.84 mm2 of standard cells after repair. The first
-synthesis came out far larger (run R01), and the table compares the architecture's low
-estimate with the floorplan of run R03.
-
-.. list-table:: Core from the cell area
+.. list-table:: Frozen outline
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - Item
-     - Architecture, 0.75 mm2
-     - Run R03
-   * - Cells after repair, as the floorplan expects them
-     - 0.750 mm2
-     - 1.289 mm2
-   * - Core area, (cells + 1.854 mm2) / 0.56
-     - 4.650 mm2
-     - 5.612 mm2
-   * - Core, width x height, on whole rows and sites
-     - 2,640.00 x 1,761.48 um
-     - 2,899.68 x 1,935.36 um
+     - Value
+   * - Core area, (1.364 + 1.854 mm2) / 0.56
+     - 5.746 mm2
+   * - Core, width x height
+     - 2,934.72 x 1,958.04 um (6,114 sites, 518 rows)
+   * - Die, width x height
+     - 2,954.88 x 1,980.72 um, 5.853 mm2
    * - Central band (height less 1,159.08 um)
-     - 602.4 um
-     - 776.3 um
+     - 798.96 um
    * - Margin beside the macro columns, each side
-     - 42.8 um
-     - 172.6 um
-   * - Cell density outside macros and halos
-     - 31%
-     - 39%
+     - 190.1 um
 
-In R03 the placed cells took 1.291 mm2 and the utilization was 56.04%. The pass engines are
-being restructured for area, so the outline will change again before it is fixed at RTL
-freeze from the measured area. Two bounds follow from the fixed heights and widths below. The
-central band falls under its minimum of 560 um when the cells after repair take less than
-about 0.62 mm2, and the margins beside the columns fall under the 20 um halo below 0.66 mm2.
-The floorplan script stops with an error in either case. After placement the landing checks
-hold the utilization to 56% within one point, the central band to at least 560 um and the
-halos free of cells.
+The die adds a margin of 10.08 um at the west and east edges and 11.34 um (three rows) at the
+north and south edges. The floorplan script takes the outline from ``core_outline`` in
+``flow/config.tcl``, and stops if it does not lie on whole sites (0.48 um) and rows (3.78 um).
+It still prints the core that the synthesized netlist would give (its cell area, the scan
+swap and 7% for repair), as a check on later netlists. For the netlist of R08 that estimate
+is 51.9% utilization of the frozen core, because the tree and hold cells come later.
+
+The placed database therefore lies below 56%, and the landing checks hold it to at most 57%,
+the outline to ``core_outline`` and to 3:2 within 1%, the central band to at least 560 um and
+the halos free of cells. ``make signoff`` runs the same checks on the final database.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -154,6 +158,12 @@ width is shared equally between the west and east margins.
 
 The user table (``u_hop_tracker.u_user_table``) is placed in MX at the west end of the central
 band, above a 140 um strip that holds the wrapper of RE bank 2, so that its pins face the band.
+The table covers the strip on Metal1 to Metal4 from above and bank 2 from below, so a net in
+the strip can leave it only at its two ends. An exclusive region over the strip therefore
+admits only the cells of bank 2's wrapper, its read-data registers and the tie cells on its
+pins (424 cells), and the cells that repair or the tree builder later place in it join that
+group before each legalization. Without the region, run R07's placer filled the strip with
+job-list entries, and the global route detoured their clock nets by up to 4 mm.
 
 Every macro has a 20 um halo, in which the rows are cut. Row pieces narrower than 60 um, such
 as those beside the outer columns, are removed, because no pair of TopMetal1 straps is sure to
@@ -190,7 +200,9 @@ Clock plan
 each port drives its tree through a ``sg13g2_buf_16`` placed at the port. The tree builder
 works from the placed sinks with ``sg13g2_buf_4`` to ``sg13g2_buf_16``, a ``sg13g2_buf_16`` at
 the root and repeaters at most 250 um apart. Sinks are clustered by eight, because the kit's
-Liberty fanout limit of 8 binds clock nets too. Clock gates are ``sg13g2_slgcp_1`` behind the
+Liberty fanout limit of 8 binds clock nets too. The builder still leaves up to 32 loads on the
+roots of small and gated trees, so the script splits every tree net of more than eight loads
+into groups of eight, in order of x, each behind a ``sg13g2_buf_8`` at its centre. Clock gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
 
 The registers on port paths must stay within 500 ps of the mean clock arrival, because port
@@ -310,10 +322,12 @@ density at the worst spot. The first power run replaces the figure.
      -
      - about 0.5 mV (0.04%)
 
-The grid is therefore far inside the budget, even at ten times the assumed power. Note that
-the sign-off analysis feeds every TopMetal1 strap along its whole length, so it leaves out the
-third row of the table. That term grows with the square of the feed pitch and stays under
-4 mV up to a pitch of 1,000 um.
+The grid is therefore far inside the budget, even at ten times the assumed power. The
+sign-off analysis feeds each TopMetal1 strap only where the chip's TopMetal2 straps may
+cross it, every 200 um, starting 100 um from the die's south edge (290 points for each net).
+``make power-sources`` writes those points from the power grid into
+``signoff/gyrfalcon_pucch.sources.toml``, which the sign-off configuration includes, so the
+third row of the table is measured and not only estimated.
 
 Timing plan
 -----------
@@ -352,11 +366,31 @@ early and late on cells and nets.
 The ECO keeps the ``clk`` setup uncertainty at 0.252 ns, 8 ps more than 3% of 8.138 ns, because
 it uses the same locked limits.
 
+Wire model
+~~~~~~~~~~
+
+Placement, the tree stage and the global route estimate wires from the platform's layer
+resistance and capacitance. Sign-off extracts with the kit's nominal rules and takes 1.12
+times their capacitance at the slow corner and 0.88 times at the fast corner, and counts 20 ohm
+for each cut of Via1 to Via4, ten times the platform's figure. The flow gives each corner the
+same scaling and cut resistances (``corner_wire_models`` in ``flow/common.tcl``). With the
+platform's model alone, run R08 met -0.490 ns on global-route wires and missed by 1.812 ns
+once extracted.
+
+Repair on global-route wires may add buffers. When rebuffering stops with RSZ-0074, which
+happens where a global route reaches fewer pins than its net has, the repair goes on by
+resizing alone. Clock leaves whose registers see more than 0.13 ns of slew on global-route
+wires are split again at that stage.
+
 SRAM read paths
 ~~~~~~~~~~~~~~~
 
 Every SRAM's read data is registered in its wrapper, in flip-flops at the macro's pin edge,
-before any multiplexer or arithmetic. The path is therefore the macro's clock-to-output, a short
+before any multiplexer or arithmetic. After each global placement the placement script moves
+every read-data register to its output pin, just outside the halo, because the placer leaves
+it partway to its loads (up to 0.5 pF behind a pin whose limit is 64 fF in run R08). Moving
+the input registers and tie cells as well (run R10) crowded the channels and nearly doubled
+the global route's wire. The path is therefore the macro's clock-to-output, a short
 wire and the capture flop's setup. The table uses the kit's slow tables at a clock slew of
 0.1 ns and a 10 fF load.
 
@@ -445,7 +479,10 @@ after a first spread of the cells. Each flip-flop is assigned to a chain by the 
 its clock pin traces back to. The ``clk`` flip-flops are cut into seven bands of equal count
 from south to north, chains 0 to 6, and the ``pclk`` flip-flops form chain 7, so no chain
 crosses a clock. Each chain runs from west to east, from ``scan_in`` to a buffer that drives
-``scan_out``. The second stage of every synchronizer is stitched right behind its first stage,
+``scan_out``. Flip-flops behind one clock gate (nets of at most 200 flip-flops) are sorted by
+their group's centre, so that they follow each other on a chain. Gated branches of the tree
+can differ by more than a branch's own skew, and a chain that changes branch at every
+flip-flop needs a hold delay at every change (run R05). The second stage of every synchronizer is stitched right behind its first stage,
 so a first stage never ends a chain. In shift mode ``scan_mode`` and
 ``scan_en`` are 1, the reset synchronizers are bypassed, and every clock gate is open through its
 test enable, so each chain shifts on its own clock at 25 MHz.

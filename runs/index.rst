@@ -96,3 +96,36 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - 0 router violations
      -
      - ``r07_trial_route.rst``
+   * - R08
+     - ``2772bd3``
+     - detailed route, GDS, whole sign-off
+     - -1.812
+     - -79.60
+     -
+     - -0.074
+     - 0
+     - 0 router violations, DRC pass
+     - 1.320
+     - ``r08_pocket_under_the_user_table.rst``
+   * - R09
+     - ``44940af``
+     - clock tree (stopped)
+     - -0.249 (at the tree)
+     - -0.78
+     -
+     - +0.050 (at the tree)
+     -
+     -
+     - 1.215
+     - ``r09_r10_two_trials.rst``
+   * - R10
+     - ``212cce8`` to ``85dc198``
+     - global route (stopped)
+     - -16.717 (before repair)
+     - -8427.18
+     -
+     - -9.652
+     - 0
+     -
+     - 1.321
+     - ``r09_r10_two_trials.rst``

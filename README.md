@@ -8,44 +8,55 @@ of up to 22 bits. Results leave on a second AXI4-Stream, jobs arrive as 64-bit d
 configuration is over APB on its own clock. The base revision targets 119.04 MHz, and a timing
 ECO on the routed database raises it to 122.88 MHz.
 
-![Placed block, run R04](runs/r04_place.png)
+![Routed block, run R08](runs/r08_final.png)
 
-The picture is the placed design of run R04 (standard cells only): RE buffer, estimate and
-soft-bit SRAM columns from west to east, logic in the central band.
+The picture is the routed layout of run R08: RE buffer, estimate and soft-bit SRAM columns
+from west to east in four rows, logic in the central band and in the channels between the
+rows, and the user table at the west end of the band.
 
 ## Targets and results
 
-Figures come from commit `80ddfcc` and the runs named in each row; runs/index.rst has
-the table of runs.
+Figures come from run R08 (commit `2772bd3`, sign-off configuration of commit `28d3032`)
+unless a row names another run; runs/index.rst has the table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 119.04 MHz (8.4005 ns) | placed WNS +0.275 ns (ideal clock); +0.055 ns after the tree; -0.303 ns on global-route wires | R04, R05 |
-| Core clock, after ECO | 122.88 MHz (8.138 ns) | placed WNS +0.013 ns, ideal clock | R04 |
-| Utilization | 56%, 3:2 outline | 55.87%, core 2,820.96 x 1,886.22 um | R04 |
+| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS -1.812 ns, hold WNS -0.074 ns after extraction | R08 |
+| Core clock, after ECO | 122.88 MHz (8.138 ns) | no ECO revision yet | |
+| Outline | 3:2 at 56% of the area after repair | core 2,934.72 x 1,958.04 um, die 2,954.88 x 1,980.72 um, frozen | R07 area |
+| Utilization | 56% | 55.23% after routing | R08 |
 | Standard cells | about 31,000 (estimate) | 46,237 logic cells after synthesis | R04 |
 | Subframe throughput | at most 119,040 cycles | 18,903 cycles (`bench_subframe_cycles`) | `make bench`, workload |
 | Result latency | at most 4,500 cycles | 1,361 cycles (`bench_result_latency_cycles`) | `make bench`, latency |
-| Static IR drop | 3% (base held to 2.7%) | not measured yet | |
-| Sign-off | SIGNOFF PASS at both clocks | not reached | |
+| Static IR drop | 3% (base held to 2.7%) | 0.33% on `VDD`, fed at the chip's TopMetal2 crossings | R08 sign-off |
+| Power | | 40.2 mW in the workload run | R08 sign-off |
+| Sign-off | SIGNOFF PASS at both clocks | SIGNOFF FAIL: rtl, antenna, slack, clocks, electrical, record | R08 sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model and cases, the RTL of every unit, the
-testbench (twelve runs passing on the RTL and, in sign-off's gate-level check, on the
-synthesized netlist), mutants and coverage on the RTL, constraints for the `func` and `shift`
-modes, and the flow through placement with scan chains stitched, placed timing within both
-clocks and the early sign-off passing (`make ci`). Sign-off's size, structure, equivalence
-and crossing checks pass on the placed database (R06).
+testbench (twelve runs passing on the RTL and, in sign-off's gate-level check, on R08's
+routed netlist), coverage (99.5% of lines, 98.7% of branches) and mutants, constraints for
+the `func` and `shift` modes, and the flow from synthesis to GDS. RTL freeze is declared,
+with the outline above (doc/implementation.rst). A whole `signoff run` has been made on a
+routed database (R08): design, size, structure, equivalence, bench, gate-level simulation,
+coverage, mutants, crossings, placement, grid, routing, parasitics, power, IR, DRC, LVS,
+macros, faults and goals pass.
 
-Open: timing on routed wires. Run R05 built the clock trees (setup and hold met with the
-placement's wire estimate) and a global route without overflow, but routed wires break the
-hop tracker's job-list read and the RE buffer read path (WNS -0.303 ns after repair).
-Detailed routing, the GDS and a whole sign-off run have not been made, so the design is
-**not signed off**, and no layout, power or IR figure exists yet. RTL freeze and the frozen
-outline, and the ECO revision at 122.88 MHz, are still to come. The cell count is 1.5 times
-the estimate in the requirements (46,237 logic cells, inside the specification's planned
-size of 62,000 in the locked limits).
+Open, so the design is **not signed off**:
+
+- Setup at 8.4005 ns (-1.812 ns on the job-list read into `list_job`, 115 endpoints) and hold
+  on a few SRAM data inputs (-0.074 ns), slew and capacitance limits (worst on RE bank 2's
+  outputs), four register clock pins at 154.8 ps against 150 ps, one antenna ratio of 240,
+  and no `runs/signoff.csv` record yet. signoff/pending lists each with its figure.
+- The `rtl` comparison failed on R08 because synthesis merged equal registers; synthesis now
+  keeps every register, and the comparison passes on the new netlist, but no routed database
+  of that netlist has been judged yet.
+- The ECO revision at 122.88 MHz: the ECO stage (`make eco`) and its sign-off configuration
+  exist, but no ECO round has been routed to the end.
+
+The cell count is 1.5 times the estimate in the requirements (46,237 logic cells), inside the
+specification's planned size of 62,000 in the locked limits.
 
 ## Using the repository
 
@@ -61,7 +72,9 @@ platform under `$FLOW_HOME`.
 | `make cases`, `make model-check` | Regenerates the test cases from the reference model, and runs the model's self-test. |
 | `make synth`, `make place` | Runs the flow to synthesis or placement under `build/gyrfalcon_pucch/`. |
 | `make scan-check`, `make xcheck` | The scan shift simulation and the four-state reset check. |
-| `make signoff` | Rebuilds the design to GDS and runs `signoff` and the project's own checks. It has not yet been run to the end, because the routed database does not close (R05). |
+| `make signoff` | Rebuilds the design to GDS, writes the hand-off views, runs `signoff` at the base clock, power and IR at 8.138 ns, and the project's own checks (scan shift, four-state reset, floorplan and utilization on the final database, clock skew and slew). |
+| `make eco` | Runs the timing ECO rounds at 8.138 ns on the final database. |
+| `make power-sources` | Writes the IR feed points from the power grid. |
 
 `build/` is scratch. Every result is rebuilt from the committed files.
 
