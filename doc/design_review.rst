@@ -295,12 +295,12 @@ Open items
 
 The following are not covered by any run yet:
 
-- The testbench has run on the synthesized netlist from three random start states and from
-  all ones (sign-off's ``gatesim`` on ``files.synth``, all 44 runs passing), but not yet on a
-  routed netlist.
-- The SRAM clock advance of DR-12 and R-14 was measured after the clock tree in run R05
-  (0.33 to 0.64 ns), not yet on a routed layout, and the port skew of DR-14 is unmeasured.
-- ``make signoff`` has not been run, so neither IR analysis of DR-13 and R-6 exists.
+- The SRAM clock advance of DR-12 and R-14 was measured after the clock tree (R09 to R12,
+  0.46 to 0.90 ns against the 0.7 ns aim), and on routed layouts only through the read and
+  input paths in the timing reports. The port skew of DR-14 fails sign-off on R11 (0.667 ns
+  against 0.5 ns).
+- The IR drop of DR-13 and R-6 was measured on R08 at 119.04 MHz (0.33% with the chip's feed
+  points) but not yet at 122.88 MHz, because ``make signoff`` has not been run to its end.
 - Six mutants of sign-off's draw survive every run (29 of 30 modules and 15 of 20 control
   mutants are killed, above the bars). Each changes only timing or state that the ports
   cannot see within the interface's own bounds: ``dq_rd_valid`` or ``running`` left without

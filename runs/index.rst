@@ -129,3 +129,25 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      -
      - 1.321
      - ``r09_r10_two_trials.rst``
+   * - R11
+     - ``bf6d99a``, global route of ``b581134``
+     - detailed route, GDS, whole sign-off
+     - -2.175
+     - -48.56
+     -
+     - -0.096
+     - 0
+     - 0 router violations
+     - 1.336
+     - ``r11_r12_extracted_wire_model.rst``
+   * - R12
+     - ``dd4cbf3``
+     - global route (stopped)
+     - -0.267 (at the tree)
+     - -0.60
+     -
+     - +0.050 (at the tree)
+     -
+     -
+     - 1.322
+     - ``r11_r12_extracted_wire_model.rst``
