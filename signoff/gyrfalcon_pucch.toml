@@ -19,6 +19,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The workload runs clk at the signed-off period, so that -D clk_period=8.138
+# gives the power and IR drop at the ECO clock
+[power]
+workload = "test=workload +clk_period_ns=$clk_period"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

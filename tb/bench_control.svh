@@ -77,9 +77,11 @@
     end
   end
 
-  // core clock
+  // core clock: +period_ns is the design's period, and +clk_period_ns, when
+  // given, overrides it (the power workload at the ECO clock)
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("clk_period_ns=%f", clk_period_ns));
     forever begin
       #(clk_period_ns / 2.0);
       clk = ~clk;
