@@ -367,10 +367,12 @@ while {$round < $max_rounds} {
   set drc_file $out_dir/round${round}_drc.rpt
   route_round $drc_file
 
-  # Repair antennas on the rerouted nets, with a route after each pass
+  # Repair antennas on the rerouted nets, with a route after each pass, as
+  # the route stage does. Three passes without a margin left one net over
+  # the ratio in a trial round on run R11.
   set passes 0
-  while {[check_antennas] && $passes < 3} {
-    repair_antennas sg13g2_antennanp
+  while {[check_antennas] && $passes < 5} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
     route_round $drc_file
     incr passes
   }
