@@ -263,6 +263,60 @@
     wait (streams_running == 0);
     wait_for_results();
     check_counters();
+
+    // the first status copy after rst_n, with the counts settled
+    counters_after_core_reset();
+  endtask
+
+  // Hold rst_n alone until the status handshake is quiet, with the counts settled, and release it so
+  // that a pclk edge falls inside the core's cycle 2, clear of its clk edges. The status sender
+  // waits out cycles 1 and 2 idle and raises its request at the end of cycle 2. The first pclk edge
+  // after that is one period behind the edge in cycle 2, and the zeros land two edges later, so the
+  // read that captures at the third edge after the one in cycle 2 still returns the old count.
+  task automatic counters_after_core_reset();
+    logic [31:0] settled;
+    logic [31:0] early;
+    logic [31:0] late;
+    realtime     edge_in_cycle2 = 0.0;
+    bit          placed = 1'b0;
+    real         margin = 1.5;
+
+    apb_read(REG_CNT_RESULTS, settled);
+    if (settled[15:0] == 16'd0) begin
+      fail("no result counted, so the counters cannot be followed through rst_n");
+    end
+    random_phase(clk_period_ns);
+    assert_core_reset();
+    repeat (20) @(posedge pclk);
+
+    // Release half a period after a clk edge t, so that cycle 2 runs from t + 3 to t + 4 periods.
+    // Clock periods in a whole ratio can keep every pclk edge out of cycle 2, and then only the
+    // landed copy is checked.
+    for (int tries = 0; tries < 64 && !placed; tries++) begin
+      @(posedge clk);
+      edge_in_cycle2 = pclk_edge_time + pclk_period_ns *
+                    $ceil(($realtime + 3.0 * clk_period_ns + margin - pclk_edge_time) / pclk_period_ns);
+      placed = edge_in_cycle2 < $realtime + 4.0 * clk_period_ns - margin;
+    end
+    @(negedge clk);
+    release_core_reset();
+
+    // read with setup phases ending at the third and fifth pclk edges after it
+    #(edge_in_cycle2 + 2.5 * pclk_period_ns - $realtime);
+    apb_read(REG_CNT_RESULTS, early);
+    apb_read(REG_CNT_RESULTS, late);
+    if (!placed) begin
+      note("no pclk edge falls inside core cycle 2 at these clock periods");
+    end else if (early[15:0] !== settled[15:0]) begin
+      fail($sformatf("CNT_RESULTS %0d after rst_n alone, read before the first status copy lands, %0d expected",
+                     early[15:0], settled[15:0]));
+    end
+    if (late[15:0] !== 16'd0) begin
+      fail($sformatf("CNT_RESULTS %0d after rst_n alone, read after the first status copy landed, 0 expected",
+                     late[15:0]));
+    end
+    note($sformatf("CNT_RESULTS %0d, then %0d, in the first status copy after rst_n alone", early[15:0], late[15:0]));
+    wait_config_loaded();
   endtask
 
   task automatic run_reset_both();
@@ -361,8 +415,43 @@
     wait_config_loaded();
   endtask
 
+  // Pulse presetn alone with the core loaded and its counts settled, then read STATUS with the setup
+  // phase in the given cycle after the pclk domain leaves reset, and CNT_RESULTS two cycles later.
+  // CORE_LOADED comes back through the two-flop synchronizer that presetn cleared, so it reads 0
+  // up to cycle 2 although the core kept its copy. The status sender restarts while presetn holds
+  // the receiver, so its request is already waiting. The synchronized request is high from cycle 3,
+  // the receiver loads at the end of cycle 3, and the counters read 0 up to cycle 3.
+  task automatic readback_after_apb_reset(input int first_cycle, input logic [15:0] results);
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [1:0]  status_expected = {first_cycle >= 3, 1'b1};
+    logic [15:0] count_expected  = first_cycle + 2 >= 4 ? results : 16'd0;
+
+    random_phase(pclk_period_ns);
+    assert_apb_reset();
+    release_apb_reset();
+
+    // presetn takes two edges through its synchronizer, and cycle 1 ends at the third
+    repeat (first_cycle + 1) @(posedge pclk);
+    @(negedge pclk);
+    apb_read(REG_STATUS, status);
+    apb_read(REG_CNT_RESULTS, count);
+    if (status[1:0] !== status_expected) begin
+      fail($sformatf("STATUS %08h read in cycle %0d after presetn alone, COPY_BUSY %b and CORE_LOADED %b expected",
+                     status, first_cycle, status_expected[STATUS_BUSY], status_expected[STATUS_LOADED]));
+    end
+    if (count[15:0] !== count_expected) begin
+      fail($sformatf("CNT_RESULTS %0d read in cycle %0d after presetn alone, %0d expected",
+                     count[15:0], first_cycle + 2, count_expected));
+    end
+    note($sformatf("STATUS %0h in cycle %0d and CNT_RESULTS %0d in cycle %0d after presetn alone",
+                   status[1:0], first_cycle, count[15:0], first_cycle + 2));
+    wait_config_loaded();
+  endtask
+
   task automatic run_reset_apb();
-    bit under_traffic;
+    bit          under_traffic;
+    logic [31:0] results;
 
     cycle_limit = 600_000;
     power_up();
@@ -395,6 +484,15 @@
     wait (streams_running == 0);
     wait_for_results();
     check_counters();
+
+    // STATUS and a counter in the first cycles after presetn, with the counts settled
+    apb_read(REG_CNT_RESULTS, results);
+    if (results[15:0] == 16'd0) begin
+      fail("no result counted, so the counters cannot be followed through presetn");
+    end
+    for (int first_cycle = 1; first_cycle <= 4; first_cycle++) begin
+      readback_after_apb_reset(first_cycle, results[15:0]);
+    end
   endtask
 
   task automatic run_apb();
