@@ -299,14 +299,15 @@ The following are not covered by any run yet:
   0.46 to 0.90 ns against the 0.7 ns aim), and on routed layouts only through the read and
   input paths in the timing reports. The port skew of DR-14 fails sign-off on R11 (0.667 ns
   against 0.5 ns).
-- The IR drop of DR-13 and R-6 was measured on R08 at 119.04 MHz (0.33% with the chip's feed
-  points) but not yet at 122.88 MHz, because ``make signoff`` has not been run to its end.
-- Six mutants of sign-off's draw survive every run (29 of 30 modules and 15 of 20 control
-  mutants are killed, above the bars). Each changes only timing or state that the ports
-  cannot see within the interface's own bounds: ``dq_rd_valid`` or ``running`` left without
-  reset (read or used only after a restart), the rotation stored one cycle later (still
-  before any subframe descriptor can use it), the status copy started one ``clk`` cycle
-  earlier or landed one ``pclk`` cycle later (within the specified staleness), and
-  ``CORE_LOADED`` rising one ``pclk`` cycle earlier after ``presetn`` alone (still a true
-  report). No check that the interface supports can tell them from the design.
+- The IR drop of DR-13 and R-6 at 122.88 MHz was measured on R11's final database (0.63% on
+  ``VDD`` with the chip's feed points, 42.8 mW), not yet on a database that meets timing.
+- Three mutants of sign-off's draw survive every run (29 of 30 over all modules and 18 of 20
+  control mutants are caught, above the bars): ``dq_rd_valid`` or ``running`` left without
+  reset, and the rotation stored one cycle later. Each was simulated beside the design in all
+  twelve runs from three starts, and ``rm_decoder`` and ``hop_tracker`` alone for 2 million
+  random cycles with random resets, and no output differed. That is simulation, not a proof.
+  Three former survivors (the status copy started one ``clk`` cycle earlier, landed one
+  ``pclk`` cycle later, and ``CORE_LOADED`` rising early after ``presetn`` alone, which
+  reported a copy that had not yet landed) fail the readback checks of ``reset_apb`` and
+  ``reset_core``.
 - R-10 and R-11 can only be closed by the chip team's own analysis.

@@ -176,7 +176,11 @@ and no result is pending, or accept that one subframe may use both values.
 
 Status counters cross back the same way, in a loop that never stops. A read can be up to 12
 ``pclk`` plus 9 ``clk`` cycles old. After ``presetn`` the counter registers read 0 until the
-first status copy arrives, at most 8 ``pclk`` plus 9 ``clk`` cycles later.
+first status copy arrives, at most 8 ``pclk`` plus 9 ``clk`` cycles later. In the design,
+after ``presetn`` alone ``CORE_LOADED`` reads 0 up to the second ``pclk`` cycle after the
+domain leaves reset and the counters read 0 up to the third, and after ``rst_n`` the first
+status copy is requested at the end of the core's second cycle. The testbench checks these
+cycles.
 
 RE stream
 ---------

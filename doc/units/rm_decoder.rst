@@ -5,7 +5,7 @@ The decoder takes one decode queue slot at a time, copies its 48 soft bits into 
 registers and frees the slot. It then decodes the PUCCH format 3 payload of 1 to 22 bits,
 coded as in 3GPP TS 36.212, 5.2.3.1, by a maximum-likelihood search over every information
 word, and hands one result to ``result_out``. The search runs fast Hadamard transforms over the
-mask hypotheses in ``MASK_ENGINES`` engines (4 in the design, 3 to 8 accepted). Every
+mask hypotheses in ``MASK_ENGINES`` engines (3 in the design, 3 to 8 accepted). Every
 arithmetic step is exact. No stage rounds or saturates, because each width holds the full
 range of its values. The decision therefore does not depend on ``MASK_ENGINES``, and you can
 model the unit from this section alone.
