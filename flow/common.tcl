@@ -48,7 +48,45 @@ proc corner_wire_models {rc_file} {
     dict for {via ohms} $cut_ohms {
       set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
     }
+    lassign [clock_wire_rc $rc_file] ohms cap
+    set_wire_rc -corner $corner -clock -resistance $ohms -capacitance [expr {$cap * $scale}]
   }
+}
+
+# The clock wire model: the mean of the clock layers' resistance and
+# capacitance per um in the kit's model. The platform's own clock model
+# (2.49 ohm/um) is that of the lower layers, so that in run R11 the tree
+# was balanced to 0.63 ns of skew on its estimate and showed 1.67 ns on the
+# global route, where clock nets ran partly on Metal4 and Metal5 (0.65
+# ohm/um) and partly detoured on Metal2 and Metal3. The clock nets are
+# routed on Metal4 and Metal5 only, and the tree is built for them.
+proc clock_wire_rc {rc_file} {
+  global clock_layers
+  set handle [open $rc_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set names {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend names [$layer getName]
+    }
+  }
+  lassign [split $clock_layers -] bottom top
+  set range [lrange $names [lsearch $names $bottom] [lsearch $names $top]]
+  set total_ohms 0.0
+  set total_cap 0.0
+  set count 0
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms cap] && $layer in $range} {
+      set total_ohms [expr {$total_ohms + $ohms}]
+      set total_cap [expr {$total_cap + $cap}]
+      incr count
+    }
+  }
+  if {$count != [llength $range] || $count == 0} {
+    error "flow: $rc_file lacks a model for some of the clock layers $clock_layers"
+  }
+  list [expr {$total_ohms / $count}] [expr {$total_cap / $count}]
 }
 
 # Read every constraint file of the functional mode, and fail on a name
@@ -160,4 +198,10 @@ proc adopt_fenced_cells {} {
 proc legalize {} {
   adopt_fenced_cells
   detailed_placement
+}
+
+# Repair slew, load, fanout and long wires with the flow's margins
+proc repair_drv {} {
+  global max_wire_length drv_margin
+  repair_design -max_wire_length $max_wire_length -slew_margin $drv_margin -cap_margin $drv_margin
 }

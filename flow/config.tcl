@@ -128,7 +128,7 @@ set topmetal1_strap {width 5.0 pitch 100.8 offset 25.2}
 
 # routing layers
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
 set top_signal_layer Metal5
 set forbidden_layer TopMetal2
 # One reserve for placement and global routing, so that the placer's
@@ -138,8 +138,13 @@ set forbidden_layer TopMetal2
 set layer_adjustment {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.0}
 set track_pitch {x 0.48 y 0.42}
 
-# placement
-set place_density 0.60
+# Placement density. The placer's routability mode stops after its first
+# round because of the strip's fence (GPL-0053), so the density alone
+# decides how much room the list-read logic of hop_tracker gets. At 0.60 its
+# global route overflowed (run R13) or detoured a 320 um net to 0.5 pF (run
+# R16). A site of padding at legalization crashed the detailed placer in the
+# fence (run R17).
+set place_density 0.52
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 set worst_paths 200
 
@@ -151,4 +156,20 @@ set scan_out_buffer {sg13g2_buf_2 A X}
 # repair margins after the clock tree
 set setup_margin 0.05
 set hold_margin 0.05
+
+# Setup margin of the repair on global-route wires. Detailed routing and
+# extraction took run R11 from -0.807 ns there to -2.175 ns, most of it on
+# long nets behind small drivers that the global route had put at a third
+# to a half of their extracted load.
+set grt_setup_margin 0.2
+
+# Electrical repair: a buffer at least every max_wire_length of wire, and
+# slew and load kept this share under the Liberty limits. Run R11's
+# extraction put a clock gate's enable at 0.415 pF (slew 5.3 ns against
+# 2.5) and an SRAM output at 259 fF (limit 64 fF) on nets that the global
+# route's estimate had passed, 760 um and 270 um long. At 300 um (run R13)
+# placement added 6,974 buffers on 4,297 nets, and the global route of the
+# crowded band no longer converged.
+set max_wire_length 600
+set drv_margin 20
 

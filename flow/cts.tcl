@@ -104,6 +104,7 @@ set sram_advance 0.7
 set sram_tolerance 0.1
 set sram_spacing 250.0
 set sram_clock_buffer sg13g2_buf_8
+set sram_read_lead 0.3
 
 # A point outside every macro and its halo, moved across the macro's nearer
 # horizontal edge
@@ -193,6 +194,31 @@ foreach clock_pin $sram_clock_pins {
     error "cts: no register launches into [$clock_pin getName]"
   }
   set flop_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # The read-data registers may sit behind a clock gate and be clocked well
+  # before the input registers (0.78 ns in RE bank 2 of run R11, whose read
+  # path then missed by 1.28 ns). The pin is then aimed at least
+  # sram_read_lead ahead of their mean arrival instead, which only widens the
+  # advance over the input registers.
+  set read_arrivals {}
+  set outputs [get_pins -quiet [$macro getName]/${port}_DOUT*]
+  if {[llength $outputs]} {
+    foreach end [get_fanout -from $outputs -flat -endpoints_only] {
+      set iterm [sta::sta_to_db_pin $end]
+      if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set read_clock [[$iterm getInst] findITerm CLK]
+      if {$read_clock eq "NULL" || [$read_clock getNet] eq "NULL"} {
+        continue
+      }
+      lappend read_arrivals [clock_arrival $read_clock]
+    }
+  }
+  if {[llength $read_arrivals]} {
+    set read_arrival [expr {[tcl::mathop::+ {*}$read_arrivals] / [llength $read_arrivals]}]
+    set flop_arrival [expr {min($flop_arrival, $read_arrival - $sram_read_lead + $sram_advance)}]
+  }
 
   # List the nets above the leaf that clocks most of them, up to the port,
   # keeping only those above the last clock gate
@@ -393,7 +419,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing "clock tree before repair" $out_dir/tree.rpt
 
-# Repair setup, then hold with margin at both corners
+# Repair slew, load and long wires, then setup, then hold with margin at
+# both corners
+repair_drv
 set hold_cells [repair_setup_and_hold 0]
 puts "cts: $hold_cells hold cells"
 

@@ -56,8 +56,8 @@ report_stage_timing "global route before repair" $out_dir/before_repair.rpt
 
 # Repair on routed wires, legalize, and reroute the nets that changed
 global_route -start_incremental
-repair_design
-set hold_cells [repair_setup_and_hold 1]
+repair_drv
+set hold_cells [repair_setup_and_hold 1 $grt_setup_margin]
 puts "grt: $hold_cells hold cells"
 legalize
 file delete $out_dir/congestion_repair.rpt

@@ -82,7 +82,7 @@ move_to_macro_pins
 # repaired to the ECO clock, so that the ECO rounds start close to it.
 estimate_parasitics -placement
 report_stage_timing "global placement" $out_dir/global.rpt
-repair_design
+repair_drv
 set eco_margin [expr {$::clk_period - $eco_period}]
 repair_timing -setup -setup_margin $eco_margin -repair_tns 100
 legalize

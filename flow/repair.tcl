@@ -22,8 +22,12 @@ proc rebuffer_chains {} {
 # remove_buffers crashes the router, so the chains then stay. Buffering is
 # still needed there, because routed wires put long nets behind small
 # drivers (a clock gate's enable on 0.15 pF in run R08).
-proc repair_setup_and_hold {routed} {
-  global setup_margin hold_margin
+proc repair_setup_and_hold {routed {margin ""}} {
+  global hold_margin
+  set setup_margin $margin
+  if {$setup_margin eq ""} {
+    set setup_margin $::setup_margin
+  }
   set block [ord::get_db_block]
   if {$routed} {
     # Rebuffering on global routes can stop with RSZ-0074 (a route that

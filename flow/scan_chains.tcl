@@ -97,6 +97,47 @@ proc by_y {a b} {
   expr {[key_y $a] - [key_y $b]}
 }
 
+# Whether a flip-flop's reset pin is driven by logic rather than a tie cell
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+# End a chain on a flip-flop with a reset, so that its scan output is known
+# once the reset has acted (the four-state reset check saw scan_out[7]
+# unknown after reset on run R11, whose pclk chain ended on a configuration
+# register without one). The nearest such flip-flop from the end moves
+# there, unless it is a synchronizer stage, which keeps its place.
+proc end_on_reset_flop {links} {
+  global followers
+  if {[has_reset [lindex $links end]]} {
+    return $links
+  }
+  set second_stages [lmap follower [dict values $followers] {$follower getName}]
+  for {set index [expr {[llength $links] - 2}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $links $index]
+    if {[dict exists $followers [$inst getName]] || [$inst getName] in $second_stages} {
+      continue
+    }
+    if {[has_reset $inst]} {
+      puts "scan: [$inst getName] moved to the end of its chain, which has a reset"
+      return [concat [lreplace $links $index $index] [list $inst]]
+    }
+  }
+  error "scan: no flip-flop with a reset to end a chain on"
+}
+
 set block [ord::get_db_block]
 
 # Group the scan flip-flops by clock
@@ -202,7 +243,7 @@ dict for {port count} $scan_clocks {
         lappend links [dict get $followers [$inst getName]]
       }
     }
-    lappend chains $links
+    lappend chains [end_on_reset_flop $links]
     incr chain
   }
 }

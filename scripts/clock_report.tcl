@@ -87,6 +87,7 @@ foreach lef $macro_lefs {
 }
 read_db $database
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -resistance [lindex [clock_wire_rc $platform_dir/setRC.tcl] 0] -capacitance [lindex [clock_wire_rc $platform_dir/setRC.tcl] 1]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
