@@ -151,7 +151,8 @@ proc next_scan_link {net depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
       set found [next_scan_link [[$inst findITerm X] getNet] [expr {$depth - 1}]]
       if {$found ne ""} {
         return $found
@@ -236,13 +237,36 @@ foreach net [$block getNets] {
     }
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+  }
+}
+
+# Read the signal wires' layers from the DEF that the final stage writes
+# beside its database, since the database's wires give no shape list here
+if {[info exists routed]} {
+  set def_file [file rootname $odb].def
+  if {![file exists $def_file]} {
+    verdict signal_wires 0 "the layout is routed but $def_file, which holds its wires, is missing"
+  } else {
+    set high_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        lappend high_layers [$layer getName]
+      }
+    }
+    set handle [open $def_file]
+    set in_nets 0
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^NETS\s} $line]} {
+        set in_nets 1
+      } elseif {[regexp {^END NETS} $line]} {
+        break
+      } elseif {$in_nets && [regexp {(ROUTED|NEW)\s+(\S+)} $line -> kind layer] && $layer in $high_layers} {
         incr high_signals
       }
     }
+    close $handle
   }
 }
 foreach bterm [$block getBTerms] {
@@ -257,7 +281,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict signal_wires [expr {$high_signals == 0}] "$high_signals signal shapes above $top_signal_layer"
+if {![info exists def_file] || [file exists $def_file]} {
+  verdict signal_wires [expr {$high_signals == 0}] "$high_signals signal shapes above $top_signal_layer"
+}
 verdict top_metal2 [expr {$forbidden_shapes == 0}] "$forbidden_shapes shapes on $forbidden_layer"
 
 puts "check: $failures failed, $skipped skipped"
