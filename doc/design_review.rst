@@ -295,10 +295,10 @@ Open items
 
 The following are not covered by any run yet:
 
-- The SRAM clock advance of DR-12 and R-14 was measured after the clock tree (R09 to R12,
-  0.46 to 0.90 ns against the 0.7 ns aim), and on routed layouts only through the read and
-  input paths in the timing reports. The port skew of DR-14 fails sign-off on R11 (0.667 ns
-  against 0.5 ns).
+- The SRAM clock advance of DR-12 and R-14 is set at the clock tree and measured again on the
+  extracted layout by ``make signoff``'s clock report. On R17 it fell from 0.7 ns at the tree
+  to 0.05 ns at RE bank 3, whose data inputs then miss hold by 0.365 ns at the slow corner.
+  The port skew of DR-14 passes on R17 (0.347 ns against 0.5 ns; R11 missed with 0.667 ns).
 - The IR drop of DR-13 and R-6 at 122.88 MHz was measured on R11's final database (0.63% on
   ``VDD`` with the chip's feed points, 42.8 mW), not yet on a database that meets timing.
 - Three mutants of sign-off's draw survive every run (29 of 30 over all modules and 18 of 20

@@ -228,7 +228,10 @@ clock arrives 0.5 ns ahead of the registers at the slow corner, within 0.1 ns. A
 branch is built the advance is measured again, and a branch that misses is moved a level up or
 down, in two rounds at most. ``cts/hang.rpt`` lists the level, the buffers and the advance of
 every pin. The read-data registers of each wrapper are clocked through the wrapper's own clock
-gate, which delays them further and adds to the read path's margin.
+gate. That gate can put them well ahead of the input registers (0.78 ns for RE bank 2 in run
+R11, whose read path then missed by 1.28 ns), so the pin is aimed at least 0.3 ns ahead of the
+read-data registers' mean arrival as well, which only widens the advance over the input
+registers.
 
 The amount needed follows from the kit's slow-corner tables at 0.1 ns slews. The address and
 data inputs need 0.85 and 0.99 ns of hold. A wrapper flop (``sg13g2_sdfrbp_1``) launches after
@@ -377,10 +380,25 @@ same scaling and cut resistances (``corner_wire_models`` in ``flow/common.tcl``)
 platform's model alone, run R08 met -0.490 ns on global-route wires and missed by 1.812 ns
 once extracted.
 
+Clock nets are routed on Metal4 and Metal5 only, and the tree is built with the mean of those
+layers' resistance and capacitance (0.66 ohm/um and 0.126 fF/um) in place of the platform's
+clock model of 2.49 ohm/um. With the platform's model, run R11's tree was balanced to 0.63 ns
+of skew and spread to 1.67 ns on its global route, where the clock nets ran partly on the upper
+layers. Run R17 built its tree to 0.52 ns and kept 0.84 ns once extracted.
+
 Repair on global-route wires may add buffers. When rebuffering stops with RSZ-0074, which
 happens where a global route reaches fewer pins than its net has, the repair goes on by
-resizing alone. Clock leaves whose registers see more than 0.13 ns of slew on global-route
-wires are split again at that stage.
+resizing alone. The electrical repair of every stage keeps slew and load 20% under the
+Liberty limits and puts a buffer at least every 600 um, and setup on global-route wires is
+repaired with a margin of 0.2 ns. Both answer run R11, whose extraction put a 760 um clock
+gate enable at 0.415 pF and an SRAM output at 196 fF on nets that the global route had passed.
+A buffer every 300 um (run R13) added 6,974 buffers at placement, and the band's global route
+no longer converged.
+
+The placement density is 0.52. The placer's routability mode stops after its first round,
+because the strip's fence is full by its own count (GPL-0053), so the density alone decides
+how much room the list read of ``hop_tracker`` gets. At 0.60 the global route overflowed there
+or detoured nets by up to eight times their length (runs R13 to R16).
 
 SRAM read paths
 ~~~~~~~~~~~~~~~
@@ -483,7 +501,9 @@ crosses a clock. Each chain runs from west to east, from ``scan_in`` to a buffer
 their group's centre, so that they follow each other on a chain. Gated branches of the tree
 can differ by more than a branch's own skew, and a chain that changes branch at every
 flip-flop needs a hold delay at every change (run R05). The second stage of every synchronizer is stitched right behind its first stage,
-so a first stage never ends a chain. In shift mode ``scan_mode`` and
+so a first stage never ends a chain. Each chain ends on a flip-flop with a reset, so that
+``scan_out`` is known once the reset has acted. The nearest such flip-flop from the chain's end
+moves there (run R11's ``pclk`` chain ended on a configuration register without one). In shift mode ``scan_mode`` and
 ``scan_en`` are 1, the reset synchronizers are bypassed, and every clock gate is open through its
 test enable, so each chain shifts on its own clock at 25 MHz.
 

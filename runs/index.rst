@@ -151,3 +151,69 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      -
      - 1.322
      - ``r11_r12_extracted_wire_model.rst``
+   * - R13
+     - ``ca63373`` + repair at 300 um, clocks on Metal2-Metal5, density 0.60
+     - global route (stopped)
+     - -0.285 (at the tree)
+     - -2.73
+     -
+     - +0.051 (at the tree)
+     - 73,094 (probe)
+     -
+     - 1.444
+     - ``r13_r16_long_wires_clock_layers_and_the_list_read.rst``
+   * - R14
+     - R13's placement, clocks on Metal4-Metal5
+     - global route (stopped)
+     - -0.148 (at the tree)
+     - -0.65
+     -
+     - +0.051 (at the tree)
+     -
+     -
+     - 1.441
+     - ``r13_r16_long_wires_clock_layers_and_the_list_read.rst``
+   * - R15
+     - ``ca63373`` + flow of ``010c395`` at density 0.60
+     - global route (stopped)
+     - -14.069 (before repair)
+     - -815.79
+     -
+     - -2.646
+     - 0
+     -
+     - 1.349
+     - ``r13_r16_long_wires_clock_layers_and_the_list_read.rst``
+   * - R16
+     - R15's tree, smaller reserve
+     - global route
+     - -5.886
+     - -23.62
+     -
+     - -0.723
+     - 0
+     -
+     - 1.413
+     - ``r13_r16_long_wires_clock_layers_and_the_list_read.rst``
+   * - R17
+     - ``010c395``
+     - detailed route, GDS, whole sign-off
+     - -0.740
+     - -18.11
+     -
+     - -0.365
+     - 0
+     - 0 router violations
+     - 1.407
+     - ``r13_r16_long_wires_clock_layers_and_the_list_read.rst``
+   * - R18
+     - R17's tree, smaller reserve
+     - detailed route (stopped)
+     - -0.416 (global route)
+     - -8.13
+     -
+     - +0.045 (global route)
+     - 0
+     - 1,846 after 3 passes
+     - 1.405
+     - ``r13_r16_long_wires_clock_layers_and_the_list_read.rst``
