@@ -8,61 +8,62 @@ of up to 22 bits. Results leave on a second AXI4-Stream, jobs arrive as 64-bit d
 configuration is over APB on its own clock. The base revision targets 119.04 MHz, and a timing
 ECO on the routed database raises it to 122.88 MHz.
 
-![Routed block, run R11](runs/r11_final.png)
+![Routed block, run R17](runs/r17_final.png)
 
-The picture is the routed layout of run R11: RE buffer, estimate and soft-bit SRAM columns
+The picture is the routed layout of run R17: RE buffer, estimate and soft-bit SRAM columns
 from west to east in four rows, logic in the central band and the wrappers of the outer banks
 in the channels between the rows, and the user table at the west end of the band.
 
 ## Targets and results
 
-Figures come from run R11 and its whole sign-off run (runs/r11_r12_extracted_wire_model.rst,
-runs/signoff.csv), whose flow is that of commit `b581134` except its synthesis, which predates
-commit `dd4cbf3`. runs/index.rst has the table of runs.
+Figures come from run R17 and its whole sign-off run (runs/r13_r16_long_wires_clock_layers_and_the_list_read.rst,
+runs/signoff.csv), whose flow is that of commit `010c395`. The sign-off run was made from commit `14c2467`, with the specification lock compared. runs/index.rst has the table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS -2.175 ns (63 endpoints), hold WNS -0.073 ns after extraction | R11 |
+| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS -0.740 ns (56 endpoints), hold WNS -0.365 ns at the slow corner | R17 |
 | Core clock, after ECO | 122.88 MHz (8.138 ns) | no ECO revision yet | |
 | Outline | 3:2 at 56% of the area after repair | core 2,934.72 x 1,958.04 um, die 2,954.88 x 1,980.72 um, frozen | R07 area |
-| Utilization | 56% | 55.52% after routing | R11 |
-| Standard cells | about 31,000 (estimate) | 46,237 logic cells after synthesis | R04 |
+| Utilization | 56% | 56.75% after routing | R17 |
+| Standard cells | about 31,000 (estimate) | 49,335 cells after synthesis, 70,259 after routing | R17 |
 | Subframe throughput | at most 119,040 cycles | 18,903 cycles (`bench_subframe_cycles`) | `make bench`, workload |
 | Result latency | at most 4,500 cycles | 1,361 cycles (`bench_result_latency_cycles`) | `make bench`, latency |
-| Static IR drop | 3% (base held to 2.7%) | 0.61% on `VDD`, 0.17% on `VSS`, fed at the chip's TopMetal2 crossings | R11 sign-off |
-| Power | | 41.5 mW in the workload run (typical corner) | R11 sign-off |
-| Sign-off | SIGNOFF PASS at both clocks | SIGNOFF FAIL: rtl, slack, clocks, electrical; 26 checks pass | R11 sign-off |
+| Static IR drop | 3% (base held to 2.7%) | 0.09% on `VDD`, 0.12% on `VSS`, fed at the chip's TopMetal2 crossings | R17 sign-off |
+| Static IR drop at 122.88 MHz | 3% | 0.09% on `VDD`, 0.12% on `VSS` (44.5 mW) | R17, `--only power,ir -D clk_period=8.138` |
+| Power | | 43.2 mW in the workload run (typical corner) | R17 sign-off |
+| Sign-off | SIGNOFF PASS at both clocks | SIGNOFF FAIL: open slack, clocks, electrical; `rtl` failed only on a stale pending row, since removed; 26 checks pass | R17 sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model and cases, the RTL of every unit, the
-testbench (twelve runs passing on the RTL and, in sign-off's gate-level check, on R11's
-routed netlist), coverage (99.5% of lines, 98.7% of branches) and mutants, constraints for
-the `func` and `shift` modes, and the flow from synthesis to GDS. RTL freeze is declared,
-with the outline above (doc/implementation.rst). Whole `signoff run`s have been made on two
-routed databases (R08 and R11). On R11 lock, design, size, structure, equivalence, bench,
-gate-level simulation, coverage, mutants, crossings, placement, macros, grid, routing,
-antenna, parasitics, corners, power, IR, DRC, LVS, constraints, exceptions, SDC, faults and
-goals pass, and the scan shift simulation passes on its final netlist. That run started
-before signoff/pending existed, so its verdict is FAIL rather than OPEN.
+testbench (twelve runs passing on the RTL and, in sign-off's gate-level check, on R17's
+routed netlist), coverage and mutants, constraints for the `func` and `shift` modes, and the
+flow from synthesis to GDS. RTL freeze is declared, with the outline above
+(doc/implementation.rst). On R17 lock, design, size, bench, gate-level simulation, coverage, mutants,
+equivalence, structure, crossings, placement, macros, grid, routing, antenna, parasitics,
+corners, power, IR, DRC, LVS, constraints, exceptions, SDC, faults and goals pass, and the
+register-by-register comparison with the RTL (`rtl`) passes now that synthesis keeps every
+register. That run read the pending list of R11, whose `rtl` row no longer had a miss under it,
+so its verdict is FAIL rather than OPEN. The project's own checks pass on R17's
+final database: the scan shift simulation through all eight chains, the four-state reset
+check, and the floorplan, utilization, layer and chain checks.
 
 Open, so the design is **not signed off** (signoff/pending has each item with its figure):
 
-- Setup at 8.4005 ns: -2.175 ns on a job-list entry gate's enable, which a small gate drives
-  over 0.415 pF, then the list read, the RE bank 2 read and RE ingest paths (63 endpoints).
-  Hold misses of up to 0.073 ns on scan and SRAM data inputs.
-- Slew and capacitance limits (worst the same enable and RE bank 2's read-data registers),
-  and four port registers of RE bank 3's wrapper up to 0.667 ns from the mean clock arrival.
-- `rtl`: R11's synthesis merged equal registers. Synthesis now keeps every register and the
-  comparison passes on that netlist, but its run (R12) was stopped in global routing.
-- The four-state reset check on R11's final netlist sees `scan_out[7]` unknown after reset.
-- `make signoff`'s power and IR at 8.138 ns stop, because the workload run does not yet
-  take the ECO period, so the drop at 122.88 MHz is not measured.
+- Setup at 8.4005 ns: -0.740 ns on 56 endpoints, worst from the channel estimator's
+  feed counter into the 12-point transform's front registers, where a small gate drives
+  0.101 pF. Hold: -0.365 ns at the slow corner on RE bank 3's data inputs, whose SRAM clock
+  arrives only 0.05 ns ahead of its input registers once extracted (0.7 ns at the tree).
+- Slew at RE bank 2's read-enable and address pins (1.25 ns against 0.595 ns at the slow
+  corner) and load on three of its outputs (76 fF against 64 fF).
+- Clock-pin slew at the typical corner: 173 ps against 150 ps on 7 hop_tracker registers.
 - The ECO revision at 122.88 MHz: the ECO stage (`make eco`) and its sign-off configuration
-  exist, but no ECO round has been routed to the end.
+  exist, but no ECO round has been routed and signed off.
+- Three of sign-off's drawn mutants survive every run. Side-by-side simulation shows no
+  output difference for any of them, which is not a proof (doc/design_review.rst).
 
-The cell count is 1.5 times the estimate in the requirements (46,237 logic cells), inside the
-specification's planned size of 62,000 in the locked limits.
+The cell count is 1.6 times the estimate in the requirements, inside the specification's
+planned size of 62,000 in the locked limits.
 
 ## Using the repository
 
