@@ -44,7 +44,9 @@ equivalence, structure, crossings, placement, macros, grid, routing, antenna, pa
 corners, power, IR, DRC, LVS, constraints, exceptions, SDC, faults and goals pass, and the
 register-by-register comparison with the RTL (`rtl`) passes now that synthesis keeps every
 register. That run read the pending list of R11, whose `rtl` row no longer had a miss under it,
-so its verdict is FAIL rather than OPEN. The project's own checks pass on R17's
+so its verdict is FAIL rather than OPEN. A run of `rtl`, `slack`, `clocks` and `electrical`
+alone with the current pending list, on the same database, passes `rtl` and leaves the other
+three open. The project's own checks pass on R17's
 final database: the scan shift simulation through all eight chains, the four-state reset
 check, and the floorplan, utilization, layer and chain checks.
 
