@@ -122,3 +122,23 @@ RE bank 3's ``A_DIN[35]``: the SRAM clock, aimed 0.7 ns ahead of its input regis
 tree stage, arrives only 0.05 ns ahead of them once extracted, against the macro's hold time
 of 0.94 ns. The clock pins of the registers see up to 0.173 ns at the typical corner, where
 sign-off allows 0.150 ns.
+
+Trial ECO round on R17
+----------------------
+
+``flow/eco.tcl`` was run on R17's final database at 8.138 ns (4 threads, at most two rounds),
+as a trial of the stage and not as a revision. It started from setup -1.002 ns (TNS -37.64 ns)
+and hold -0.365 ns at the slow corner, repaired setup by resizing after rebuffering stopped
+(RSZ-0074), legalized 157 cells with at most 10 um of displacement, and then stopped in the
+incremental global route:
+
+::
+
+   eco: 717 changed nets, 0 of them still had wires
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Error: eco.tcl, 409 eco: incremental global route failed: GRT-0116
+
+The stage wrote ``eco_failed.odb``, and no ECO round was routed or signed off. The overflow's
+place was not read. A trial on R11's database in the same session routed its round with no
+router violations and stopped on one antenna violation, which the stage's antenna repair now
+handles as the route stage does.

@@ -60,7 +60,9 @@ Open, so the design is **not signed off** (signoff/pending has each item with it
   corner) and load on three of its outputs (76 fF against 64 fF).
 - Clock-pin slew at the typical corner: 173 ps against 150 ps on 7 hop_tracker registers.
 - The ECO revision at 122.88 MHz: the ECO stage (`make eco`) and its sign-off configuration
-  exist, but no ECO round has been routed and signed off.
+  exist, but no ECO round has been routed and signed off. A trial on R17 (-1.002 ns at
+  8.138 ns) stopped in its incremental global route with congestion (GRT-0116), whose place
+  was not read.
 - Three of sign-off's drawn mutants survive every run. Side-by-side simulation shows no
   output difference for any of them, which is not a proof (doc/design_review.rst).
 
