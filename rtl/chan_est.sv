@@ -481,8 +481,8 @@ module chan_est
   );
 
   // Word k is read so that it sits in rx_data while estimate k leaves dft12, 4 cycles after its
-  // request. The reads of one antenna reach the banks from one cycle before the last point of
-  // its forward transform, one every 2 cycles.
+  // request. The reads of one antenna reach the banks one every 2 cycles, from the cycle in which
+  // the last point of its forward transform is presented to dft12.
   logic       store_read;
   logic [4:0] store_count;
   logic       store_running;
@@ -495,7 +495,7 @@ module chan_est
     if (!rst_n) begin
       store_running <= 1'b0;
       store_count   <= 5'd0;
-    end else if (phase == FEED && feed_step == 4'd9) begin
+    end else if (phase == FEED && feed_step == 4'd10) begin
       store_running <= 1'b1;
       store_count   <= 5'd0;
     end else if (store_running) begin

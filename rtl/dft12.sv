@@ -24,20 +24,64 @@ module dft12 (
     endcase
   endfunction
 
+  // Register every input before the column adders. The clients' point selection and the shared
+  // input multiplexer ahead of the turn and add missed the clock on routed wires.
+  logic               point_valid;
+  logic               point_inverse;
+  logic               point_window;
+  logic [3:0]         point_first;
+  logic [1:0]         point_turn;
+  logic signed [17:0] point_re;
+  logic signed [17:0] point_im;
+  logic               point_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_valid <= 1'b0;
+    end else begin
+      point_valid <= in_valid;
+    end
+  end
+
+  clock_gate u_point_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .test_en (test_en),
+    .gclk    (point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_inverse <= 1'b0;
+      point_window  <= 1'b0;
+      point_first   <= 4'd0;
+      point_turn    <= 2'd0;
+      point_re      <= '0;
+      point_im      <= '0;
+    end else begin
+      point_inverse <= in_inverse;
+      point_window  <= in_window;
+      point_first   <= in_first;
+      point_turn    <= in_turn;
+      point_re      <= in_re;
+      point_im      <= in_im;
+    end
+  end
+
   // input position
   logic [1:0] row;
   logic [1:0] column;
   logic       row_start;
   logic       last_point;
 
-  assign row_start  = in_valid & (column == 2'd0) & (row != 2'd0);
-  assign last_point = in_valid & (column == 2'd3) & (row == 2'd2);
+  assign row_start  = point_valid & (column == 2'd0) & (row != 2'd0);
+  assign last_point = point_valid & (column == 2'd3) & (row == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row    <= 2'd0;
       column <= 2'd0;
-    end else if (in_valid) begin
+    end else if (point_valid) begin
       column <= column + 2'd1;
       if (column == 2'd3) begin
         row <= (row == 2'd2) ? 2'd0 : row + 2'd1;
@@ -45,7 +89,7 @@ module dft12 (
     end
   end
 
-  // turn the point by j^in_turn and t^(column*k2), then add it into column k2 of the front row
+  // turn the point by j^point_turn and t^(column*k2), then add it into column k2 of the front row
   logic signed [19:0] front_re [4];
   logic signed [19:0] front_im [4];
   logic signed [19:0] middle_re [4];
@@ -65,14 +109,14 @@ module dft12 (
   always_comb begin
     for (int k2 = 0; k2 < 4; k2++) begin
       turn[k2] = 2'(column * 2'(k2));
-      if (in_inverse && turn[k2][0]) begin
+      if (point_inverse && turn[k2][0]) begin
         turn[k2] = ~turn[k2] + 2'd1;
       end
-      turn[k2]      = turn[k2] - in_turn;
+      turn[k2]      = turn[k2] - point_turn;
       negate_re[k2] = turn[k2][1];
       negate_im[k2] = turn[k2][1] ^ turn[k2][0];
-      take_re[k2]   = turn[k2][0] ? 20'(in_im) : 20'(in_re);
-      take_im[k2]   = turn[k2][0] ? 20'(in_re) : 20'(in_im);
+      take_re[k2]   = turn[k2][0] ? 20'(point_im) : 20'(point_re);
+      take_im[k2]   = turn[k2][0] ? 20'(point_re) : 20'(point_im);
       base_re[k2]   = (column == 2'd0) ? 20'sd0 : front_re[k2];
       base_im[k2]   = (column == 2'd0) ? 20'sd0 : front_im[k2];
       next_re[k2]   = base_re[k2] + (take_re[k2] ^ {20{negate_re[k2]}}) + 20'(negate_re[k2]);
@@ -87,7 +131,7 @@ module dft12 (
 
   clock_gate u_front_gate (
     .clk     (clk),
-    .enable  (in_valid),
+    .enable  (point_valid),
     .test_en (test_en),
     .gclk    (front_clk)
   );
@@ -153,8 +197,8 @@ module dft12 (
     next_inverse = pick_inverse;
     if (last_point) begin
       next_part    = 1'b0;
-      next_index   = in_window ? in_first : 4'd0;
-      next_inverse = in_inverse;
+      next_index   = point_window ? point_first : 4'd0;
+      next_inverse = point_inverse;
     end else if (pick_part) begin
       next_index = (pick_index == 4'd11) ? 4'd0 : pick_index + 4'd1;
     end
@@ -176,7 +220,7 @@ module dft12 (
       pick_part     <= next_part;
       pick_index    <= next_index;
       pick_count    <= last_point ? 4'd0 : pick_count + 4'(pick_part);
-      pick_window   <= last_point ? in_window : pick_window;
+      pick_window   <= last_point ? point_window : pick_window;
       pick_inverse  <= next_inverse;
       pick_center   <= (mod3(next_index) == 2'd0);
       pick_positive <= next_part ^ (mod3(next_index) == 2'd2) ^ next_inverse ^ 1'b1;
@@ -186,7 +230,7 @@ module dft12 (
   // The rows are read until the last pick, and the first point of the next transform
   // overwrites the front row.
   always_ff @(posedge clk) begin
-    assert (!(in_valid && row == 2'd0 && column == 2'd0 && pick_busy && !pick_last))
+    assert (!(point_valid && row == 2'd0 && column == 2'd0 && pick_busy && !pick_last))
       else $error("dft12: transform started while the previous one is still read");
   end
 

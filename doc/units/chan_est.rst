@@ -238,11 +238,12 @@ antenna 1 start so that its first point reaches ``dft12`` 24 cycles after the la
 antenna 0's forward transform, as ``dft12`` requires, and antenna 0's estimates are folded into
 the store meanwhile.
 
-``done`` comes 208 cycles after ``start``. The reads of each antenna take 57 cycles, and its
-forward transform ends 23 cycles after its last read. Antenna 1's reads start 19 cycles after
-the end of antenna 0's forward transform, and the last word is written 28 cycles after the end
-of antenna 1's. With the two cycles
-that ``subframe_ctrl`` takes between jobs, 30 jobs take about 6,300 cycles.
+``done`` comes 211 cycles after ``start``. The reads of each antenna take 57 cycles, and its
+forward transform ends 24 cycles after its last read. Antenna 1's reads start 19 cycles after
+the end of antenna 0's forward transform, and the last word is written 29 cycles after the end
+of antenna 1's. With the two cycles that ``subframe_ctrl`` takes between jobs, 30 jobs take
+about 6,400 cycles. The wait of 19 cycles spaces two inputs of ``dft12``, so it does not depend
+on the transform's latency.
 
 The sums ``G`` of each antenna are folded in place into ``F`` in the two cycles before the
 forward transform needs them, one tap a cycle, so the unit holds the taps of one antenna only.
@@ -256,6 +257,7 @@ bits 25:10, which equals step 5 because ``old*1024`` is a multiple of 1024. The 
 that it is in the read-data register while its estimate leaves ``dft12``, 4 cycles after the
 request. The write is requested 2 cycles after the imaginary part has left, with the new real
 part, the other antenna's half and the new imaginary part from the multiply-add register. The
-reads of one antenna come every 2 cycles from one cycle before the last point of its forward
-transform, and the writes every 2 cycles from 7 cycles later, so a read and a write never meet
-in one cycle. Antenna 1 reads a word long after antenna 0 has written it.
+reads of one antenna come every 2 cycles from the cycle in which the last point of its forward
+transform is presented to ``dft12``, and the writes every 2 cycles from 7 cycles later, so a
+read and a write never meet in one cycle. Antenna 1 reads a word long after antenna 0 has
+written it.

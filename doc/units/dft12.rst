@@ -62,13 +62,13 @@ between them. The unit counts positions itself from reset, so a client must alwa
 transform it has begun.
 
 When position 11 is presented in cycle ``c``, component ``i`` of the output sequence is valid
-in cycle ``c + 3 + i``. The sequence is the real and then the imaginary part of each output, with
+in cycle ``c + 4 + i``. The sequence is the real and then the imaginary part of each output, with
 the outputs in natural order 0 to 11 (24 components) or the two outputs of the window
 (4 components).
 
 The transform is read out of the same registers that the next transform fills, so the next
 transform's position 0 must come no earlier than cycle ``c + 24`` after a full transform and
-``c + 4`` after a window. A simulation assertion checks this.
+``c + 4`` after a window. A simulation assertion checks this on the registered inputs.
 
 Arithmetic
 ^^^^^^^^^^
@@ -127,7 +127,12 @@ its error against sqrt(3)/2 is -6.8e-5 relative.
 Implementation
 ^^^^^^^^^^^^^^
 
-Step 1 runs as the points arrive. Each point is turned by ``j^in_turn`` and by
+Every input is registered at the port, with the data registers loaded only with
+``in_valid``, so a point enters the arithmetic one cycle after it is presented. The path from
+the estimator's feed counter through the input selection into the transform's front adders was
+35 gate levels and missed the clock on routed wires, so the transform's inputs are registered.
+
+Step 1 runs as the registered points arrive. Each point is turned by ``j^in_turn`` and by
 ``t^(n2*k2)`` and added into column ``k2`` of the front row, overwriting on ``n2 = 0``. A turn is
 a choice of component and sign, and a negation is taken as the complement with a carry into
 the adder, so the four column adders of each component are the only arithmetic of the step.
@@ -142,4 +147,4 @@ ahead. The second stage adds ``2048*(2a - S)`` (or ``2048*(2a + 2S)``), the sqrt
 taken as ``2^12 - 2^9 - 2^5 - 2^2 - 1``, and the rounding offset in one carry-save sum, then
 shifts and saturates into the output register.
 
-The unit has 591 flip-flops, 480 of them in the three rows.
+The unit has 636 flip-flops, 45 of them in the input registers and 480 in the three rows.

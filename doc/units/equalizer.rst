@@ -183,11 +183,12 @@ The despread sum goes to ``dft12`` straight from its accumulator, which holds it
 first term of the next subcarrier three cycles later. The reads of slot 1 start 9 cycles late,
 because ``dft12`` reads out the transform of slot 0 for 24 cycles after its last point and the
 first point of slot 1 must not come earlier. The soft bits of slot 0 leave during the reads of
-slot 1, each symbol two cycles after the last, and symbol 23 leaves 409 cycles after ``start``.
-With the descrambler and the combiner in between, a job takes 416 cycles from one ``start`` to
-the next, and 30 jobs about 12,500.
+slot 1, each symbol two cycles after the last, and symbol 23 leaves 410 cycles after ``start``.
+With the descrambler and the combiner in between, a job takes 417 cycles from one ``start`` to
+the next, and 30 jobs about 12,500. The pause of 9 cycles spaces two inputs of ``dft12``, so it
+does not depend on the transform's latency, and the soft bits are taken on ``dft_out_valid``.
 
 The rate follows from area. Combining two resource elements a cycle, as fast as the buffer can
 deliver them, would need 18 multipliers instead of 3, about 27,000 more cells. With one complex
-multiplier the two passes take 624 cycles a job, less than the 717 cycles of a 22-bit decode
+multiplier the two passes take 628 cycles a job, less than the 717 cycles of a 22-bit decode
 with three mask engines. A single job adds about 630 cycles to the latency.
