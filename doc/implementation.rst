@@ -561,13 +561,16 @@ Timing ECO
 
 The ECO revision runs ``clk`` at 122.88 MHz (8.138 ns). It starts from the base revision's
 final database and its extracted parasitics, and leaves the RTL, the outline, the pins, the
-macros, the power grid and the clock tree as the base built them (``make eco``,
-``flow/eco.tcl``). A round repairs slew and load that the extraction shows, sizes cells up on
-the failing paths, repairs hold at both corners, legalizes the new and resized cells with the
-clock tree locked, and routes the changed nets incrementally, as the post-route stage does.
-Buffering is allowed only in a round after one where sizing gained nothing. The flow runs one
-round by default, because on R19 a second sizing round gained nothing and a buffering round
-lost 0.1 ns, which the loop cannot take back.
+macros, the power grid and the clock tree as the base built them. Each round is a script
+under ``eco/`` (``eco/round1.tcl`` and so on), and ``make eco`` applies them in order to a
+copy of the base's routed database (``flow/eco.tcl`` reads the start, applies the rounds and
+extracts the result). A round opens on the extracted wires, makes its own repairs, then
+legalizes the new and resized cells with the clock tree locked, routes the changed nets
+incrementally, repairs antennas and saves ``roundN.odb``. A round is skipped when timing is
+already met or the budget is spent. Round 1 repairs slew and load that the extraction shows,
+sizes cells up on the failing paths and repairs hold at both corners. On R19 a second sizing
+round gained nothing and a buffering round lost 0.1 ns, so there are no more rounds by
+default.
 
 An instance is any placed cell of the start database other than fill: standard cells, clock
 tree cells, hold cells, antenna diodes and the 13 SRAMs. An instance is touched when it is

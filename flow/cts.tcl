@@ -29,10 +29,16 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins held back"
 
 # Build the clk and pclk trees. Leaves drive at most eight sinks because the
 # kit's fanout limit of 8 binds clock nets too. Non-default rules are left
-# off, since repair after the tree can stop on them (ODB-0445).
+# off, since repair after the tree can stop on them (ODB-0445). The tree is
+# built of buf_8 below the root: with buf_16 everywhere, run R19's 3,413 tree
+# buffers took 2.7 points of the core's utilization, and the final layout
+# went over the outline's 56% by 1.3 points. With buf_8 the tree stage read
+# 55.83% against 56.18% for buf_8 leaves alone, for 65 ps more skew.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -distance_between_buffers 250 \
@@ -484,6 +490,108 @@ foreach inst [$block getInsts] {
 split_wide_leaves clock_wide $max_leaf_span $leaf_group_span
 estimate_parasitics -placement
 split_slow_leaves clock_leaf
+
+# Move the tree buffers that serve sinks outside a fence out of it, to the
+# nearest free point beside the fence. In the strip under the user table
+# such a buffer reaches its loads only through the strip's two ends, since
+# the table and RE bank 2 cover it on Metal1 to Metal4 (run R19: 198 ps
+# clock-pin slew at the typical corner and a port register 0.504 ns off the
+# mean arrival).
+set macro_boxes {}
+foreach macro [find_macros *] {
+  set box [$macro getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box yMin] - [dbu $macro_halo]}] \
+    [expr {[$box xMax] + [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]]
+}
+proc inside_any {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set fence_boxes {}
+foreach region [$block getRegions] {
+  if {[$region getRegionType] eq "EXCLUSIVE"} {
+    foreach box [$region getBoundaries] {
+      lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set core [$block getCoreArea]
+set step [dbu 10.0]
+set moved_trunks 0
+foreach inst [$block getInsts] {
+  if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach fence $fence_boxes {
+    lassign $fence x0 y0 x1 y1
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+      continue
+    }
+    set outside 0
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set load_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set load_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      # Pins of the macros on the fence's edge count as inside
+      set reach [dbu $macro_halo]
+      if {$load_x < $x0 - $reach || $load_x >= $x1 + $reach || $load_y < $y0 - $reach || $load_y >= $y1 + $reach} {
+        incr outside
+      }
+      incr sum_x $load_x
+      incr sum_y $load_y
+      incr loads
+    }
+    if {!$outside} {
+      break
+    }
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    set clamped_x [expr {min(max($centre_x, $x0), $x1)}]
+    set clamped_y [expr {min(max($centre_y, $y0), $y1)}]
+
+    # Step away from each side of the fence until clear of macros and halos
+    set best {}
+    foreach {start_x start_y dx dy} [list $clamped_x $y1 0 $step $clamped_x $y0 0 -$step \
+      $x0 $clamped_y -$step 0 $x1 $clamped_y $step 0] {
+      set point_x [expr {$start_x + $dx}]
+      set point_y [expr {$start_y + $dy}]
+      while {[inside_any $point_x $point_y $macro_boxes] && [$core xMin] <= $point_x && $point_x <= [$core xMax] \
+        && [$core yMin] <= $point_y && $point_y <= [$core yMax]} {
+        set point_x [expr {$point_x + $dx}]
+        set point_y [expr {$point_y + $dy}]
+      }
+      if {$point_x < [$core xMin] || $point_x > [$core xMax] || $point_y < [$core yMin] || $point_y > [$core yMax]} {
+        continue
+      }
+      set distance [expr {abs($point_x - $centre_x) + abs($point_y - $centre_y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $point_x $point_y]
+      }
+    }
+    if {[llength $best]} {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved_trunks
+    }
+    break
+  }
+}
+puts "cts: $moved_trunks tree buffers moved out of fences"
 
 # Legalize the tree buffers
 legalize

@@ -9,9 +9,12 @@ export ECO_START
 
 eco: $(ECO_DIR)/eco.gds
 
-# ECO rounds at the raised clock, from the routed database and its parasitics
+# ECO rounds at the raised clock: each script under eco/ is one round, and
+# the rounds are applied in order to the routed database
+ECO_ROUND_SCRIPTS := $(sort $(wildcard eco/round*.tcl))
+
 $(ECO_DIR)/inputs.md5: FORCE | $(ECO_START)
-	$(call write_digest,$(ECO_START) flow/eco.tcl flow/incremental.tcl $(BACKEND_SETTINGS) $(SDC_FILES),ECO_ROUNDS=$(ECO_ROUNDS) ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS))
+	$(call write_digest,$(ECO_START) flow/eco.tcl flow/incremental.tcl $(ECO_ROUND_SCRIPTS) $(BACKEND_SETTINGS) $(SDC_FILES),)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.md5 $(ECO_START)
 	$(call run_stage,eco,$(OPENROAD) -log $(ECO_DIR)/eco.log flow/eco.tcl)

@@ -44,28 +44,10 @@ foreach corner $analysis_corners {
   dict set ::corner_spefs $corner $start_dir/$corner.spef
 }
 
-# Round limits. The budget is 3% of the start's instances, fill aside, and
-# covers every cell added, removed, resized or moved in all rounds together.
-# One round by default. On R19 a sizing round took the estimate from -0.510
-# to -0.322 ns, a second gained nothing, and a third with buffering lost
-# 0.1 ns, which the loop cannot take back.
-set max_rounds 1
-if {[info exists ::env(ECO_ROUNDS)]} {
-  set max_rounds $::env(ECO_ROUNDS)
-}
-set repair_tns 100
-if {[info exists ::env(ECO_REPAIR_TNS)]} {
-  set repair_tns $::env(ECO_REPAIR_TNS)
-}
-set setup_passes {}
-if {[info exists ::env(ECO_SETUP_PASSES)]} {
-  set setup_passes [list -max_passes $::env(ECO_SETUP_PASSES)]
-}
-set hold_buffer_cap {}
-if {[info exists ::env(ECO_HOLD_BUFFERS)]} {
-  set hold_buffer_cap $::env(ECO_HOLD_BUFFERS)
-}
+# The budget is 3% of the start's instances, fill aside, and covers every
+# cell added, removed, resized or moved in all rounds together
 set budget_percent 3.0
+set repair_tns 100
 
 # Start figures
 set start_cells [cell_snapshot]
@@ -75,95 +57,78 @@ puts $handle "ECO from $start_odb at $::clk_period ns, budget $budget of [dict s
 close $handle
 set figures [corner_slack]
 report_round "start" $figures [count_changes $start_cells $start_cells] $budget
-set previous [worst_figures $figures]
 
-set buffering 0
-if {[info exists ::env(ECO_BUFFERING)]} {
-  set buffering $::env(ECO_BUFFERING)
-}
-set round 0
-set stop_reason "round limit of $max_rounds reached"
-while {$round < $max_rounds} {
+# Open a round on the routed wires, or return 0 where there is nothing
+# left to do or to spend
+proc eco_begin_round {number} {
+  global start_cells budget figures round round_cells round_start remaining clock_cells stop_reason
   if {[timing_met $figures]} {
-    set stop_reason "timing met"
-    break
+    set stop_reason "timing met before round $number"
+    puts "eco: $stop_reason"
+    return 0
   }
-  set spent [dict get [count_changes $start_cells [cell_snapshot]] touched]
-  set remaining [expr {$budget - $spent}]
+  set remaining [expr {$budget - [dict get [count_changes $start_cells [cell_snapshot]] touched]}]
   if {$remaining <= 0} {
-    set stop_reason "budget spent"
-    break
+    set stop_reason "budget spent before round $number"
+    puts "eco: $stop_reason"
+    return 0
   }
-  incr round
+  set round $number
   set round_start [clock seconds]
   set round_cells [cell_snapshot]
   puts "eco: round $round, $remaining instances left in the budget"
-
-  # Repair setup, then hold, on the routed wires
   remove_fillers
   global_route -start_incremental
   estimate_changed_nets
   set clock_cells [lock_clock_cells]
-  # Repair slew and load that the extraction shows, as the post-route stage
-  # does, without the long-wire rule of the earlier stages. On a database
-  # that the post-route stage rerouted, a net's global route can miss a
-  # pin, and rebuffering it stops (RSZ-0074 on R19); the round then goes on
-  # without the electrical repair.
-  if {[catch {repair_design -slew_margin $drv_margin -cap_margin $drv_margin} message]} {
-    puts "eco: electrical repair stopped ($message), going on with sizing"
-  }
+  return 1
+}
 
+# Options that keep a setup repair inside the budget
+proc eco_setup_options {} {
+  global remaining round_cells setup_margin repair_tns
   set buffer_percent [expr {100.0 * $remaining / [dict size $round_cells]}]
-  set setup_options [list -setup_margin $setup_margin -repair_tns $repair_tns -skip_buffer_removal \
-    -max_buffer_percent $buffer_percent {*}$setup_passes -verbose]
+  list -setup_margin $setup_margin -repair_tns $repair_tns -skip_buffer_removal \
+    -max_buffer_percent $buffer_percent -verbose
+}
 
-  # Size up first. A net that repair touches trades its extracted parasitics
-  # for a global-route estimate, and pin swaps and buffers judged on that
-  # estimate made R17's worst path 0.17 ns worse. Buffering comes only in
-  # rounds where sizing has gained nothing, and can stop with RSZ-0074 on a
-  # global route that reaches fewer pins than its net.
-  if {!$buffering} {
-    repair_timing -setup {*}$setup_options -skip_buffering -skip_pin_swap -skip_gate_cloning
-  } elseif {[catch {repair_timing -setup {*}$setup_options} message]} {
-    puts "eco: setup repair with buffering stopped ($message), going on without buffering"
-    repair_timing -setup {*}$setup_options -skip_buffering
+# Repair hold with what is left of the budget. Hold repair stops with
+# RSZ-0060 when it reaches its buffer cap, which is expected here, so the
+# round goes on with what it inserted.
+proc eco_repair_hold {} {
+  global start_cells budget round_cells hold_margin
+  set hold_buffers [expr {max(0, $budget - [dict get [count_changes $start_cells [cell_snapshot]] touched])}]
+  if {$hold_buffers == 0} {
+    return
   }
-  set spent [dict get [count_changes $start_cells [cell_snapshot]] touched]
-  set hold_buffers [expr {max(0, $budget - $spent)}]
-  if {$hold_buffer_cap ne ""} {
-    set hold_buffers [expr {min($hold_buffers, $hold_buffer_cap)}]
-  }
-
-  # Hold repair stops with RSZ-0060 when it reaches its buffer cap, which
-  # is expected here, so the round goes on with what it inserted
-  if {$hold_buffers > 0} {
-    set buffer_percent [expr {100.0 * $hold_buffers / [dict size $round_cells]}]
-    if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
-          -max_buffer_percent $buffer_percent -verbose} message]} {
-      if {![string match *RSZ-0060* $message]} {
-        error $message
-      }
-      puts "eco: hold repair stopped at its cap of $hold_buffers buffers"
+  set buffer_percent [expr {100.0 * $hold_buffers / [dict size $round_cells]}]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
+        -max_buffer_percent $buffer_percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
     }
+    puts "eco: hold repair stopped at its cap of $hold_buffers buffers"
   }
+}
 
-  # Legalize only the new and resized cells
+# Legalize the round's cells, reroute the nets whose pins changed or moved,
+# repair antennas, fill, and save the round with its figures
+proc eco_end_round {} {
+  global start_cells budget figures round round_cells round_start clock_cells out_dir stop_reason
   legalize_changed $round_cells
   unlock_cells $clock_cells
-
-  # Reroute every net whose pins changed or moved
   set repaired_cells [cell_snapshot]
-  set round_changes [count_changes $round_cells $repaired_cells]
-  if {[dict get $round_changes touched] == 0} {
+  if {[dict get [count_changes $round_cells $repaired_cells] touched] == 0} {
     set stop_reason "round $round changed nothing"
+    puts "eco: $stop_reason"
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    incr round -1
-    break
+    return
   }
+
   # Repair has already dropped the wires of the nets that it rerouted
   # globally, so this catches the rest, such as nets of cells that only the
-  # legalizer moved.
+  # legalizer moved
   set nets [changed_nets $round_cells $repaired_cells]
   puts "eco: [llength $nets] changed nets, [destroy_wires $nets] of them still had wires"
   if {[catch {reroute_globally $out_dir/round${round}_congestion.rpt} message]} {
@@ -172,16 +137,12 @@ while {$round < $max_rounds} {
   }
   set drc_file $out_dir/round${round}_drc.rpt
   route_round $drc_file
-
-  # Repair antennas on the rerouted nets, with a route after each pass
   set antenna_violations [repair_antennas_routed $drc_file $out_dir/round${round}_antennas.rpt]
   set violations [router_violations $drc_file]
   if {$violations > 0 || $antenna_violations > 0} {
     write_db $out_dir/eco_failed.odb
     error "eco: round $round left $violations router and $antenna_violations antenna violations"
   }
-
-  # Fill, connect and save the round
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   global_connect
@@ -190,25 +151,20 @@ while {$round < $max_rounds} {
   set figures [corner_slack]
   report_round "round $round" $figures [count_changes $start_cells [cell_snapshot]] $budget
   puts "eco: round $round took [expr {([clock seconds] - $round_start) / 60}] min"
-
-  # Stop when the round improved no figure
-  set current [worst_figures $figures]
-  set gained 0
-  foreach old $previous new $current threshold {0.001 0.01 0.001} {
-    if {$new - $old > $threshold} {
-      set gained 1
-    }
-  }
-  set previous $current
-  if {!$gained && !$buffering} {
-    puts "eco: sizing gained nothing in round $round, buffering from the next round"
-    set buffering 1
-  } elseif {!$gained} {
-    set stop_reason "round $round gained nothing"
-    break
-  }
 }
-puts "eco: stopped after $round rounds, $stop_reason"
+
+# Apply the rounds under eco/ in order
+set round 0
+set stop_reason "all rounds applied"
+set round_scripts [lsort -dictionary [glob -nocomplain eco/round*.tcl]]
+if {![llength $round_scripts]} {
+  error "eco: no round scripts under eco/"
+}
+foreach script $round_scripts {
+  puts "eco: applying $script"
+  source $script
+}
+puts "eco: stopped after round $round, $stop_reason"
 set changes [count_changes $start_cells [cell_snapshot]]
 if {[dict get $changes touched] > $budget} {
   write_db $out_dir/eco_failed.odb

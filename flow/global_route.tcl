@@ -54,24 +54,63 @@ if {$failed} {
 estimate_parasitics -global_routing
 report_stage_timing "global route before repair" $out_dir/before_repair.rpt
 
-# Repair on routed wires, legalize, and reroute the nets that changed
+# Route the nets that repair changed, and stop on any overflow. The
+# incremental route prints no congestion table, and writes its report only
+# where it overflows.
+proc reroute_repair {label} {
+  global out_dir
+  file delete $out_dir/congestion_repair.rpt
+  lassign [route_and_count -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt] overflow failed
+  if {$overflow eq "unknown"} {
+    set overflow [expr {[file exists $out_dir/congestion_repair.rpt] && [file size $out_dir/congestion_repair.rpt] > 0 ? "reported" : 0}]
+  }
+  puts "grt: overflow $overflow after $label"
+  if {$failed || $overflow ne "0"} {
+    write_db $out_dir/grt_failed.odb
+    error "grt: rerouting after $label failed with overflow $overflow"
+  }
+  return $overflow
+}
+
+# Repair slew, load and setup on routed wires, legalize, and reroute the
+# nets that changed
 global_route -start_incremental
 repair_drv
-set hold_cells [repair_setup_and_hold 1 $grt_setup_margin]
+if {[catch {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose} message]} {
+  puts "grt: setup repair with buffering stopped ($message), going on without buffering"
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffering -verbose
+}
+legalize
+reroute_repair "setup repair"
+
+# Strip the rebuffer chains that setup repair strings along one path, and
+# route again from scratch. On run R19 chains of up to 50 buffers of a
+# few femtofarads each stayed on the worst paths to the end (5.9 ns on the
+# feed counter's path into the estimator's sums). remove_buffers runs
+# outside the incremental route, which it crashed in run R05.
+set chained [rebuffer_chains]
+puts "grt: [llength $chained] chained rebuffer cells"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  lassign [route_and_count -congestion_iterations 100 -congestion_report_file $out_dir/congestion_chains.rpt -verbose] overflow failed
+  puts "grt: overflow $overflow after removing the chains"
+  if {$failed || $overflow ne "0"} {
+    write_db $out_dir/grt_failed.odb
+    error "grt: routing after removing the chains failed with overflow $overflow"
+  }
+  estimate_parasitics -global_routing
+  report_stage_timing "global route without chains" $out_dir/chains.rpt
+}
+
+# Size for setup, then repair hold with margin at both corners
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffering -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "grt: $hold_cells hold cells"
 legalize
-file delete $out_dir/congestion_repair.rpt
-lassign [route_and_count -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt] overflow failed
-if {$overflow eq "unknown"} {
-  # The incremental route prints no congestion table, and writes its
-  # report only where it overflows
-  set overflow [expr {[file exists $out_dir/congestion_repair.rpt] && [file size $out_dir/congestion_repair.rpt] > 0 ? "reported" : 0}]
-}
-puts "grt: overflow $overflow after repair"
-if {$failed || $overflow ne "0"} {
-  write_db $out_dir/grt_failed.odb
-  error "grt: rerouting after repair failed with overflow $overflow"
-}
+set overflow [reroute_repair "sizing and hold repair"]
 
 # Protect long nets with diodes where jumpers are not enough
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10

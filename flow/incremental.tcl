@@ -337,3 +337,75 @@ proc estimate_changed_nets {} {
     read_spef -corner $corner $file
   }
 }
+
+# Size up the drivers of the nets that still break a slew limit. A net that
+# repair buffers gets a global-route estimate until the next extraction,
+# and on run R19 two new fanout buffers of the first pass were extracted at
+# 1.63 and 1.13 ns; in the second pass repair_design stopped (RSZ-0074).
+# Sizing keeps the net and needs no global route. A driver more than a
+# third over the limit goes up two sizes.
+proc size_slew_drivers {} {
+  global repair_dont_use
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::teeStringEnd]
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sized {}
+  foreach line [split $log \n] {
+    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[$driver_inst isFixed] || [[$driver_inst getMaster] isBlock] || [dict exists $sized [$driver_inst getName]]
+      || ![regexp {^(.*)_(\d+)$} $master -> family size]} {
+      continue
+    }
+    set steps [expr {$slew > 1.33 * $limit ? 2 : 1}]
+    set choice ""
+    foreach bigger {2 4 8 16} {
+      if {$bigger <= $size} {
+        continue
+      }
+      set candidate ${family}_$bigger
+      if {[$db findMaster $candidate] eq "NULL"} {
+        continue
+      }
+      set barred 0
+      foreach pattern $repair_dont_use {
+        if {[string match $pattern $candidate]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      set choice $candidate
+      incr steps -1
+      if {$steps == 0} {
+        break
+      }
+    }
+    if {$choice eq ""} {
+      continue
+    }
+    $driver_inst swapMaster [$db findMaster $choice]
+    dict set sized [$driver_inst getName] $choice
+  }
+  puts "incremental: [dict size $sized] slew drivers sized up"
+  return [dict size $sized]
+}

@@ -103,7 +103,12 @@ while {$pass < $max_passes} {
 
     # Repair only what the extraction shows. The long-wire rule of the
     # earlier stages would buffer hundreds of nets again here (440 on R17).
-    repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+    # Where a first pass's new nets have no global route, repair_design
+    # stops (RSZ-0074 on R19), and sizing the slew drivers stands in.
+    if {[catch {repair_design -slew_margin $drv_margin -cap_margin $drv_margin} message]} {
+      puts "postroute: repair_design stopped: $message"
+    }
+    size_slew_drivers
 
     # Size up only. A net that repair touches loses its extracted parasitics
     # for a global-route estimate, and on R17 the first pin swaps and

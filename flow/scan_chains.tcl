@@ -138,7 +138,53 @@ proc end_on_reset_flop {links} {
   error "scan: no flip-flop with a reset to end a chain on"
 }
 
+# Start a chain inside the central band. The chain's first flip-flop is a
+# port register of its scan input, and in the channels beside the macro
+# rows the tree arrives late: run R19's chain 2 began at RE bank 3's
+# wrapper, 0.504 ns from the mean arrival against sign-off's 0.5 ns. The
+# westernmost flip-flop inside the band moves to the front, unless it is a
+# synchronizer stage, which keeps its place.
+proc start_in_band {links band_y0 band_y1} {
+  global followers
+  set head [lindex $links 0]
+  set y [center_y $head]
+  if {$y >= $band_y0 && $y <= $band_y1} {
+    return $links
+  }
+  set second_stages [lmap follower [dict values $followers] {$follower getName}]
+  for {set index 1} {$index < [llength $links] - 1} {incr index} {
+    set inst [lindex $links $index]
+    if {[dict exists $followers [$inst getName]] || [$inst getName] in $second_stages} {
+      continue
+    }
+    set y [center_y $inst]
+    if {$y >= $band_y0 && $y <= $band_y1} {
+      puts "scan: [$inst getName] moved to the front of its chain, inside the band"
+      return [concat [list $inst] [lreplace $links $index $index]]
+    }
+  }
+  return $links
+}
+
 set block [ord::get_db_block]
+
+# The central band lies between the macros below the core's middle and
+# those above it
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_y0 [$core yMin]
+set band_y1 [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle_y} {
+    set band_y0 [expr {max($band_y0, [$box yMax])}]
+  } elseif {[$box yMin] > $middle_y} {
+    set band_y1 [expr {min($band_y1, [$box yMin])}]
+  }
+}
 
 # Group the scan flip-flops by clock
 set groups {}
@@ -243,7 +289,7 @@ dict for {port count} $scan_clocks {
         lappend links [dict get $followers [$inst getName]]
       }
     }
-    lappend chains [end_on_reset_flop $links]
+    lappend chains [end_on_reset_flop [start_in_band $links $band_y0 $band_y1]]
     incr chain
   }
 }
