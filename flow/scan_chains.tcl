@@ -141,9 +141,14 @@ proc end_on_reset_flop {links} {
 # Start a chain inside the central band. The chain's first flip-flop is a
 # port register of its scan input, and in the channels beside the macro
 # rows the tree arrives late: run R19's chain 2 began at RE bank 3's
-# wrapper, 0.504 ns from the mean arrival against sign-off's 0.5 ns. The
-# westernmost flip-flop inside the band moves to the front, unless it is a
-# synchronizer stage, which keeps its place.
+# wrapper, 0.504 ns from the mean arrival against sign-off's 0.5 ns. Such a
+# chain starts instead at the westernmost flip-flop inside the band on the
+# ungated tree, unless it is a synchronizer stage, which keeps its place. Behind a
+# clock gate the arrival depends on how far the gate's registers spread.
+proc ungated {inst} {
+  llength [[[$inst findITerm CLK] getNet] getBTerms]
+}
+
 proc start_in_band {links band_y0 band_y1} {
   global followers
   set head [lindex $links 0]
@@ -158,7 +163,7 @@ proc start_in_band {links band_y0 band_y1} {
       continue
     }
     set y [center_y $inst]
-    if {$y >= $band_y0 && $y <= $band_y1} {
+    if {$y >= $band_y0 && $y <= $band_y1 && [ungated $inst]} {
       puts "scan: [$inst getName] moved to the front of its chain, inside the band"
       return [concat [list $inst] [lreplace $links $index $index]]
     }
