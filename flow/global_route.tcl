@@ -5,12 +5,21 @@ source flow/report.tcl
 source flow/repair.tcl
 set_thread_count $threads
 
-open_stage $build_dir/cts/cts.odb
+# The stage runs in two sessions. The second strips the rebuffer chains
+# that setup repair left, from the first one's database: with the router's
+# routes in memory, remove_buffers crashed in the router's net callback
+# (run R21, GlobalRouter::removeNet).
+set out_dir $build_dir/grt
+set chain_session [expr {[info exists ::env(GRT_SESSION)] && $::env(GRT_SESSION) eq "chains"}]
+if {$chain_session} {
+  open_stage $out_dir/grt_buffered.odb
+} else {
+  open_stage $build_dir/cts/cts.odb
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set out_dir $build_dir/grt
 set_dont_use $repair_dont_use
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
@@ -39,21 +48,6 @@ proc route_and_count {args} {
   list $overflow 0
 }
 
-# Route, and stop on any overflow
-pin_access
-lassign [route_and_count -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt -verbose] overflow failed
-puts "grt: overflow $overflow"
-if {$failed} {
-  write_db $out_dir/grt_failed.odb
-  error "grt: global routing failed with overflow $overflow"
-}
-
-# Repair on routed wires from here. Clock leaves are split only at the
-# tree stage: on routed wires a split stopped the estimator (EST-0104, runs
-# R10 and R11) whether it came before or after the incremental route.
-estimate_parasitics -global_routing
-report_stage_timing "global route before repair" $out_dir/before_repair.rpt
-
 # Route the nets that repair changed, and stop on any overflow. The
 # incremental route prints no congestion table, and writes its report only
 # where it overflows.
@@ -72,35 +66,58 @@ proc reroute_repair {label} {
   return $overflow
 }
 
-# Repair slew, load and setup on routed wires, legalize, and reroute the
-# nets that changed
-global_route -start_incremental
-repair_drv
-if {[catch {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose} message]} {
-  puts "grt: setup repair with buffering stopped ($message), going on without buffering"
-  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffering -verbose
+if {!$chain_session} {
+  # Route, and stop on any overflow
+  pin_access
+  lassign [route_and_count -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt -verbose] overflow failed
+  puts "grt: overflow $overflow"
+  if {$failed} {
+    write_db $out_dir/grt_failed.odb
+    error "grt: global routing failed with overflow $overflow"
+  }
+
+  # Repair on routed wires from here. Clock leaves are split only at the
+  # tree stage: on routed wires a split stopped the estimator (EST-0104, runs
+  # R10 and R11) whether it came before or after the incremental route.
+  estimate_parasitics -global_routing
+  report_stage_timing "global route before repair" $out_dir/before_repair.rpt
+
+  # Repair slew, load and setup on routed wires, legalize, and reroute the
+  # nets that changed
+  global_route -start_incremental
+  repair_drv
+  if {[catch {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose} message]} {
+    puts "grt: setup repair with buffering stopped ($message), going on without buffering"
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffering -verbose
+  }
+  legalize
+  reroute_repair "setup repair"
+
+  # Hand over to the second session
+  write_db $out_dir/grt_buffered.odb
+  exec env GRT_SESSION=chains openroad -no_init -no_splash -exit -threads $threads \
+    -log $out_dir/grt_chains.log [info script] >@stdout 2>@stderr
+  exit
 }
-legalize
-reroute_repair "setup repair"
 
 # Strip the rebuffer chains that setup repair strings along one path, and
 # route again from scratch. On run R19 chains of up to 50 buffers of a
 # few femtofarads each stayed on the worst paths to the end (5.9 ns on the
-# feed counter's path into the estimator's sums). remove_buffers runs
-# outside the incremental route, which it crashed in run R05.
+# feed counter's path into the estimator's sums).
 set chained [rebuffer_chains]
 puts "grt: [llength $chained] chained rebuffer cells"
 if {[llength $chained]} {
   remove_buffers {*}$chained
-  lassign [route_and_count -congestion_iterations 100 -congestion_report_file $out_dir/congestion_chains.rpt -verbose] overflow failed
-  puts "grt: overflow $overflow after removing the chains"
-  if {$failed || $overflow ne "0"} {
-    write_db $out_dir/grt_failed.odb
-    error "grt: routing after removing the chains failed with overflow $overflow"
-  }
-  estimate_parasitics -global_routing
-  report_stage_timing "global route without chains" $out_dir/chains.rpt
 }
+pin_access
+lassign [route_and_count -congestion_iterations 100 -congestion_report_file $out_dir/congestion_chains.rpt -verbose] overflow failed
+puts "grt: overflow $overflow after removing the chains"
+if {$failed || $overflow ne "0"} {
+  write_db $out_dir/grt_failed.odb
+  error "grt: routing after removing the chains failed with overflow $overflow"
+}
+estimate_parasitics -global_routing
+report_stage_timing "global route without chains" $out_dir/chains.rpt
 
 # Size for setup, then repair hold with margin at both corners
 set cells_before [llength [$block getInsts]]
