@@ -146,7 +146,22 @@ proc end_on_reset_flop {links} {
 # ungated tree, unless it is a synchronizer stage, which keeps its place. Behind a
 # clock gate the arrival depends on how far the gate's registers spread.
 proc ungated {inst} {
-  llength [[[$inst findITerm CLK] getNet] getBTerms]
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
 }
 
 proc start_in_band {links band_y0 band_y1} {
