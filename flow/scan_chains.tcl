@@ -164,11 +164,22 @@ proc ungated {inst} {
   return 0
 }
 
+proc in_band {inst band_y0 band_y1} {
+  global fence_boxes
+  set x [center_x $inst]
+  set y [center_y $inst]
+  foreach box $fence_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  expr {$y >= $band_y0 && $y <= $band_y1}
+}
+
 proc start_in_band {links band_y0 band_y1} {
   global followers
-  set head [lindex $links 0]
-  set y [center_y $head]
-  if {$y >= $band_y0 && $y <= $band_y1} {
+  if {[in_band [lindex $links 0] $band_y0 $band_y1]} {
     return $links
   }
   set second_stages [lmap follower [dict values $followers] {$follower getName}]
@@ -177,8 +188,7 @@ proc start_in_band {links band_y0 band_y1} {
     if {[dict exists $followers [$inst getName]] || [$inst getName] in $second_stages} {
       continue
     }
-    set y [center_y $inst]
-    if {$y >= $band_y0 && $y <= $band_y1 && [ungated $inst]} {
+    if {[in_band $inst $band_y0 $band_y1] && [ungated $inst]} {
       puts "scan: [$inst getName] moved to the front of its chain, inside the band"
       return [concat [list $inst] [lreplace $links $index $index]]
     }
@@ -188,14 +198,15 @@ proc start_in_band {links band_y0 band_y1} {
 
 set block [ord::get_db_block]
 
-# The central band lies between the macros below the core's middle and
-# those above it
+# The central band lies between the macro rows below the core's middle and
+# those above it. The user table inside the band is left out, and so is the
+# fenced strip under it.
 set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set band_y0 [$core yMin]
 set band_y1 [$core yMax]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [$inst getName] eq $user_table} {
     continue
   }
   set box [$inst getBBox]
@@ -203,6 +214,13 @@ foreach inst [$block getInsts] {
     set band_y0 [expr {max($band_y0, [$box yMax])}]
   } elseif {[$box yMin] > $middle_y} {
     set band_y1 [expr {min($band_y1, [$box yMin])}]
+  }
+}
+
+set fence_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
