@@ -64,10 +64,10 @@ The open items after the table list what nothing covers yet.
      - Pass 2 reads 120 REs a job from two banks, so 30 jobs need about 1,800 cycles, not
        1,100.
      - minor
-     - Budget corrected. As built, the passes of 30 jobs take about 18,900 cycles and their
+     - Budget corrected. As built, the passes of 30 jobs take about 19,000 cycles and their
        decodes at most about 21,900 with three mask engines, against 119,040.
      - ``workload``
-     - passes on RTL, 19,023 cycles
+     - passes on RTL, 19,143 cycles
    * - DR-6
      - The repetition count lived only in the user table, which is random after power-up and
        stale after ``rst_n`` or a lost descriptor, so a result could combine the wrong

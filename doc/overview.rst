@@ -119,22 +119,22 @@ sections.
      - 211 cycles a job: 96 reads, eight inverse and two forward transforms, and the
        estimate update
    * - Pass 2
-     - about 12,500
-     - 417 cycles a job: 120 REs at three cycles each, the transform of each slot, and the
+     - about 12,600
+     - 421 cycles a job: 120 REs at three cycles each, the transform of each slot, and the
        descrambler and combiner
    * - Decoding
      - about 1,700 to 21,900
      - About 56 cycles a decode for payloads up to 7 bits and 729 for 22 bits, with the
        three mask engines of the design (``MASK_ENGINES``)
 
-The passes of one subframe take about 18,900 cycles in series. Decoding overlaps them, and
+The passes of one subframe take about 19,000 cycles in series. Decoding overlaps them, and
 with long payloads it can set the pace, because pass 2 waits while the 16-slot decode queue is
 full. The limit is 119,040 cycles a subframe, one subframe of real time at the base clock, and
 it is kept unchanged at 122.88 MHz.
 
 The ``workload`` run of the testbench prints ``FIGURE subframe_cycles N``, the mean over at
 least eight back-to-back subframes of 30 final repetitions each, with payload sizes drawn from
-1 to 22 and ``res_tready`` held high. On the RTL it gives 19,023 cycles, 16% of the limit.
+1 to 22 and ``res_tready`` held high. On the RTL it gives 19,143 cycles, 16% of the limit.
 
 Latency is counted from the accepted ``re_tlast`` of a user's final repetition to the accepted
 ``res_tlast`` of its result. With one job a subframe and no back-pressure, the unit sections add
@@ -142,4 +142,4 @@ up to about 700 cycles for payloads up to 7 bits and about 1,400 cycles for 22 b
 limit of 4,500. The passes take about 630 cycles of it and the decode most of the rest. The
 ``latency`` run prints ``FIGURE result_latency_cycles N``, the worst case that it saw over seven
 payload sizes from 1 to 22 bits, and no other run prints that figure. On the RTL it gives
-1,365 cycles, 30% of the limit.
+1,369 cycles, 30% of the limit.

@@ -286,7 +286,7 @@ module equalizer
   end
 
   // The multiplier forms a * conj(b) three times per RE: antenna 0 and antenna 1 in the two
-  // cycles after arrival, and the coefficient of the previous RE in the third cycle. It takes
+  // cycles after arrival, and the coefficient of the RE two before in the third cycle. It takes
   // three products, re = br*(ar + ai) - ai*(br - bi) and im = br*(ar + ai) - ar*(br + bi), and
   // its operands and their sums are registered. The coefficient sums are constants.
   logic signed [16:0] coefficient_sum [15];
@@ -298,6 +298,7 @@ module equalizer
   end
 
   logic               z_valid;
+  logic [1:0]         z_wait;
   logic signed [17:0] z_re;
   logic signed [17:0] z_im;
   logic [3:0]         z_step;
@@ -319,7 +320,7 @@ module equalizer
   logic signed [16:0] operand_b_difference;
   logic               operand_clk;
 
-  assign operand_go   = arrive_valid | arrive_second | z_valid;
+  assign operand_go   = arrive_valid | arrive_second | z_wait[1];
   assign antenna_y_re = arrive_second ? arrive_word[47:32] : arrive_word[15:0];
   assign antenna_y_im = arrive_second ? arrive_word[63:48] : arrive_word[31:16];
   assign antenna_e_re = arrive_second ? est_rd_data[47:32] : est_rd_data[15:0];
@@ -333,7 +334,7 @@ module equalizer
     end else begin
       operand_valid  <= operand_go;
       operand_second <= arrive_second;
-      operand_coef   <= z_valid;
+      operand_coef   <= z_wait[1];
     end
   end
 
@@ -352,7 +353,7 @@ module equalizer
       operand_b_re         <= '0;
       operand_b_sum        <= '0;
       operand_b_difference <= '0;
-    end else if (z_valid) begin
+    end else if (z_wait[1]) begin
       operand_a_re         <= z_re;
       operand_a_im         <= z_im;
       operand_a_sum        <= 19'(z_re) + 19'(z_im);
@@ -369,24 +370,42 @@ module equalizer
     end
   end
 
-  logic               product_valid;
-  logic               product_second;
-  logic               product_coef;
-  // Every product is within 2^31 in magnitude, so bit 34 is not used.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [34:0] product_term_sum;
-  logic signed [34:0] product_term_real;
-  logic signed [34:0] product_term_imaginary;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [33:0] product_sum;
-  logic signed [33:0] product_real;
-  logic signed [33:0] product_imaginary;
-  logic               product_clk;
+  // The multipliers register their carry-save rows, so the products come two cycles after the
+  // operands. Every product is within 2^31 in magnitude, so 34 bits are kept.
+  logic               rows_valid;
+  logic               rows_second;
+  logic               rows_coef;
+  logic               rows_clk;
+  logic signed [33:0] product_term_sum;
+  logic signed [33:0] product_term_real;
+  logic signed [33:0] product_term_imaginary;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_valid  <= 1'b0;
+      rows_second <= 1'b0;
+      rows_coef   <= 1'b0;
+    end else begin
+      rows_valid  <= operand_valid;
+      rows_second <= operand_second;
+      rows_coef   <= operand_coef;
+    end
+  end
+
+  clock_gate u_rows_gate (
+    .clk     (clk),
+    .enable  (operand_valid),
+    .test_en (test_en),
+    .gclk    (rows_clk)
+  );
 
   equalizer_multiplier #(
     .A_WIDTH (19),
-    .B_WIDTH (16)
+    .B_WIDTH (16),
+    .WIDTH   (34)
   ) u_multiply_sum (
+    .clk     (rows_clk),
+    .rst_n   (rst_n),
     .a       (operand_a_sum),
     .b       (operand_b_re),
     .product (product_term_sum)
@@ -394,8 +413,11 @@ module equalizer
 
   equalizer_multiplier #(
     .A_WIDTH (18),
-    .B_WIDTH (17)
+    .B_WIDTH (17),
+    .WIDTH   (34)
   ) u_multiply_real (
+    .clk     (rows_clk),
+    .rst_n   (rst_n),
     .a       (operand_a_im),
     .b       (operand_b_difference),
     .product (product_term_real)
@@ -403,12 +425,24 @@ module equalizer
 
   equalizer_multiplier #(
     .A_WIDTH (18),
-    .B_WIDTH (17)
+    .B_WIDTH (17),
+    .WIDTH   (34)
   ) u_multiply_imaginary (
+    .clk     (rows_clk),
+    .rst_n   (rst_n),
     .a       (operand_a_re),
     .b       (operand_b_sum),
     .product (product_term_imaginary)
   );
+
+  // add the rows into the products
+  logic               product_valid;
+  logic               product_second;
+  logic               product_coef;
+  logic signed [33:0] product_sum;
+  logic signed [33:0] product_real;
+  logic signed [33:0] product_imaginary;
+  logic               product_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,15 +450,15 @@ module equalizer
       product_second <= 1'b0;
       product_coef   <= 1'b0;
     end else begin
-      product_valid  <= operand_valid;
-      product_second <= operand_second;
-      product_coef   <= operand_coef;
+      product_valid  <= rows_valid;
+      product_second <= rows_second;
+      product_coef   <= rows_coef;
     end
   end
 
   clock_gate u_product_gate (
     .clk     (clk),
-    .enable  (operand_valid),
+    .enable  (rows_valid),
     .test_en (test_en),
     .gclk    (product_clk)
   );
@@ -435,9 +469,9 @@ module equalizer
       product_real      <= '0;
       product_imaginary <= '0;
     end else begin
-      product_sum       <= product_term_sum[33:0];
-      product_real      <= product_term_real[33:0];
-      product_imaginary <= product_term_imaginary[33:0];
+      product_sum       <= product_term_sum;
+      product_real      <= product_term_real;
+      product_imaginary <= product_term_imaginary;
     end
   end
 
@@ -484,14 +518,14 @@ module equalizer
     end
   end
 
-  // The tag moves on with the second antenna, so that it is at hand when the sum of both
-  // antennas is scaled and again when the coefficient is chosen.
+  // The tag moves on with the second antenna's operands, so that it is at hand when the sum of
+  // both antennas is scaled. A load one cycle earlier would be overwritten by the next RE first.
   term_t middle_tag;
   logic  middle_clk;
 
   clock_gate u_middle_gate (
     .clk     (clk),
-    .enable  (arrive_second),
+    .enable  (operand_second),
     .test_en (test_en),
     .gclk    (middle_clk)
   );
@@ -535,11 +569,15 @@ module equalizer
     endcase
   end
 
+  // Hold z for two cycles, into the third cycle of the RE after next. z is ready as antenna 0 of
+  // that RE is taken, one cycle too late for the third cycle of the next RE.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_valid <= 1'b0;
+      z_wait  <= 2'd0;
     end else begin
       z_valid <= z_load;
+      z_wait  <= {z_wait[0], z_valid};
     end
   end
 
@@ -567,6 +605,8 @@ module equalizer
   end
 
   // despread: sum the five data symbols of the slot
+  logic               coef_first;
+  logic               coef_last;
   logic               term_valid;
   logic               term_first;
   logic               term_last;
@@ -577,13 +617,24 @@ module equalizer
 
   assign term_valid = pair_valid & pair_coef;
 
+  // Take the flags with the coefficient, because z is loaded with the next RE in the cycle after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_first <= 1'b0;
+      coef_last  <= 1'b0;
+    end else if (z_wait[1]) begin
+      coef_first <= z_first;
+      coef_last  <= z_last;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_first <= 1'b0;
       term_last  <= 1'b0;
     end else if (operand_coef) begin
-      term_first <= z_first;
-      term_last  <= z_last;
+      term_first <= coef_first;
+      term_last  <= coef_last;
     end
   end
 

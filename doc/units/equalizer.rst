@@ -165,7 +165,7 @@ Timing
 
 The unit has one complex multiplier with registered operands, which forms ``a * conj(b)`` three
 times for each resource element: for antenna 0 and antenna 1 in the two cycles after the element
-arrives, and for the step 2 coefficient of the previous element in the third cycle. A resource
+arrives, and for the step 2 coefficient of the element two before in the third cycle. A resource
 element therefore takes three cycles, and a job 360 cycles of reads. The estimate is requested
 one cycle before the first data symbol of its subcarrier, so both arrive together.
 
@@ -176,19 +176,52 @@ The complex multiplier takes three real products,
 which give exactly the four-product result. The sums of the operands are formed before the
 operand registers. For the coefficient they are constants, ``C(r) + S(r)`` and ``C(r) - S(r)``.
 Each product is a radix-4 Booth multiplier with a carry-save tree (``equalizer_multiplier``).
-The product of antenna 1 is added to that of antenna 0 in the same register, and ``Z`` is kept
-rounded in 18 bits until its coefficient product.
+The Booth multiply with its final add was about 45 cell levels and missed the clock after
+placement, so the two carry-save rows are registered and the add takes the next cycle. A
+product therefore reaches the product registers two cycles after its operands. The product of
+antenna 1 is added to that of antenna 0 in the same register, and ``Z`` is kept rounded in 18
+bits until its coefficient product.
+
+.. list-table:: Multiply pipeline
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Stage
+     - Flip-flops
+     - Contents
+   * - Operands
+     - 108
+     - ``operand_a_*``, ``operand_b_*`` and the flags ``valid``, ``second`` and ``coef``
+   * - Rows
+     - 195
+     - The sum row (34 bits) and 30 bits of the carry row of each of the three multipliers,
+       loaded through ``u_rows_gate``, and the three flags
+   * - Products
+     - 105
+     - ``product_sum``, ``product_real`` and ``product_imaginary`` (34 bits each), and the
+       three flags
+
+``Z`` of an element is ready in the cycle in which antenna 0 of the element after next is
+taken into the operands. ``Z`` therefore waits 2 cycles and is taken in the third cycle of that
+element. Its ``first`` and ``last`` flags are copied when it is taken, because ``Z`` is loaded
+with the next element in the following cycle. The row stage, this wait and the flag copy add
+199 flip-flops to the unit.
+
+The carry row has no flip-flop for a bit that the reduction can never set. These are bit 0
+and three low bits fixed by the order of the carry-save levels (bits 1, 3 and 5 of
+``u_multiply_sum``, bits 2, 4 and 6 of the other two). ``equalizer_multiplier`` finds them
+from its parameters, so a change of the operand widths needs no edit.
 
 The despread sum goes to ``dft12`` straight from its accumulator, which holds it until the
 first term of the next subcarrier three cycles later. The reads of slot 1 start 9 cycles late,
 because ``dft12`` reads out the transform of slot 0 for 24 cycles after its last point and the
 first point of slot 1 must not come earlier. The soft bits of slot 0 leave during the reads of
-slot 1, each symbol two cycles after the last, and symbol 23 leaves 410 cycles after ``start``.
-With the descrambler and the combiner in between, a job takes 417 cycles from one ``start`` to
-the next, and 30 jobs about 12,500. The pause of 9 cycles spaces two inputs of ``dft12``, so it
+slot 1, each symbol two cycles after the last, and symbol 23 leaves 414 cycles after ``start``.
+With the descrambler and the combiner in between, a job takes 421 cycles from one ``start`` to
+the next, and 30 jobs about 12,600. The pause of 9 cycles spaces two inputs of ``dft12``, so it
 does not depend on the transform's latency, and the soft bits are taken on ``dft_out_valid``.
 
 The rate follows from area. Combining two resource elements a cycle, as fast as the buffer can
 deliver them, would need 18 multipliers instead of 3, about 27,000 more cells. With one complex
-multiplier the two passes take 628 cycles a job, less than the 717 cycles of a 22-bit decode
+multiplier the two passes take 632 cycles a job, less than the 717 cycles of a 22-bit decode
 with three mask engines. A single job adds about 630 cycles to the latency.
