@@ -305,10 +305,11 @@ The following stay open:
   control mutants are caught, above the bars): ``dq_rd_valid`` or ``running`` left without
   reset, and the rotation stored one cycle later. No test can kill them, because each is
   proven equivalent to its module with SBY (``make mutant-proofs``, also in CI): mutant 31 in
-  ``soft_combiner`` and mutant 106 in ``hop_tracker`` by PDR in seconds, and mutant 90 in
+  ``soft_combiner`` and mutant 107 in ``hop_tracker`` (106 before the equalizer's multiply
+  stage moved the draw) by PDR in seconds, and mutant 90 in
   ``rm_decoder`` by induction over an invariant of 123 assertions in about seven minutes. The
   driver sees a counterexample for a mutant with ``queue_full`` inverted, as it must. The proofs
-  hold in functional mode only: mutant 106 differs with ``scan_en`` high outside scan mode, and
+  hold in functional mode only: mutant 107 differs with ``scan_en`` high outside scan mode, and
   the ``rm_decoder`` invariant is written for three engines and the present pipeline, so a
   change there makes the proof fail rather than pass falsely. Sign-off's own proof attempts of
   these mutants leave empty logs and stay counted as survivors.
