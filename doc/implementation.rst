@@ -198,8 +198,11 @@ Clock plan
 
 ``clk`` enters at the west edge and ``pclk`` at the east edge, both in the central band, and
 each port drives its tree through a ``sg13g2_buf_16`` placed at the port. The tree builder
-works from the placed sinks with ``sg13g2_buf_4`` to ``sg13g2_buf_16``, a ``sg13g2_buf_16`` at
-the root and repeaters at most 250 um apart. Sinks are clustered by eight, because the kit's
+works from the placed sinks with ``sg13g2_buf_8`` for its tree and sink buffers, a
+``sg13g2_buf_16`` at the root and repeaters at most 250 um apart. With ``sg13g2_buf_16``
+throughout, run R19's 3,413 tree buffers took 2.7 points of the core, and its final layout lay
+1.3 points over the outline's 56%. On R19's placement the ``sg13g2_buf_8`` tree saved 0.5
+points for 0.16 ns more skew at the tree stage (runs R21 and R21b). Sinks are clustered by eight, because the kit's
 Liberty fanout limit of 8 binds clock nets too. The builder still leaves up to 32 loads on the
 roots of small and gated trees, so the script splits every tree net of more than eight loads
 into groups of eight, in order of x, each behind a ``sg13g2_buf_8`` at its centre. Clock gates are ``sg13g2_slgcp_1`` behind the
@@ -215,8 +218,18 @@ long, each behind a ``sg13g2_buf_8`` at its centre. In R19 that split 310 leaves
 buffers. The builder's ``-sink_clustering_size`` does not change the split, because the
 fanout limit of 8 sets its stop.
 
+No tree buffer that drives a load outside the strip under the user table may stay inside it.
+The table and RE bank 2 cover the strip on Metal1 to Metal4, so such a buffer's nets leave it
+only at its ends: in run R19 they gave RE bank 3's wrapper a 198 ps clock-pin edge at the
+typical corner and a port register 0.504 ns from the mean arrival. Before the tree is
+legalized, the script moves every such buffer to the nearest point beside the fence that is
+clear of macros and halos (5 buffers in run R23).
+
 The registers on port paths must stay within 500 ps of the mean clock arrival, because port
-budgets count from that mean. The constraints are read again once the tree is built, so that
+budgets count from that mean. The first flip-flop of each scan chain is such a register of its
+``scan_in`` port. A chain whose westernmost flip-flop lies in a channel or in the strip
+starts instead at the westernmost flip-flop inside the band on the ungated tree, because the
+tree reaches the channels late (run R19's chain 2 began 0.504 ns from the mean). The constraints are read again once the tree is built, so that
 repair works against the built tree's mean. Setup is then repaired with a margin of 50 ps, and
 hold with a margin of 50 ps at the slow and fast corners. The stage reports the number of hold
 cells that it added.
@@ -404,7 +417,12 @@ layers. Run R17 built its tree to 0.52 ns and kept 0.84 ns once extracted.
 
 Repair on global-route wires may add buffers. When rebuffering stops with RSZ-0074, which
 happens where a global route reaches fewer pins than its net has, the repair goes on by
-resizing alone. The electrical repair of every stage keeps slew and load 20% under the
+resizing alone. Setup repair with buffering strings ``rebuffer`` cells along some paths: R19's
+worst paths kept chains of up to 50 cells of a few femtofarads each, 5.9 ns on one path, to the
+end. The global-route stage therefore writes its database after the buffering repair and runs
+again in a second session, which removes every chained ``rebuffer`` cell, routes from scratch,
+sizes for setup and repairs hold. In the first session ``remove_buffers`` crashed in the
+router's net callback (run R21). The electrical repair of every stage keeps slew and load 20% under the
 Liberty limits and puts a buffer at least every 600 um, and setup on global-route wires is
 repaired with a margin of 0.2 ns. Both answer run R11, whose extraction put a 760 um clock
 gate enable at 0.415 pF and an SRAM output at 196 fF on nets that the global route had passed.
@@ -437,7 +455,10 @@ margin of 50 ps at both corners. Nets that repair changes are estimated on their
 routes, and the rest keep their extracted parasitics. New and resized cells are legalized with
 every other cell and the clock tree locked. The changed nets are then routed again, globally
 and in detail, antennas are repaired, and the layout is extracted again. The pass repeats, at
-most three times, while it gains.
+most three times, while it gains. Where ``repair_design`` stops on a net whose global route
+misses a pin (RSZ-0074, R19's second pass), the pass goes on, and the drivers of every net that
+is still over a slew limit are sized up one step, or two where the slew is more than a third
+over the limit.
 
 The extraction runs in a session of its own on a copy of the database, because extraction
 rewrites the wires that it reads. Done in the repair session, the detailed route that followed

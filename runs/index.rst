@@ -239,3 +239,47 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      -
      - 1.474
      - ``r19_r20_post_route_repair_and_clock_leaves.rst``
+   * - R21
+     - R19's placement, flow of ``a52a3e3``
+     - global route (crashed in ``remove_buffers``)
+     - +0.036 (tree)
+     - 0.00
+     -
+     - +0.051 (tree)
+     - 0
+     -
+     - 1.374 (tree)
+     - ``r21_r23_rebuffer_chains_and_register_stages.rst``
+   * - R21b
+     - R21 with a ``sg13g2_buf_8`` tree
+     - clock tree
+     - +0.032 (tree)
+     - 0.00
+     -
+     - +0.050 (tree)
+     -
+     -
+     - 1.354 (tree)
+     - ``r21_r23_rebuffer_chains_and_register_stages.rst``
+   * - R21c
+     - R21 with ``-balance_levels``
+     - clock tree
+     - +0.036 (tree)
+     - 0.00
+     -
+     - +0.051 (tree)
+     -
+     -
+     - 1.374 (tree)
+     - ``r21_r23_rebuffer_chains_and_register_stages.rst``
+   * - R22
+     - ``57e5ebf``
+     - global route (stopped before the detailed route)
+     - -1.326
+     - -14.78
+     -
+     - +0.051
+     - 0
+     -
+     - 1.406
+     - ``r21_r23_rebuffer_chains_and_register_stages.rst``
