@@ -283,3 +283,14 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      -
      - 1.406
      - ``r21_r23_rebuffer_chains_and_register_stages.rst``
+   * - R23
+     - ``c2919e9``
+     - post-route repair, pass 1 (incremental route running when recorded)
+     - -0.570 (extracted route)
+     - -15.29
+     - +0.007 (placement)
+     - -0.115 (extracted route)
+     - 0
+     - 0 router violations
+     - 1.437 (global route)
+     - ``r21_r23_rebuffer_chains_and_register_stages.rst``

@@ -135,3 +135,70 @@ classes near the limit, each about 45 cell levels:
      - -0.465 ns
    * - ``u_rm_decoder.g_engine[1].u_engine.fold_result[1]`` to ``pair_result[21]``
      - -0.337 ns
+
+R23: both register stages
+-------------------------
+
+R23 is the first layout of the present RTL (commit ``c2919e9``, ``make final`` at 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Utilization
+     - Notes
+   * - Placement
+     - +0.270 (+0.007 at 8.138 ns), ideal clocks
+     - 
+     - 53.27%
+     - two chain heads moved into the band: ``u_re_ingest.u_bank3.wdata_q[55]``,
+       ``u_chan_est.bank_addr[7]``
+   * - Clock tree
+     - +0.056
+     - +0.050
+     - 56.26%
+     - 5 tree buffers moved out of the strip; skew 0.626 ns at the slow corner (gated mean
+       2.827 ns, ungated 2.976 ns); worst port register +0.211 ns
+   * - Global route
+     - -0.169, 4 endpoints
+     - +0.042
+     - 57.26%
+     - 19 chained cells removed, 352 hold cells, no overflow; worst class ``eq_job`` into
+       ``u_chan_est.b_sum``
+   * - Detailed route
+     - 
+     - 
+     - 
+     - 0 violations after three antenna rounds (380 diodes), 101 minutes
+   * - Extracted route
+     - -0.570, TNS -15.29
+     - -0.115 slow, -0.076 fast
+     - 
+     - 319 slew, 9 load and 12 fanout misses
+
+The extracted route is worse than the global route's estimate by 0.40 ns of setup, and its
+electrical misses sit on ``hop_tracker``'s list entries in the west end of the band, where
+the router detoured the read nets: ``u_hop_tracker.entries[432]`` drives 0.43 pF (limit
+0.30 pF) with a 2.73 ns edge::
+
+   _68632_/D                                   1.00    2.90   -1.90 (VIOLATED)
+   u_hop_tracker.entries[431]$_DFF_PN0_/SCD    1.00    2.80   -1.80 (VIOLATED)
+   u_hop_tracker.entries[432]$_DFF_PN0_/Q      0.30    0.43   -0.13 (VIOLATED, load)
+
+The post-route stage's first pass repaired 517 slew, 16 load and 12 fanout misses with its
+margin (334 cells resized, 144 buffers) and sized 4 more slew drivers; its incremental route
+of 3,295 changed nets began with 35,373 violations and was still running when this record
+was written, so R23 has no final database and no sign-off run yet. The route picture is ``r23_route.png``.
+
+What was not done
+-----------------
+
+- No whole sign-off of R23, and no ECO round on it.
+- The list-read region of ``hop_tracker`` still sets the extracted slews; the strip under the
+  user table still stops the placer's routability mode (GPL-0053), and the table was not moved.
+- Utilization is 57.26% at R23's global route, over the project's 57% bound, after 244 more
+  flip-flops in the two register stages and 352 hold cells at global route.
+- Two classes of about 45 cell levels remain near the limit at 8.138 ns: ``eq_job`` into
+  ``u_chan_est.b_sum``, and the decoder's fold into its pair sums.

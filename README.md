@@ -43,10 +43,14 @@ the table of runs.
 | Sign-off, base | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, clocks and electrical open | R19 sign-off with `--record` |
 | Sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack, clocks and electrical open | ECO on R19, sign-off with `--record` |
 
-R23 so far (flow stages, slow corner, 8.4005 ns): placement +0.270 ns (+0.007 ns at 8.138 ns,
-ideal clocks), clock tree +0.056 ns setup and +0.050 ns hold at 56.26% utilization, global
-route -0.169 ns on 4 endpoints (`eq_job` into `u_chan_est.b_sum`), hold +0.042 ns, no
-overflow, 57.26% utilization.
+R23 so far (flow stages, slow corner, 8.4005 ns; runs/r23_route.png): placement +0.270 ns
+(+0.007 ns at 8.138 ns, ideal clocks), clock tree +0.056 ns setup and +0.050 ns hold at
+56.26% utilization, global route -0.169 ns on 4 endpoints (`eq_job` into
+`u_chan_est.b_sum`) with no overflow at 57.26%, detailed route with 0 violations. Once
+extracted, the routed layout reads -0.570 ns setup (TNS -15.29 ns), -0.115 ns hold and 319
+slew misses, most on `hop_tracker`'s list entries in the west end of the band. The post-route
+repair of R23 had not finished when this README was written, so R23 has no final database and
+no sign-off.
 
 ## What is closed and what is open
 
@@ -69,8 +73,10 @@ the strip under the user table, and scan chains start inside the band.
 
 Open, so the design is **not signed off** (signoff/pending has each item with its figure):
 
-- Whole sign-off of the present RTL and flow: R23 is in progress; R19's classes (slack,
-  clocks, electrical) stand open until it is signed off.
+- Whole sign-off of the present RTL and flow: R23's post-route repair and sign-off are not
+  done; R19's classes (slack, clocks, electrical) stand open until then. R23's extracted route
+  misses setup by 0.570 ns and has 319 slew misses on the list-read nets of `hop_tracker`,
+  which the router detoured in the congested west end of the band.
 - The ECO revision at 122.88 MHz: R19's round left setup at -0.510 ns. On R23 the paths of
   about 45 cell levels that remain (`eq_job` into `u_chan_est.b_sum`, and the decoder's
   fold into its pair sums) are those to read at 8.138 ns.
