@@ -307,7 +307,8 @@ The following stay open:
   proven equivalent to its module with SBY (``make mutant-proofs``, also in CI): mutant 31 in
   ``soft_combiner`` and mutant 107 in ``hop_tracker`` (106 before the equalizer's multiply
   stage moved the draw) by PDR in seconds, and mutant 90 in
-  ``rm_decoder`` by induction over an invariant of 123 assertions in about seven minutes. The
+  ``rm_decoder`` by induction over an invariant of 123 assertions in about seven to nine minutes
+  on an idle machine (its limit is 1,500 s, because one task ran past 840 s on a loaded one). The
   driver sees a counterexample for a mutant with ``queue_full`` inverted, as it must. The proofs
   hold in functional mode only: mutant 107 differs with ``scan_en`` high outside scan mode, and
   the ``rm_decoder`` invariant is written for three engines and the present pipeline, so a

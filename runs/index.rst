@@ -285,7 +285,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - ``r21_r23_rebuffer_chains_and_register_stages.rst``
    * - R23
      - ``c2919e9``
-     - post-route repair, pass 1 (incremental route running when recorded)
+     - post-route repair, pass 1 (stopped in its incremental route at 10,554 violations)
      - -0.570 (extracted route)
      - -15.29
      - +0.007 (placement)

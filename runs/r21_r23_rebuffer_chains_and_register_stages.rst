@@ -189,8 +189,10 @@ the router detoured the read nets: ``u_hop_tracker.entries[432]`` drives 0.43 pF
 
 The post-route stage's first pass repaired 517 slew, 16 load and 12 fanout misses with its
 margin (334 cells resized, 144 buffers) and sized 4 more slew drivers; its incremental route
-of 3,295 changed nets began with 35,373 violations and was still running when this record
-was written, so R23 has no final database and no sign-off run yet. The route picture is ``r23_route.png``.
+of 3,295 changed nets began with 35,373 violations, stood at 10,554 after its third
+iteration, and was stopped there, so R23 has no final database and no
+sign-off run. A pass that changes this many nets takes about as long to route as the whole
+block, so the repair's scope on the list-read nets needs reading before the next run. The route picture is ``r23_route.png``.
 
 What was not done
 -----------------

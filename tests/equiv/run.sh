@@ -71,7 +71,7 @@ prove() {
   echo "  proving with $(sed -n '/^\[engines\]/{n;p}' "tests/equiv/$name.sby")"
 
   # sby takes the file list relative to where it runs, and runs tasks two at a time
-  (cd tests/equiv && timeout 900 sby -f -j 2 --prefix "../../$work/$name/proof" "$name.sby") > "$log" 2>&1
+  (cd tests/equiv && timeout 1600 sby -f -j 2 --prefix "../../$work/$name/proof" "$name.sby") > "$log" 2>&1
 
   # collect the task results, so that a mix of results never reads as one
   status=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$log" | sort -u | paste -sd , -)

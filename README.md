@@ -49,8 +49,8 @@ R23 so far (flow stages, slow corner, 8.4005 ns; runs/r23_route.png): placement 
 `u_chan_est.b_sum`) with no overflow at 57.26%, detailed route with 0 violations. Once
 extracted, the routed layout reads -0.570 ns setup (TNS -15.29 ns), -0.115 ns hold and 319
 slew misses, most on `hop_tracker`'s list entries in the west end of the band. The post-route
-repair of R23 had not finished when this README was written, so R23 has no final database and
-no sign-off.
+repair's first pass changed 3,295 nets, and its incremental route was stopped unfinished at
+10,554 violations, so R23 has no final database and no sign-off.
 
 ## What is closed and what is open
 
@@ -73,8 +73,8 @@ the strip under the user table, and scan chains start inside the band.
 
 Open, so the design is **not signed off** (signoff/pending has each item with its figure):
 
-- Whole sign-off of the present RTL and flow: R23's post-route repair and sign-off are not
-  done; R19's classes (slack, clocks, electrical) stand open until then. R23's extracted route
+- Whole sign-off of the present RTL and flow: R23's post-route repair was stopped unfinished
+  and R23 has no sign-off; R19's classes (slack, clocks, electrical) stand open until then. R23's extracted route
   misses setup by 0.570 ns and has 319 slew misses on the list-read nets of `hop_tracker`,
   which the router detoured in the congested west end of the band.
 - The ECO revision at 122.88 MHz: R19's round left setup at -0.510 ns. On R23 the paths of
