@@ -119,9 +119,20 @@ if {$failed || $overflow ne "0"} {
 estimate_parasitics -global_routing
 report_stage_timing "global route without chains" $out_dir/chains.rpt
 
-# Size for setup, then repair hold with margin at both corners
+# Repair slew and load again on the new routes. The full route after the
+# chain removal differs from the first one, and run R23 left 83 pins over
+# the 1.0 ns slew limit here, which extraction took to 319. Its extracted
+# wire capacitance on the list-read nets was 1.2 to 2.0 times this
+# estimate, so the margin is 30% here against 20% before routing.
+set grt_drv_margin 30
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+repair_design -max_wire_length $max_wire_length -slew_margin $grt_drv_margin -cap_margin $grt_drv_margin
+set drv_cells [expr {[llength [$block getInsts]] - $cells_before}]
+puts "grt: $drv_cells buffers for slew and load after the chain removal"
+
+# Size for setup, then repair hold with margin at both corners
+set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
@@ -143,6 +154,7 @@ write_db $out_dir/grt.odb
 set handle [open $out_dir/overflow.rpt w]
 puts $handle "overflow $overflow"
 puts $handle "hold cells $hold_cells"
+puts $handle "slew and load buffers after the chain removal $drv_cells"
 close $handle
 report_stage_timing "global route at $::clk_period ns" $out_dir/grt.rpt
 report_corner_slack "global route" $out_dir/grt.rpt
