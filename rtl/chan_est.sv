@@ -598,17 +598,26 @@ module chan_est
   logic               b_clk;
   logic signed [15:0] new_value;
 
-  assign weight    = job.window_first ? 11'd1024 : RECIP[job.window_count];
   assign new_value = 16'(b_sum >>> 10);
 
+  // Register the weight, to take the table lookup off the multiply-add. The job
+  // register loads together with est_start, many cycles before the job's first
+  // stage-A word, and holds until est_done, so the weight is never stale.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
       b_part  <= 1'b0;
+      weight  <= RECIP[0];
     end else begin
       b_valid <= a_valid;
       b_part  <= a_part;
+      weight  <= job.window_first ? 11'd1024 : RECIP[job.window_count];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(rst_n && a_valid && weight != (job.window_first ? 11'd1024 : RECIP[job.window_count])))
+      else $error("chan_est: stage-B weight taken from a job that changed in the cycle before");
   end
 
   clock_gate u_b_gate (
