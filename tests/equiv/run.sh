@@ -11,6 +11,7 @@ mutants=tests/cases/mutants
 proofs=(
   m31_dq_rd_valid_no_reset
   m90_running_no_reset
+  m96_a_part_no_reset
   m106_rotation_load_inverted
 )
 selftest=selftest_queue_full_inverted
