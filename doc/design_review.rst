@@ -301,19 +301,21 @@ The following stay open:
 - The port skew of DR-14 fails on R19 (0.504 ns against 0.5 ns) behind the strip under the
   user table, where the tree builder placed buffers whose nets can enter only at the strip's
   ends.
-- Three mutants of sign-off's draw survive every run (29 of 30 over all modules and 18 of 20
-  control mutants are caught, above the bars): ``dq_rd_valid`` or ``running`` left without
-  reset, and the rotation stored one cycle later. No test can kill them, because each is
-  proven equivalent to its module with SBY (``make mutant-proofs``, also in CI): mutant 31 in
-  ``soft_combiner`` and mutant 107 in ``hop_tracker`` (106 before the equalizer's multiply
-  stage moved the draw) by PDR in seconds, and mutant 90 in
+- Four mutants of sign-off's draw survive every run (caught shares above the bars):
+  ``dq_rd_valid``, ``running`` or ``a_part`` left without reset, and the rotation stored one
+  cycle later. No test can kill them, because each is proven equivalent to its module with SBY
+  (``make mutant-proofs``, also in CI): mutant 31 in ``soft_combiner`` and mutant 107 in
+  ``hop_tracker`` (106 in the proof's name, from an earlier draw) by PDR in seconds, mutant 96
+  in ``chan_est`` by signal correspondence and PDR in about 7 s, and mutant 90 in
   ``rm_decoder`` by induction over an invariant of 123 assertions in about seven to nine minutes
   on an idle machine (its limit is 1,500 s, because one task ran past 840 s on a loaded one). The
-  driver sees a counterexample for a mutant with ``queue_full`` inverted, as it must. The proofs
-  hold in functional mode only: mutant 107 differs with ``scan_en`` high outside scan mode, and
-  the ``rm_decoder`` invariant is written for three engines and the present pipeline, so a
-  change there makes the proof fail rather than pass falsely. Sign-off's own proof attempts of
-  these mutants leave empty logs and stay counted as survivors.
+  driver sees a counterexample for a mutant with ``queue_full`` inverted, as it must, and the
+  ``chan_est`` proof gives one when ``a_part`` is also inverted. The proofs hold in functional
+  mode only: mutant 107 differs with ``scan_en`` high outside scan mode, the ``chan_est`` proof
+  leaves out the stage-B weight assertion (a free ``job`` input can break it, which
+  ``subframe_ctrl`` never does), and the ``rm_decoder`` invariant is written for three engines
+  and the present pipeline, so a change there makes the proof fail rather than pass falsely.
+  Sign-off's own proof attempts of these mutants leave empty logs and stay counted as survivors.
   Three former survivors (the status copy started one ``clk`` cycle earlier, landed one
   ``pclk`` cycle later, and ``CORE_LOADED`` rising early after ``presetn`` alone, which
   reported a copy that had not yet landed) fail the readback checks of ``reset_apb`` and

@@ -57,7 +57,7 @@ repair's first pass changed 3,295 nets, and its incremental route was stopped un
 Closed: the specification (doc/), the reference model and cases, the RTL of every unit, the
 testbench (twelve runs), coverage and mutants (sign-off's function group passes at this
 commit), and the flow from synthesis to GDS with a post-route repair stage on extracted
-wires. The three mutants that no run kills are proven equal to their modules
+wires. The four mutants that no run kills are proven equal to their modules
 (`make mutant-proofs`, in CI). On R19 hold is met at both corners, every SRAM input is
 clocked 0.82 ns or more ahead of its launching registers, and every Liberty limit is met;
 the scan shift simulation, the four-state reset check and the ECO's disturbance and grid
@@ -108,7 +108,7 @@ yosys-abc, Python 3 with numpy, GNU make, patch and jq, and the IHP SG13G2 PDK u
 | `make eco`, `make eco-views` | The timing ECO at 8.138 ns: the round scripts under `eco/` applied in order to the final database, and its hand-off views. |
 | `make views` | The base's hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode. |
 | `make eco-touched`, `make grid-compare` | The ECO's disturbance against the 3% limit, and its supply shapes against the base's. |
-| `make mutant-proofs` | The equivalence proofs of the three mutants that no run kills. |
+| `make mutant-proofs` | The equivalence proofs of the four mutants that no run kills. |
 | `make slack-agreement` | The flow's slack against sign-off's on the worst endpoints, after a sign-off run. |
 | `make power-sources` | Writes the IR feed points from the power grid. |
 
