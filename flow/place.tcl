@@ -74,8 +74,57 @@ if {$unconstrained ne ""} {
   error "place: unconstrained endpoints, see $out_dir/unconstrained.rpt"
 }
 
+# Hold the strip's cells and block the strip for the timing-driven
+# placement. The placer fills a fence with dummy cells to exactly its cells'
+# area (utilization 99.97% in run R25), so any fence stops the routability
+# mode after its first round (GPL-0053) and reverts its cell inflation.
+set strip_fences {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set members [$group getInsts]
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend strip_fences [list [$group getName] [$region getRegionType] $boxes $members]
+  foreach inst $members {
+    $group removeInst $inst
+    $inst setPlacementStatus FIRM
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+set strip_blockages {}
+foreach fence $strip_fences {
+  foreach box [lindex $fence 2] {
+    lappend strip_blockages [odb::dbBlockage_create $block {*}$box]
+  }
+}
+
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Give the strip back to its fence
+foreach blockage $strip_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach fence $strip_fences {
+  lassign $fence name type boxes members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $inst setPlacementStatus PLACED
+    $group addInst $inst
+  }
+  puts "place: [llength $members] cells held in $name during the timing-driven placement"
+}
 move_to_macro_pins
 
 # Repair slew, load and fanout, then setup at both corners. Setup is
