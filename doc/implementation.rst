@@ -421,24 +421,28 @@ resizing alone. Setup repair with buffering strings ``rebuffer`` cells along som
 worst paths kept chains of up to 50 cells of a few femtofarads each, 5.9 ns on one path, to the
 end. The global-route stage therefore writes its database after the buffering repair and runs
 again in a second session, which removes every chained ``rebuffer`` cell, routes from scratch,
-sizes for setup and repairs hold. In the first session ``remove_buffers`` crashed in the
-router's net callback (run R21). The electrical repair of every stage keeps slew and load 20% under the
+repairs slew and load on its new routes, sizes for setup and repairs hold. In the first
+session ``remove_buffers`` crashed in the router's net callback (run R21). The second session's
+slew and load repair keeps 30% under the limits, because the extracted wire capacitance of
+R23's list-read nets was 1.2 to 2.0 times this estimate. The electrical repair of every stage keeps slew and load 20% under the
 Liberty limits and puts a buffer at least every 600 um, and setup on global-route wires is
 repaired with a margin of 0.2 ns. Both answer run R11, whose extraction put a 760 um clock
 gate enable at 0.415 pF and an SRAM output at 196 fF on nets that the global route had passed.
 A buffer every 300 um (run R13) added 6,974 buffers at placement, and the band's global route
 no longer converged.
 
-The placement density is 0.52. The placer's routability mode stops after its first round
-(GPL-0053), because the placer counts every placement blockage of the block, the four soft
-blockages of the column gaps (98,700 um2), into the fixed area of the strip's fence, whatever
-their place, and so reads the fence as 99.97% full. Run R20 covered the table's footprint with
-the fence as well, which holds no rows, so that the count fell to 18% and the routability mode
-ran to its end. Its placement then estimated 199 overflows where R19 had none, its cell area
-grew by 1.6 points and its setup after the tree fell from +0.037 to -0.231 ns, so the fence
-stays on the strip alone and the density alone decides how much room the list read of
-``hop_tracker`` gets. At 0.60 the global route overflowed there or detoured nets by up to
-eight times their length (runs R13 to R16).
+The placement density is 0.52. The placer counts every placement blockage of the block, the
+four soft blockages of the column gaps (98,700 um2), into the fixed area of any fence, whatever
+its place, and so reads the strip's fence as 99.97% full. With the fence in place, its
+routability mode therefore stops after its first round (GPL-0053) and reverts its inflation of
+the crowded cells. Run R20 covered the table's footprint with the fence as well, so that the
+count fell to 18% and the mode ran to its end, but its tree missed setup by 0.231 ns. The
+timing-driven global placement therefore runs without the fence: the strip's cells are held
+where the first placement put them, the strip is blocked for every other cell, and the fence
+is restored before legalization. In run R26 the mode then ran ten rounds, and the global route
+needed 8.02 m of wire where R25, with the same RTL and the fence, needed 11.93 m and stopped
+on congestion in the list read of ``hop_tracker``. At a density of 0.60 the global route
+overflowed there or detoured nets by up to eight times their length (runs R13 to R16).
 
 Every net has a slew limit of 1.0 ns in both modes (``set_max_transition``), so that repair
 sees long nets behind small drivers from placement on. Liberty allows up to 2.5 ns, and R17's

@@ -253,7 +253,11 @@ multipliers that a cyclic-shift de-rotation would need.
 
 The running average has one multiplier and takes the real and then the imaginary part, as
 ``dft12`` delivers them. It forms ``old*1024 + diff*recip(c) + 512`` in one multiply-add and keeps
-bits 25:10, which equals step 5 because ``old*1024`` is a multiple of 1024. The word is read so
+bits 25:10, which equals step 5 because ``old*1024`` is a multiple of 1024. ``recip(c)`` is
+taken from a register that follows the job every cycle, which takes the table lookup off the
+multiply-add. The job register holds from ``est_start`` to ``est_done``, so the register
+always holds the job's weight when a part arrives, and an assertion checks this at every
+part. The word is read so
 that it is in the read-data register while its estimate leaves ``dft12``, 4 cycles after the
 request. The write is requested 2 cycles after the imaginary part has left, with the new real
 part, the other antenna's half and the new imaginary part from the multiply-add register. The

@@ -1,0 +1,159 @@
+R24 to R26: slew repair after the chain removal, the weight register and the strip's fence
+==========================================================================================
+
+R23 reached the detailed route with no violation, but its extraction showed 319 pins over
+the SDC's 1.0 ns slew limit, and the post-route repair of them changed 3,295 nets, whose
+incremental route was still at 10,554 violations when the session ended. Three runs followed,
+each on one cause.
+
+R24: slew and load repair after the chain removal
+--------------------------------------------------
+
+R23's global-route database already broke the slew limit on its own wire estimate, at 83
+pins. The second session of the stage, which removes rebuffer chains, routes the whole design
+again, and the new routes differ from those that the first session's repair had buffered. The
+session then sized for setup and repaired hold, but repaired no slew. On the list-read nets of
+``hop_tracker`` the extraction then gave 1.2 to 2.0 times the estimate's wire capacitance::
+
+   net driver         estimate (pF)   extracted (pF)   slew, estimate -> extracted (ns)
+   _68631_ nand2_1    0.212           0.305            2.02 -> 2.86
+   _51567_ nand2_1    0.161           0.241            1.53 -> 2.26
+   _50874_ nand2_1    0.153           0.213            1.46 -> 2.00
+   _51465_ nand4_1    0.050           0.099            0.97 -> 1.81
+
+The second session now repairs slew and load on its new routes, with a margin of 30% where
+the earlier stages use 20% (commit ``c6e7b62``). R24 took R23's placement, tree and first
+global-route session unchanged (the flow before that point is the same) and ran the second
+session and the later stages on them::
+
+   grt: 818 buffers for slew and load after the chain removal
+   grt: 357 hold cells
+   report: global route at 8.4005 ns: setup WNS -0.188 ns, TNS -0.60 ns, 4 failing endpoints, hold WNS 0.014 ns
+   report: utilization 57.55% (cells 1453296 um2, macros 1853909 um2, core 5746299 um2, 74053 cells)
+
+The estimate of R24's global route breaks the slew limit at 18 pins, against R23's 83.
+
+The weight register (R25)
+-------------------------
+
+The four failing endpoints of R24's global route are those of R23: ``eq_job`` through the
+``RECIP`` table and the 17 x 11 multiply-add into ``u_chan_est.b_sum``, about 45 cell levels.
+The weight depends only on the job, and the job register loads together with ``est_start``,
+many cycles before the job's first stage-A word, so ``chan_est`` now registers the weight
+(commit ``4fa8147``). No cycle count changes. An assertion compares the registered weight with
+the job's at every stage-A word. It fires when the register takes the wrong table entry::
+
+   [170356000] %Error: chan_est.sv:620: Assertion failed in gyrfalcon_pucch_tb.dut.u_chan_est:
+   chan_est: stage-B weight taken from a job that changed in the cycle before
+
+The bench passes (12 runs), and sign-off's function group passes with four survivors, the new
+one ``u_chan_est.a_part`` left out of reset (mutant 96), which ``make mutant-proofs`` proves
+equivalent.
+
+R25 ran the new RTL through the whole flow from synthesis. Its placement met +0.278 ns
+(+0.015 ns at 8.138 ns), but its global route needed 42 extra congestion iterations (R23: 21)
+and 11.93 m of wire (R23: 9.36 m). Before repair it read -10.289 ns, with one list-read net
+detoured to 1.05 pF behind a ``buf_1`` and the clock of ``read_select`` arriving at 5.06 ns
+against about 2.8 ns elsewhere::
+
+   report: global route before repair: setup WNS -10.289 ns, TNS -1982.89 ns, 1695 failing endpoints, hold WNS -3.591 ns
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage stopped when it routed the repair's changes again. The same list logic had routed in
+R23 with 21 extra iterations, so whether the list read can be routed depends on where the
+placer happens to put it.
+
+R26: the routability mode and the strip's fence
+------------------------------------------------
+
+The placer's routability mode has stopped after its first round in every run since R08
+(GPL-0053). As R20 found, the placer counts the four soft blockages of the column gaps into
+the fixed area of the strip's fence, so that it reads the fence as full::
+
+   [INFO GPL-0014] Region name: strip_under_table.
+   [INFO GPL-0017] Fixed instances area:        98699.731 um^2
+   [INFO GPL-0018] Movable instances area:      11123.717 um^2
+   [INFO GPL-0019] Utilization:                    99.966 %
+   [INFO GPL-0053] Target density 1.0000 exceeds the maximum allowed 0.9900 in group strip_under_table.
+   [INFO GPL-0055] Reverting inflation values and target density from the iteration with minimum observed routing congestion.
+
+The mode then reverts its inflation of the crowded cells (39% of the cell area in R25's first
+round). R20 had enlarged the fence over the table's footprint, which let the mode run but
+kept a fence that the placer reads at 18%, and its tree missed setup by 0.231 ns. R26 takes the
+fence out of the timing-driven global placement instead: the strip's cells are held where the
+first placement put them, the strip is blocked for all other cells, and the fence comes back
+before legalization (commit ``6b1e29e``, whose flow and RTL are those of ``0ca1ca4``). The
+strip stays closed to other cells, as R08 requires. In R26 the mode ran ten rounds::
+
+   place: 424 cells held in strip_under_table during the timing-driven placement
+   report: placement at 8.4005 ns: setup WNS 0.263 ns, TNS 0.00 ns, 0 failing endpoints, hold WNS -0.660 ns
+   report: placement at 8.138 ns: setup WNS 0.001 ns, TNS 0.00 ns, 0 failing endpoints, hold WNS -0.660 ns
+   report: global route before repair: setup WNS -2.082 ns, TNS -102.35 ns, 214 failing endpoints, hold WNS -0.206 ns
+   grt: 505 buffers for slew and load after the chain removal
+   grt: 87 hold cells
+   report: global route at 8.4005 ns: setup WNS 0.202 ns, TNS 0.00 ns, 0 failing endpoints, hold WNS -0.071 ns
+   report: utilization 56.83% (cells 1411681 um2, macros 1853909 um2, core 5746299 um2, 70342 cells)
+
+.. list-table:: Placement, tree and global route of R23 to R26
+   :header-rows: 1
+
+   * - Figure
+     - R23
+     - R25
+     - R26
+   * - Routability rounds of the placer
+     - 1 (GPL-0053)
+     - 1 (GPL-0053)
+     - 10
+   * - Wire of the placement's global route
+     - 8.44 m
+     - 8.82 m
+     - 7.24 m
+   * - Its extra congestion iterations
+     - 8
+     - 19
+     - 6
+   * - Utilization after placement
+     - 53.27%
+     - 53.44%
+     - 52.82%
+   * - Setup at 8.138 ns after placement
+     - +0.007 ns
+     - +0.015 ns
+     - +0.001 ns
+   * - Class ``top`` -> ``u_chan_est`` at 8.138 ns after placement
+     - +0.014 ns
+     - +0.052 ns
+     - +0.505 ns
+   * - Utilization after the tree
+     - 56.26%
+     - 56.46%
+     - 55.94%
+   * - Wire of the stage's first global route
+     - 9.36 m
+     - 11.93 m
+     - 8.02 m
+   * - Its extra congestion iterations
+     - 21
+     - 42
+     - 10
+   * - Setup before repair on the global route
+     - -1.939 ns
+     - -10.289 ns
+     - -2.082 ns
+   * - Setup after the global-route stage
+     - -0.169 ns (R24: -0.188 ns)
+     - stopped (GRT-0232)
+     - +0.202 ns
+   * - Hold after the global-route stage
+     - +0.042 ns (R24: +0.014 ns)
+     - 
+     - -0.071 ns (fast corner)
+   * - Utilization after the global-route stage
+     - 57.26% (R24: 57.55%)
+     - 
+     - 56.83%
+
+R26's global route is the first since the register stages whose setup is met, and its
+utilization is back under the floorplan check's 57%. Its hold repair stopped 0.071 ns short at
+the fast corner, which the post-route stage repairs on extracted wires.
