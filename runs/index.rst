@@ -294,3 +294,36 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - 0 router violations
      - 1.437 (global route)
      - ``r21_r23_rebuffer_chains_and_register_stages.rst``
+   * - R24
+     - ``c6e7b62`` (R23's placement and tree)
+     - detailed route (stopped before the post-route repair)
+     - -0.188 (global route)
+     - -0.60
+     - 
+     - +0.014 (global route)
+     - 0
+     - 0 router violations
+     - 1.453 (global route)
+     - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``
+   * - R25
+     - ``4fa8147``
+     - global route (stopped by GRT-0232 after setup repair)
+     - -10.289 (before repair)
+     - -1982.89
+     - +0.015 (placement)
+     - -3.591 (before repair)
+     - 0 (42 extra iterations)
+     - 
+     - 1.390 (tree)
+     - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``
+   * - R26
+     - ``6b1e29e`` (flow and RTL of ``0ca1ca4``)
+     - global route
+     - +0.202 (global route)
+     - 0.00
+     - +0.001 (placement)
+     - -0.071 (global route)
+     - 0
+     - 
+     - 1.412 (global route)
+     - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``

@@ -31,7 +31,10 @@ session and the later stages on them::
    report: global route at 8.4005 ns: setup WNS -0.188 ns, TNS -0.60 ns, 4 failing endpoints, hold WNS 0.014 ns
    report: utilization 57.55% (cells 1453296 um2, macros 1853909 um2, core 5746299 um2, 74053 cells)
 
-The estimate of R24's global route breaks the slew limit at 18 pins, against R23's 83.
+The estimate of R24's global route breaks the slew limit at 18 pins, against R23's 83. R24's
+detailed route ended with no router or antenna violation (``route: 0 router violations``), but
+the run was stopped as the route stage wrote its reports, so that its CPU went to R26, and
+make deleted the unfinished stage's database. R24 has no extraction.
 
 The weight register (R25)
 -------------------------
