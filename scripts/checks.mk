@@ -93,3 +93,9 @@ power-sources:
 slack-agreement:
 	AGREE_DB=$(BUILD_DIR)/final/final.odb AGREE_SIGNOFF=build/signoff/gyrfalcon_pucch \
 	  $(CHECK_OPENROAD) scripts/slack_agreement.tcl
+
+# figures of the integration notes, from the final database
+.PHONY: integration-figures
+integration-figures:
+	FINAL_DIR=$(BUILD_DIR)/final OUT=$(BUILD_DIR)/final/integration_figures.txt \
+	  $(CHECK_OPENROAD) scripts/integration_figures.tcl

@@ -258,8 +258,15 @@ foreach port [get_ports *] {
     }
   } else {
     foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      # Take the launching register's clock pin. The startpoint is its Q pin,
+      # which the register table does not hold, so output registers went
+      # uncounted before (156 of R19's 196 clk port registers were counted).
       if {[$path_end is_output_delay]} {
-        dict lappend port_registers [get_full_name [get_property $path_end startpoint]] [get_full_name $port]
+        set startpoint [get_full_name [get_property $path_end startpoint]]
+        set register [get_cells -quiet -of_objects [get_pins -quiet $startpoint]]
+        if {[llength $register]} {
+          dict lappend port_registers "[get_full_name $register]/CLK" [get_full_name $port]
+        }
       }
     }
   }

@@ -111,6 +111,7 @@ yosys-abc, Python 3 with numpy, GNU make, patch and jq, and the IHP SG13G2 PDK u
 | `make mutant-proofs` | The equivalence proofs of the four mutants that no run kills. |
 | `make slack-agreement` | The flow's slack against sign-off's on the worst endpoints, after a sign-off run. |
 | `make power-sources` | Writes the IR feed points from the power grid. |
+| `make integration-figures` | Prints the figures of the integration notes (pins, supply straps, insertion delays, port registers, chains, output slacks) for the final database. |
 
 `build/` is scratch. Every result is rebuilt from the committed files.
 
