@@ -62,8 +62,11 @@ report_round "start" $figures [count_changes $start_cells $start_cells] $budget
 # left to do or to spend
 proc eco_begin_round {number} {
   global start_cells budget figures round round_cells round_start remaining clock_cells stop_reason
-  if {[timing_met $figures]} {
-    set stop_reason "timing met before round $number"
+  # Run the round while timing or an electrical limit is missed. R26's base
+  # met 8.138 ns but kept three pins at 1.003 ns against the slew limit.
+  set misses [tcl::mathop::+ {*}[dict values [electrical_misses]]]
+  if {[timing_met $figures] && $misses == 0} {
+    set stop_reason "timing and electrical limits met before round $number"
     puts "eco: $stop_reason"
     return 0
   }
