@@ -182,10 +182,10 @@ figure = "period_ns"
 max = 8.138
 
 # At most 3% of the start's instances touched over all rounds. The count is
-# that of R19's final database, fill aside (make eco-touched prints it);
+# that of R26's final database, fill aside (make eco-touched prints it);
 # sign-off counts a cell both resized and moved twice, so this goal is the
 # stricter of the two.
 [[goal]]
 figure = "eco_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 72428"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 70641"
 max = 3.0
