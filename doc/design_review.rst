@@ -118,7 +118,7 @@ The open items after the table list what nothing covers yet.
      - The central band takes the core height less 1,159 um and must keep at least 560 um.
        The outer rows lie flush with the core edges, with no halo there.
      - Floorplan script, CI floorplan check
-     - R17 band 798.96 um; the floorplan check passes in CI and on R17's final database
+     - band 798.96 um; the floorplan check passes in CI and on R26's final database (56.89%)
    * - DR-12
      - The SRAM inputs need 0.72 to 0.90 ns of hold at the slow corner. With balanced clocks
        about 730 input pins need delay cells, and the read path keeps only 0.65 to 0.80 ns
@@ -127,8 +127,8 @@ The open items after the table list what nothing covers yet.
      - Each SRAM clock pin is fed ahead of its wrapper's flops. R-14 raises the advance to at
        least 0.65 ns at the slow corner.
      - Clock report at the tree and on the extracted layout, sign-off ``slack``
-     - passes on R19: every SRAM clock pin 0.82 to 1.34 ns ahead of its input registers once
-       extracted, hold met (R17 missed by 0.365 ns, see R-14)
+     - passes on R26: every SRAM clock pin 0.88 to 1.67 ns ahead of its input registers once
+       extracted, hold met at both corners (R17 missed by 0.365 ns, see R-14)
    * - DR-13
      - Static IR drop grows with the clock. A base result between 2.906% and 3% fails at
        122.88 MHz, and the ECO may not touch the grid.
@@ -136,7 +136,7 @@ The open items after the table list what nothing covers yet.
      - A tighter base limit, now 2.7% (see R-6), and the drop at 122.88 MHz analysed from the
        first grid.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R19 (0.126%) and on its ECO revision at 122.88 MHz
+     - passes on R26 (0.112% on ``VSS``) and on its ECO revision at 122.88 MHz (its sign-off not finished)
    * - DR-14
      - The output budget seemed to leave 0.2 ns after a 2.8 ns insertion delay. Port budgets
        count from the mean clock arrival, so insertion delay drops out, but port registers
@@ -145,8 +145,8 @@ The open items after the table list what nothing covers yet.
      - Outputs are driven straight from flops at their edge, and port registers stay within
        500 ps of the mean arrival.
      - Sign-off clock checks in both modes and corners
-     - missed on R19: 0.504 ns on one register of RE bank 3's wrapper, whose clock passes tree
-       buffers in the strip under the user table (R17 passed with 0.347 ns)
+     - passes on R26: the 196 ``clk`` port registers lie within 0.41 ns of the mean at the slow
+       corner (R19 missed with 0.504 ns behind tree buffers in the strip under the user table)
    * - R-1
      - Despreading left out the format 3 symbol rotation (90 degrees times
        ``floor(n_cs_cell/64)``, 3GPP TS 36.211, 5.4.2A) and the slot 1 cover
@@ -279,7 +279,7 @@ The open items after the table list what nothing covers yet.
        input paths keep more than 5 ns of setup slack with up to 1.5 ns.
      - Post-CTS hold timing and hold-cell count, ``cts/hang.rpt``, and the clock report on the
        extracted layout
-     - passes on R19 since the branches run round the macro rows (see DR-12); R17 missed
+     - passes on R19 and R26 since the branches run round the macro rows (see DR-12); R17 missed
 
    * - R-15
      - The architecture's Metal5 straps over the cell area run parallel to the Metal1 rails. With the
@@ -298,9 +298,9 @@ Open items
 
 The following stay open:
 
-- The port skew of DR-14 fails on R19 (0.504 ns against 0.5 ns) behind the strip under the
-  user table, where the tree builder placed buffers whose nets can enter only at the strip's
-  ends.
+- The strip under the user table still costs clock slew. On R26 three registers of RE bank 2's
+  wrapper in the strip see 255.8 ps at the typical corner against 150 ps, because their leaf
+  buffer sits above the table and also drives registers outside the strip.
 - Four mutants of sign-off's draw survive every run (caught shares above the bars):
   ``dq_rd_valid``, ``running`` or ``a_part`` left without reset, and the rotation stored one
   cycle later. No test can kill them, because each is proven equivalent to its module with SBY

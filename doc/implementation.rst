@@ -591,11 +591,16 @@ under ``eco/`` (``eco/round1.tcl`` and so on), and ``make eco`` applies them in 
 copy of the base's routed database (``flow/eco.tcl`` reads the start, applies the rounds and
 extracts the result). A round opens on the extracted wires, makes its own repairs, then
 legalizes the new and resized cells with the clock tree locked, routes the changed nets
-incrementally, repairs antennas and saves ``roundN.odb``. A round is skipped when timing is
-already met or the budget is spent. Round 1 repairs slew and load that the extraction shows,
-sizes cells up on the failing paths and repairs hold at both corners. On R19 a second sizing
-round gained nothing and a buffering round lost 0.1 ns, so there are no more rounds by
-default.
+incrementally, repairs antennas and saves ``roundN.odb``. A round is skipped when timing and
+the electrical limits are already met or the budget is spent. Round 1 repairs slew and load
+that the extraction shows, sizes cells up on the failing paths to the 0.05 ns setup margin
+and repairs hold at both corners. Round 2 puts a ``sg13g2_buf_4`` beside each driver that still
+breaks the slew limit, which covers a driver with no larger size where round 1's electrical
+repair stopped on a missing global route (RSZ-0074). On R19 a second sizing round gained
+nothing and a setup round with buffering lost 0.1 ns, so no round buffers for setup.
+
+On R26 round 1 resized three cells and took setup at 8.138 ns from +0.008 to +0.084 ns, and
+round 2 buffered the one net that kept 1.003 ns, so that 4 of 70,641 instances were touched.
 
 An instance is any placed cell of the start database other than fill: standard cells, clock
 tree cells, hold cells, antenna diodes and the 13 SRAMs. An instance is touched when it is

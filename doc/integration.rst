@@ -12,8 +12,9 @@ The outline was frozen at RTL freeze from the area of run R07. The core is 2,934
 west and east edges and 11.34 um at the north and south edges. The implementation section
 derives these sizes. Coordinates on this page are in um from the die's lower-left corner in R0.
 
-The latest routed database is that of run R17, and the positions, delays and lengths given
-here are R17's. A later run of the base revision can change them. The ECO revision keeps the
+The latest routed database is that of run R26, and the positions, delays and lengths given
+here are R26's, as ``make integration-figures`` prints them. A later run of the base revision
+can change them. The ECO revision keeps the
 outline, pins, power grid and clock trees of the database that it starts from.
 
 Pins and edges
@@ -21,9 +22,9 @@ Pins and edges
 
 Each signal pin is a Metal3 rectangle of 0.72 x 0.20 um at the die edge, on the west or east
 edge. The flow would put north and south pins on Metal2, but no pin is placed there. The pins
-lie within the central band less 40 um at each end, which in R17 is y = 631.26 to 1,349.46 on
+lie within the central band less 40 um at each end, which in R26 is y = 631.26 to 1,349.46 on
 both edges. Because the pin placer orders the pins of an edge by their connections, the
-interfaces interleave. The table gives the span of each group in R17. Take exact positions
+interfaces interleave. The table gives the span of each group in R26. Take exact positions
 from the LEF view.
 
 .. list-table::
@@ -33,37 +34,37 @@ from the LEF view.
    * - Pins
      - Edge
      - Count
-     - y in R17 (um)
+     - y in R26 (um)
      - Budget outside the block
    * - ``clk``, ``rst_n``
      - west
      - 2
-     - 1,348.62 (``clk``), 1,157.94 (``rst_n``)
+     - 1,324.26 (``clk``), 1,079.82 (``rst_n``)
      -
    * - ``re_tdata[63:0]``, ``re_tuser[3:0]``, ``re_tvalid``, ``re_tlast``, ``re_tready``
      - west
      - 71
-     - 822.78 to 1,326.78
+     - 1,052.10 to 1,349.46
      - 40% of the ``clk`` period
    * - ``job_data[63:0]``, ``job_valid``, ``job_ready``
      - west
      - 66
-     - 827.82 to 1,152.06
+     - 840.42 to 1,095.78
      - 45% of the ``clk`` period
    * - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``
      - west
      - 10
-     - 631.26 to 1,349.46
+     - 631.26 to 1,344.42
      - 50% of its chain's clock period (``scan_in``)
    * - ``res_tdata[31:0]``, ``res_tvalid``, ``res_tlast``, ``res_tready``
      - east
      - 35
-     - 801.78 to 908.46
+     - 821.10 to 910.98
      - 50% of the ``clk`` period
    * - ``pclk``, ``presetn``
      - east
      - 2
-     - 800.94 (``pclk``), 1,148.70 (``presetn``)
+     - 805.98 (``pclk``), 1,071.42 (``presetn``)
      -
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
        ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
@@ -74,7 +75,7 @@ from the LEF view.
    * - ``scan_out[7:0]``
      - east
      - 8
-     - 985.74 to 995.82
+     - 987.42 to 993.30
      - 50% of its chain's clock period
 
 The budgets are the block's sign-off limits for the ``func`` mode. Each is the share of the
@@ -85,9 +86,11 @@ hold, and you should check your side with the slow and fast Liberty views. In th
 mode each data and scan port has 50% of the 40 ns shift period.
 
 The block was timed with an ``sg13g2_buf_2`` driving each input and 15 fF on each output. Each
-port has a buffer at the pin, and each output is driven from a flip-flop. On R17 the outputs
-meet their budgets at all three corners, with a worst setup slack of 2.31 ns at the slow
-corner and a worst hold slack of 0.13 ns at the fast corner.
+port has a buffer at the pin, and each output is driven from a flip-flop. On R26 the outputs
+meet their budgets at all three corners, with a worst setup slack of 1.79 ns at the slow
+corner (``scan_out[0]``) and a worst hold slack of 0.09 ns at the fast corner
+(``res_tdata[17]``). These figures come from the flow's extraction, scaled by corner. On R19,
+where both were read, sign-off's own extraction differed from them by up to 0.085 ns.
 
 Clocks
 ------
@@ -122,8 +125,8 @@ limit, or run such a divider only with the ECO revision.
 clocks must run whenever either domain is out of reset.
 
 Each clock has its own tree inside the block, driven from its pin. The insertion delay from
-the pin to the registers' clock pins on R17's extracted layout is given below, over the
-10,879 ``clk`` and 200 ``pclk`` registers. These are late arrivals, with the 5% derate. The
+the pin to the registers' clock pins on R26's extracted layout is given below, over the
+11,134 ``clk`` and 200 ``pclk`` registers. These are late arrivals, with the 5% derate. The
 figures change with each run of the base revision.
 
 .. list-table::
@@ -136,26 +139,26 @@ figures change with each run of the base revision.
      - ``pclk`` mean (ns)
      - ``pclk`` range (ns)
    * - slow (1.08 V, 125 C)
-     - 2.819
-     - 2.377 to 3.220
-     - 0.774
-     - 0.768 to 0.780
+     - 3.246
+     - 2.633 to 4.371
+     - 0.714
+     - 0.699 to 0.729
    * - typical (1.20 V, 25 C)
-     - 1.851
-     - 1.572 to 2.111
-     - 0.500
-     - 0.494 to 0.504
+     - 2.078
+     - 1.695 to 2.813
+     - 0.459
+     - 0.450 to 0.469
    * - fast (1.32 V, -40 C)
-     - 1.296
-     - 1.107 to 1.488
-     - 0.338
-     - 0.332 to 0.342
+     - 1.414
+     - 1.155 to 1.933
+     - 0.311
+     - 0.302 to 0.321
 
-The port budgets count from the mean arrival without derate, which on R17 is 2.685 ns for
-``clk`` and 0.737 ns for ``pclk`` at the slow corner. They assume that your registers at the
+The port budgets count from the mean arrival without derate, which on R26 is 3.092 ns for
+``clk`` and 0.680 ns for ``pclk`` at the slow corner. They assume that your registers at the
 block's ports are clocked at that time. Your tree must therefore reach the block's clock pins
-earlier than those registers by about the mean insertion delay. The registers on port paths
-lie within 0.33 ns of the mean at the slow corner (the limit is 0.5 ns). The Liberty views
+earlier than those registers by about the mean insertion delay. The 196 ``clk`` registers on
+port paths lie within 0.41 ns of the mean at the slow corner (the limit is 0.5 ns). The Liberty views
 carry the insertion delay in their arcs, and chip timing with them accounts for it.
 
 Resets
@@ -211,18 +214,16 @@ own limit leaves after that share. The measured drop is far below it.
      - ``VSS``
      - Power
      - Block's share
-   * - R17 sign-off, 119.04 MHz
-     - 0.091% (1.09 mV)
-     - 0.117% (1.40 mV)
-     - 43.2 mW
+   * - R26 sign-off, 119.04 MHz
+     - 0.099% (1.19 mV)
+     - 0.112% (1.35 mV)
+     - 40.4 mW
      - 2.7%
-   * - R17, 122.88 MHz (power and IR checks only)
-     - 0.094% (1.13 mV)
-     - 0.121% (1.45 mV)
-     - 44.5 mW
+   * - ECO revision of R26 sign-off, 122.88 MHz
+     - not measured yet
+     - not measured yet
+     - not measured yet
      - 2.79%
-
-No ECO database exists yet, so the second row times R17's base database at the ECO clock.
 
 Scan
 ----
@@ -232,7 +233,7 @@ north, and chain 7 holds the ``pclk`` flip-flops, so no chain crosses clocks. Ea
 at ``scan_in[i]`` on the west edge and ends at ``scan_out[i]`` on the east edge. To shift, set
 ``scan_mode`` and ``scan_en`` to 1 and run both clocks at 25 MHz.
 
-.. list-table:: Chain lengths in R17's final netlist
+.. list-table:: Chain lengths in R26's final netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -241,30 +242,30 @@ at ``scan_in[i]`` on the west edge and ends at ``scan_out[i]`` on the east edge.
      - Flip-flops
    * - 0
      - ``clk``
-     - 1,554
+     - 1,591
    * - 1
      - ``clk``
-     - 1,554
+     - 1,591
    * - 2
      - ``clk``
-     - 1,554
+     - 1,591
    * - 3
      - ``clk``
-     - 1,555
+     - 1,592
    * - 4
      - ``clk``
-     - 1,554
+     - 1,591
    * - 5
      - ``clk``
-     - 1,556
+     - 1,593
    * - 6
      - ``clk``
-     - 1,552
+     - 1,585
    * - 7
      - ``pclk``
      - 200
 
-All 11,079 flip-flops are on chains. The lengths change with each run, and
+All 11,334 flip-flops are on chains. The lengths change with each run, and
 ``make scan-check`` gives them for the netlist that you receive. It traces each chain of the final
 netlist, prints its length and shifts a pattern through it.
 
@@ -319,10 +320,11 @@ free. The LEF leaves out the shapes inside the block, which leaves your router n
 under TopMetal2 over it, and it carries no antenna data for the pins. Note that the Metal3
 obstruction covers the pins too, and each pin must be reached from outside the die edge.
 
-The base revision is not yet signed off. The README lists what is open, chiefly setup and hold
-inside the block at 119.04 MHz and the whole ECO revision at 122.88 MHz. Until it signs off,
-any view you receive comes from the best routed database (R17 at present), not from a
-signed-off one.
+Neither revision is signed off yet. On R26 and its ECO revision every timing and layout check
+passes, and the README lists what stays open: the clock-pin slew of three registers of RE bank
+2's wrapper at the typical corner (255.8 ps against 150 ps), and in the base revision three
+pins at 1.003 ns against the 1.0 ns slew limit. Until both sign off, any view you receive comes
+from the best routed database (R26 at present), not from a signed-off one.
 
 What you must provide
 ---------------------

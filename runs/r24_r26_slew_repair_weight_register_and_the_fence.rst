@@ -160,3 +160,59 @@ strip stays closed to other cells, as R08 requires. In R26 the mode ran ten roun
 R26's global route is the first since the register stages whose setup is met, and its
 utilization is back under the floorplan check's 57%. Its hold repair stopped 0.071 ns short at
 the fast corner, which the post-route stage repairs on extracted wires.
+
+R26's detailed route, post-route repair and final database
+-----------------------------------------------------------
+
+R26's detailed route ended with no router or antenna violation in 38 minutes (R23's took 101
+minutes and three antenna rounds). Once extracted it met setup, with 49 slew misses where R23
+had 319::
+
+   extracted route at slow: setup WNS 0.047 ns, TNS 0.00 ns, hold WNS -0.257 ns
+   extracted route at fast: setup WNS 2.751 ns, TNS 0.00 ns, hold WNS -0.143 ns
+   extracted route: electrical misses max_slew 49, max_capacitance 1, max_fanout 7
+   pass 1 at slow: setup WNS 0.271 ns, TNS 0.00 ns, hold WNS 0.143 ns
+   pass 1 at fast: setup WNS 2.750 ns, TNS 0.00 ns, hold WNS 0.050 ns
+   pass 1: 176 added, 0 removed, 31 resized, 19 moved, 207 of 70464 instances touched
+   pass 2: electrical misses max_slew 1, max_capacitance 0, max_fanout 0
+   stopped after 2 passes, pass 3 changed nothing
+
+The first pass changed 441 nets (R23: 3,295), and its incremental route reached zero
+violations from 2,294. The miss that remained is the net of ``_53947_``, an ``a221oi_1`` that
+has no larger size and that drives about 170 um of wire to one load at 1.003 ns. The final
+database holds 70,628 cells at 56.89% utilization.
+
+The final stage's report at 8.138 ns reads -0.131 ns on 13 endpoints. All of them are
+``scan_en`` paths into ``pclk`` registers under the clk-to-pclk maximum delay, which the flow
+times with the test controls free and which sign-off's ``func`` mode holds at 0. They appear
+only because the report reads the constraints again in a session whose clocks are already
+propagated and whose parasitics are loaded, which changes the mean arrival of the port
+budgets. A fresh session at 8.138 ns, as the ECO stage opens it, reads +0.008 ns.
+
+The extracted clock tree reaches the ``clk`` registers between 2.633 and 4.371 ns at the slow
+corner (1.739 ns of skew against 0.768 ns at the tree stage), and three registers of RE bank
+2's wrapper in the strip see 255.8 ps at the typical corner. Their leaf,
+``clknet_6_0__leaf_clk_regs``, is a ``buf_16`` at (525.6, 820.3) um above the user table with
+six pins from y = 669 to 824 um, so its net enters the strip round the table's ends.
+
+The ECO revision
+----------------
+
+The ECO stage first stopped before its first round, because timing was met at 8.138 ns,
+and kept the three slew misses. Rounds now also run for electrical misses. Round 1's
+electrical repair stopped on a missing global route::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place27175/X' and net 'net27175' at grid (795600, 990000): found route to 6 pins, expected 7
+   eco: electrical repair stopped (RSZ-0074), going on with sizing
+   incremental: 0 slew drivers sized up
+
+so a second round buffers such a driver's net. ``insert_buffer`` without names crashed in the
+database's name uniquifier (signal 11 in ``odb::_dbBlock::makeNewName``), and with names it
+works::
+
+   round 1: 0 added, 0 removed, 3 resized, 2 moved, 3 of 2119 instances touched
+   eco: 1 slew nets buffered at their drivers: _17997_
+   extracted after 2 rounds at slow: setup WNS 0.084 ns, TNS 0.00 ns, hold WNS 0.143 ns
+   extracted after 2 rounds at fast: setup WNS 2.619 ns, TNS 0.00 ns, hold WNS 0.050 ns
+   eco-touched: touched 4 of 70641 instances, 0.006% (limit 3.0%)
+   grid-compare: 0 shapes added, 0 removed

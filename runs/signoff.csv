@@ -1,21 +1,21 @@
 name,figure,value
-gyrfalcon_pucch,bench_result_latency_cycles,1361
-gyrfalcon_pucch,bench_steady_end_ns,1.28841e+06
-gyrfalcon_pucch,bench_steady_start_ns,176900
-gyrfalcon_pucch,bench_subframe_cycles,18903
-gyrfalcon_pucch,cell_area_um2,1.43799e+06
+gyrfalcon_pucch,bench_result_latency_cycles,1369
+gyrfalcon_pucch,bench_steady_end_ns,1.30454e+06
+gyrfalcon_pucch,bench_steady_start_ns,178916
+gyrfalcon_pucch,bench_subframe_cycles,19143
+gyrfalcon_pucch,cell_area_um2,1.41504e+06
 gyrfalcon_pucch,core_area_um2,5.7463e+06
 gyrfalcon_pucch,die_area_um2,5.85279e+06
-gyrfalcon_pucch,excepted_endpoints,22476
+gyrfalcon_pucch,excepted_endpoints,22976
 gyrfalcon_pucch,exceptions,20
-gyrfalcon_pucch,hold_slack_ns,0.030959
+gyrfalcon_pucch,hold_slack_ns,0.023297
 gyrfalcon_pucch,max_delays_ns,68.4005
 gyrfalcon_pucch,period_ns,8.4005
-gyrfalcon_pucch,power_mw,43.5789
-gyrfalcon_pucch,setup_slack_ns,-0.24761
-gyrfalcon_pucch,synth_cells,49335
-gyrfalcon_pucch,timed_endpoints,68389
-gyrfalcon_pucch,wire_length_um,7.03601e+06
+gyrfalcon_pucch,power_mw,40.4192
+gyrfalcon_pucch,setup_slack_ns,0.270938
+gyrfalcon_pucch,synth_cells,50077
+gyrfalcon_pucch,timed_endpoints,69918
+gyrfalcon_pucch,wire_length_um,6.71028e+06
 gyrfalcon_pucch_eco,bench_result_latency_cycles,1361
 gyrfalcon_pucch_eco,bench_steady_end_ns,1.28841e+06
 gyrfalcon_pucch_eco,bench_steady_start_ns,176900

@@ -8,49 +8,38 @@ of up to 22 bits. Results leave on a second AXI4-Stream, jobs arrive as 64-bit d
 configuration is over APB on its own clock. The base revision targets 119.04 MHz, and a timing
 ECO on the routed database raises it to 122.88 MHz.
 
-![Routed block, run R19](runs/r19_final.png)
+![Routed block, run R26](runs/r26_final.png)
 
-The picture is the routed layout of run R19: RE buffer, estimate and soft-bit SRAM columns
+The picture is the routed layout of run R26: RE buffer, estimate and soft-bit SRAM columns
 from west to east in four rows, logic in the central band and the wrappers of the outer banks
 in the channels between the rows, and the user table at the west end of the band, above the
 strip that holds RE bank 2's wrapper.
 
 ## Targets and results
 
-The last whole sign-off is that of run R19 (flow of commit `685876d` with the post-route stage
-of `3e3b954`, sign-off with `--record` from `d34c9ad`, the ECO round of `ce0b1a9` signed off
-from `1f1f381`). Its figures are in the table. Since then the RTL has two more register
-stages and the flow has changed (runs/r21_r23_rebuffer_chains_and_register_stages.rst), so
-R19 no longer describes the design at this commit. Run R23 (commit `c2919e9`) is the first
-layout of the present RTL, and its figures so far stand below the table. runs/index.rst has
-the table of runs.
+The figures are those of run R26 (RTL and flow of commit `0ca1ca4`, run from `6b1e29e`,
+whose RTL and flow are the same) and of its ECO revision (the rounds of eco/ at commit
+`cb12df0`). The base was signed off with `--record` from commit `613622f`. runs/index.rst
+has the table of runs, and runs/r24_r26_slew_repair_weight_register_and_the_fence.rst the
+record of R24 to R26.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS -0.248 ns on 12 endpoints (-1.466 ns in all); hold met, +0.031 ns at the fast corner | R19 sign-off |
-| Base at the ECO clock | | setup WNS -0.510 ns at 8.138 ns, 51 endpoints, -7.87 ns in all | R19 final stage |
-| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS -0.510 ns on 25 endpoints (-5.705 ns in all); hold met | ECO on R19, sign-off |
-| ECO disturbance | at most 3% of instances | 91 of 72,428 instances (0.126%; 0.228% by sign-off's sum of the four counts); grid and macros unchanged | ECO on R19 |
+| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.271 ns, hold WNS +0.023 ns, every mode and corner | R26 sign-off |
+| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.084 ns, hold WNS +0.050 ns on the ECO stage's extraction; sign-off of the ECO revision not finished at this commit | ECO on R26, sign-off |
+| ECO disturbance | at most 3% of instances | 4 of 70,641 instances (0.006%; 0.008% by sign-off's sum of the four counts); grid and macros unchanged | ECO on R26 |
 | Outline | 3:2 at 56% of the area after repair | core 2,934.72 x 1,958.04 um, die 2,954.88 x 1,980.72 um (5,852,790 um2), frozen | R07 area |
-| Utilization | 56% | 57.29% after routing | R19 |
-| Standard cells | about 31,000 (estimate) | 72,415 placed cells after routing, with tree, repair, hold and antenna cells | R19 |
+| Utilization | 56% | 56.89% after routing (the floorplan check allows 57%) | R26 |
+| Standard cells | about 31,000 (estimate) | 70,628 placed cells after routing, with tree, repair, hold and antenna cells | R26 |
 | Subframe throughput | at most 119,040 cycles | 19,143 cycles (`bench_subframe_cycles`) | `make bench` at this commit |
 | Result latency | at most 4,500 cycles | 1,369 cycles (`bench_result_latency_cycles`) | `make bench` at this commit |
-| Static IR drop | 3% (base held to 2.7%) | 0.090% on `VDD`, 0.126% on `VSS` | R19 sign-off |
-| Power | | 43.6 mW in the workload run (typical corner, 8.4005 ns) | R19 sign-off |
-| Clock-pin slew, typical corner | 150 ps | 198 ps on 2 registers of RE bank 3's wrapper | R19 sign-off |
-| Port registers from the mean arrival | 0.5 ns | 0.504 ns on one register of RE bank 3's wrapper | R19 sign-off |
-| Sign-off, base | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, clocks and electrical open | R19 sign-off with `--record` |
-| Sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack, clocks and electrical open | ECO on R19, sign-off with `--record` |
-
-R23 so far (flow stages, slow corner, 8.4005 ns; runs/r23_route.png): placement +0.270 ns
-(+0.007 ns at 8.138 ns, ideal clocks), clock tree +0.056 ns setup and +0.050 ns hold at
-56.26% utilization, global route -0.169 ns on 4 endpoints (`eq_job` into
-`u_chan_est.b_sum`) with no overflow at 57.26%, detailed route with 0 violations. Once
-extracted, the routed layout reads -0.570 ns setup (TNS -15.29 ns), -0.115 ns hold and 319
-slew misses, most on `hop_tracker`'s list entries in the west end of the band. The post-route
-repair's first pass changed 3,295 nets, and its incremental route was stopped unfinished at
-10,554 violations, so R23 has no final database and no sign-off.
+| Static IR drop | 3% (base held to 2.7%) | 0.099% on `VDD` (1.19 mV), 0.112% on `VSS` (1.35 mV) | R26 sign-off |
+| Power | | 40.4 mW in the workload run (typical corner, 8.4005 ns) | R26 sign-off |
+| Clock-pin slew, typical corner | 150 ps | 255.8 ps on 3 registers of RE bank 2's wrapper in the strip under the user table | R26 sign-off |
+| Port registers from the mean arrival | 0.5 ns | 0.412 ns (196 `clk` port registers) | R26, `make integration-figures` |
+| Slew limit of the SDC | 1.0 ns | 1.003 ns on 3 pins of one net in the base; met in the ECO revision | R26 and its ECO, sign-off |
+| Sign-off, base | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; clocks and electrical open | R26 sign-off with `--record` |
+| Sign-off, ECO revision | SIGNOFF PASS | not finished at this commit (a first run failed electrical on the user table's `A_DIN[19]`, 0.5955 ns against 0.5952 ns, which had no pending row) | ECO on R26, sign-off with `--record` |
 
 ## What is closed and what is open
 
@@ -58,32 +47,41 @@ Closed: the specification (doc/), the reference model and cases, the RTL of ever
 testbench (twelve runs), coverage and mutants (sign-off's function group passes at this
 commit), and the flow from synthesis to GDS with a post-route repair stage on extracted
 wires. The four mutants that no run kills are proven equal to their modules
-(`make mutant-proofs`, in CI). On R19 hold is met at both corners, every SRAM input is
-clocked 0.82 ns or more ahead of its launching registers, and every Liberty limit is met;
-the scan shift simulation, the four-state reset check and the ECO's disturbance and grid
-checks pass. The hand-off views of both revisions build (`make views`, `make eco-views`).
-There is no release yet.
+(`make mutant-proofs`, in CI). On R26 setup and hold are met at both corners in both modes at
+119.04 MHz, and the ECO revision meets them at 122.88 MHz with 4 instances touched. Every SRAM
+input is clocked 0.88 ns or more ahead of its launching registers, the port registers lie
+within 0.41 ns of the mean arrival, and utilization is 56.89%. The scan shift simulation,
+the four-state reset check, the floorplan check, the clock report and the ECO's disturbance
+and grid checks pass (`make scan-check`, `make xcheck`, `make check-floorplan` and the clock report on both final databases, `make eco-touched` and `make grid-compare`, run at commit `613622f`).
 
-Since R19, the worst paths were read cell by cell. Chains of up to 50 `rebuffer` cells from
-setup repair on the global route sat on them (5.9 ns on one path), and the global-route stage
-now removes such chains. Under them lay two paths of about 45 cell levels, which the RTL now
-cuts with register stages: the inputs of `dft12` and the carry-save rows of the equalizer's
-Booth multiplies. The clock tree is built of `sg13g2_buf_8`, tree buffers no longer stay in
-the strip under the user table, and scan chains start inside the band.
+Since R23, three causes were removed. The global-route stage repairs slew and load again
+after its second, full route, which had left 83 pins over the limit on its own estimate. The
+estimator registers its running-average weight, which took the last path of about 45 cell
+levels apart (`eq_job` into `u_chan_est.b_sum`). The strip's fence is held out of the
+timing-driven global placement, because the placer counted the column gaps' blockages into
+the fence and stopped its routability mode after one round (GPL-0053) in every run since R08.
+With the mode running, R26's global route needed 8.02 m of wire where R25 needed 11.93 m and
+stopped on congestion, and the detailed route took 38 minutes instead of about 100.
 
 Open, so the design is **not signed off** (signoff/pending has each item with its figure):
 
-- Whole sign-off of the present RTL and flow: R23's post-route repair was stopped unfinished
-  and R23 has no sign-off; R19's classes (slack, clocks, electrical) stand open until then. R23's extracted route
-  misses setup by 0.570 ns and has 319 slew misses on the list-read nets of `hop_tracker`,
-  which the router detoured in the congested west end of the band.
-- The ECO revision at 122.88 MHz: R19's round left setup at -0.510 ns. On R23 the paths of
-  about 45 cell levels that remain (`eq_job` into `u_chan_est.b_sum`, and the decoder's
-  fold into its pair sums) are those to read at 8.138 ns.
-- The fenced strip under the user table stops the placer's routability mode (GPL-0053).
-  Moving the table off RE bank 2's pin face needs a new floorplan review and was not done.
-- Utilization: 57.29% on R19 and 57.26% on R23's global route, over the project's floorplan
-  check of 56% + 1 point (`make check-floorplan`).
+- Clock-pin slew at the typical corner, in both revisions: 255.8 ps against 150 ps on three
+  registers of RE bank 2's wrapper in the strip under the user table. Their leaf buffer sits
+  above the table and also drives registers outside the strip, so its net enters the strip
+  round the table's ends. The tree stage must give the strip's registers leaves of their own.
+  The ECO keeps the base's tree, so the ECO revision inherits the miss.
+- The base's slew limit: 3 pins at 1.003 ns against 1.0 ns on the net of an `a221oi_1`, which
+  has no larger size. The post-route stage's electrical repair stopped on a missing global
+  route (RSZ-0074). The ECO's second round buffers the net, but the base flow does not.
+- The user table was not moved off RE bank 2's pin face, so the strip remains. Moving it
+  needs a new floorplan review.
+- No release has been made.
+
+The flow's own report at 8.138 ns on the final database (`final.rpt`) reads -0.131 ns on 13
+endpoints, all `scan_en` paths into `pclk` registers under the clk-to-pclk maximum delay,
+which the flow times with the test controls free and sign-off does not (its `func` mode holds
+them at 0). A fresh session at 8.138 ns, as the ECO stage opens it, reads +0.008 ns on the
+same database.
 
 The specification's planned size is about 49,000 logic cells at `MASK_ENGINES` = 3 (runs R01
 and R17), 1.6 times the requirements' estimate of about 31,000. The `cells = 62000` of the
