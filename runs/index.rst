@@ -318,12 +318,23 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``
    * - R26
      - ``6b1e29e`` (flow and RTL of ``0ca1ca4``)
-     - global route
-     - +0.202 (global route)
+     - sign-off (OPEN: clocks, electrical)
+     - +0.271
      - 0.00
-     - +0.001 (placement)
-     - -0.071 (global route)
+     - +0.008 (ECO stage's start)
+     - +0.023
      - 0
+     - 0 (DRC and LVS clean)
+     - 1.415
+     - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``
+   * - R26 ECO
+     - ``cb12df0``
+     - ECO rounds 1 and 2 at 8.138 ns, sign-off
      - 
-     - 1.412 (global route)
+     - 
+     - +0.084 (ECO stage's extraction)
+     - +0.050
+     - 
+     - 0 router violations
+     - 1.415
      - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``

@@ -216,3 +216,69 @@ works::
    extracted after 2 rounds at fast: setup WNS 2.619 ns, TNS 0.00 ns, hold WNS 0.050 ns
    eco-touched: touched 4 of 70641 instances, 0.006% (limit 3.0%)
    grid-compare: 0 shapes added, 0 removed
+
+Sign-off of R26
+---------------
+
+The whole sign-off of R26's final database (commit ``613622f``, with ``--record``) passed 28
+checks and left two open, with DRC and LVS clean::
+
+   OPEN  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 3 pins over; worst _53948_/C 1.003 ns (at most 1), _53947_/Y 1.003 ns (at most 1)
+   PASS  slack        39 of 39 items passed
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 255.82 ps (at most 150), u_re_ingest.u_bank2.addr_q[6]$_DFFE_PN0P_/CLK; 3 of 11334 pins over
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN gyrfalcon_pucch (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+The third slew pin is the user table's ``A_DIN[19]`` at 0.5955 ns against the macro's own
+limit of 0.5952 ns, which the flow's extraction reads as met. ``make slack-agreement``
+compares the flow's slack with sign-off's on the 20 worst endpoints of each mode and corner
+(runs/r26_slack_agreement.txt): the difference is 0.000 ns at the slow corner in ``func``,
+at most 0.014 ns in ``shift`` and 0.072 ns for setup at the fast corner, where the slack is
+2.8 ns.
+
+.. list-table:: R19 and R26 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - R19
+     - R26
+   * - Setup WNS at 8.4005 ns
+     - -0.248 ns
+     - +0.271 ns
+   * - Hold WNS
+     - +0.031 ns
+     - +0.023 ns
+   * - Pins over a slew limit
+     - 37 (worst 1.628 ns)
+     - 3 (worst 1.003 ns)
+   * - Clock-pin slew, typical corner
+     - 198 ps
+     - 255.8 ps
+   * - Port registers from the mean arrival
+     - 0.504 ns
+     - 0.412 ns
+   * - Utilization
+     - 57.29%
+     - 56.89%
+   * - Static IR drop, worst rail
+     - 0.126%
+     - 0.112%
+   * - Power in the workload run
+     - 43.6 mW
+     - 40.4 mW
+
+What is left
+------------
+
+- The leaf that clocks the three registers of RE bank 2's wrapper in the strip also drives
+  registers above the user table. The tree stage should give the strip's registers leaves of
+  their own, because the ECO keeps the tree and cannot repair it.
+- The base flow leaves an ``a221oi_1`` at 1.003 ns, because its electrical repair stopped on a
+  missing global route (RSZ-0074) and sizing has no larger cell. The ECO's round 2 repairs it,
+  the post-route stage does not yet.
+- The flow's own report at 8.138 ns on the final database re-reads the constraints in a timed
+  session and is wrong there (above); the ECO stage's fresh session and sign-off agree.
+- Not run this session: power and IR of the base at 8.138 ns (``make signoff`` runs them), and
+  ``make signoff`` from a clean checkout.
