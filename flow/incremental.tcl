@@ -409,3 +409,48 @@ proc size_slew_drivers {} {
   puts "incremental: [dict size $sized] slew drivers sized up"
   return [dict size $sized]
 }
+
+# Put a buffer beside each driver whose net still breaks a slew limit, for
+# drivers that sizing cannot raise (an a221oi_1 or a hold delay cell has no
+# larger size) where repair_design stopped on a missing global route
+# (RSZ-0074 on R26). The buffer and its net are named, because without names
+# insert_buffer crashed in the database's name uniquifier.
+proc buffer_slew_nets {prefix} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::teeStringEnd]
+  # Collect the nets first, because a buffered net's loads move to a new net
+  set nets {}
+  foreach line [split $log \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  set buffered {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isFixed]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set index [llength $buffered]
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+          -location [list [microns $x] [microns $y]] \
+          -buffer_name ${prefix}_slew_buffer_$index -net_name ${prefix}_slew_net_$index} message]} {
+      puts "incremental: no buffer on [$net getName] ($message)"
+      continue
+    }
+    lappend buffered [$net getName]
+  }
+  puts "incremental: [llength $buffered] slew nets buffered at their drivers: [join $buffered { }]"
+  return $buffered
+}

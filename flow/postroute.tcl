@@ -109,6 +109,7 @@ while {$pass < $max_passes} {
       puts "postroute: repair_design stopped: $message"
     }
     size_slew_drivers
+    buffer_slew_nets postroute$pass
 
     # Size up only. A net that repair touches loses its extracted parasitics
     # for a global-route estimate, and on R17 the first pin swaps and
