@@ -338,3 +338,14 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - 0 router violations
      - 1.415
      - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``
+   * - R26p
+     - ``61e0686`` (trial at 6 threads, before its net-collection fix)
+     - post-route repair on R26's routed database
+     - +0.278 (post-route, flow's extraction)
+     - 0.00
+     - 
+     - +0.050 (post-route)
+     - 
+     - 0 router violations
+     - 
+     - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``

@@ -282,3 +282,21 @@ What is left
   session and is wrong there (above); the ECO stage's fresh session and sign-off agree.
 - Not run this session: power and IR of the base at 8.138 ns (``make signoff`` runs them), and
   ``make signoff`` from a clean checkout.
+
+R26p: the post-route stage with buffers behind unsized drivers
+---------------------------------------------------------------
+
+The post-route stage now calls the same buffering as ECO round 2 after its sizing. R26p ran
+that stage on R26's routed database, as a trial with 6 threads (a stage run at 8 threads can
+differ in detail), before a fix that collects the nets ahead of any insertion::
+
+   incremental: 2 slew nets buffered at their drivers: _17997_ postroute1_slew_net_034221
+   pass 2 at slow: setup WNS 0.278 ns, TNS 0.00 ns, hold WNS 0.143 ns
+   pass 2 at fast: setup WNS 2.750 ns, TNS 0.00 ns, hold WNS 0.050 ns
+   pass 2: electrical misses max_slew 0, max_capacitance 0, max_fanout 0
+   stopped after 2 passes, timing and electrical limits met
+
+The second buffer went on the first one's new net, because the net's load pin was listed too
+and had moved to that net; the stage now collects the nets first. R26p has no final database
+or sign-off, and whether sign-off's extraction agrees on the user table's ``A_DIN[19]``,
+which sat 0.3 ps over its limit in R26, was not measured.
