@@ -339,7 +339,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - 1.415
      - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``
    * - R26p
-     - ``61e0686`` (trial at 6 threads, before its net-collection fix)
+     - ``61e0686`` without its net-collection fix (trial at 6 threads)
      - post-route repair on R26's routed database
      - +0.278 (post-route, flow's extraction)
      - 0.00
