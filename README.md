@@ -37,7 +37,7 @@ record of R24 to R26.
 | Power | | 40.4 mW in the workload run (typical corner, 8.4005 ns) | R26 sign-off |
 | Clock-pin slew, typical corner | 150 ps | 255.8 ps on 3 registers of RE bank 2's wrapper in the strip under the user table | R26 sign-off |
 | Port registers from the mean arrival | 0.5 ns | 0.412 ns (196 `clk` port registers) | R26, `make integration-figures` |
-| Slew limit of the SDC | 1.0 ns | 1.003 ns on 3 pins of one net in the base; met in the ECO revision | R26 and its ECO, sign-off |
+| Slew limits | 1.0 ns (SDC), Liberty's on macro pins | base: 2 pins at 1.003 ns on one net, and the user table's `A_DIN[19]` at 0.5955 ns against 0.5952 ns; ECO revision: `A_DIN[19]` only | R26 and its ECO, sign-off |
 | Sign-off, base | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; clocks and electrical open | R26 sign-off with `--record` |
 | Sign-off, ECO revision | SIGNOFF PASS | not finished at this commit (a first run failed electrical on the user table's `A_DIN[19]`, 0.5955 ns against 0.5952 ns, which had no pending row) | ECO on R26, sign-off with `--record` |
 
@@ -52,7 +52,10 @@ wires. The four mutants that no run kills are proven equal to their modules
 input is clocked 0.88 ns or more ahead of its launching registers, the port registers lie
 within 0.41 ns of the mean arrival, and utilization is 56.89%. The scan shift simulation,
 the four-state reset check, the floorplan check, the clock report and the ECO's disturbance
-and grid checks pass (`make scan-check`, `make xcheck`, `make check-floorplan` and the clock report on both final databases, `make eco-touched` and `make grid-compare`, run at commit `613622f`).
+and grid checks pass (`make scan-check`, `make xcheck`, `make check-floorplan` and the clock
+report on both final databases, `make eco-touched` and `make grid-compare`, run at commit
+`613622f`). The hand-off views of both revisions build from R26 (`make views`,
+`make eco-views`).
 
 Since R23, three causes were removed. The global-route stage repairs slew and load again
 after its second, full route, which had left 83 pins over the limit on its own estimate. The
@@ -70,12 +73,17 @@ Open, so the design is **not signed off** (signoff/pending has each item with it
   above the table and also drives registers outside the strip, so its net enters the strip
   round the table's ends. The tree stage must give the strip's registers leaves of their own.
   The ECO keeps the base's tree, so the ECO revision inherits the miss.
-- The base's slew limit: 3 pins at 1.003 ns against 1.0 ns on the net of an `a221oi_1`, which
-  has no larger size. The post-route stage's electrical repair stopped on a missing global
-  route (RSZ-0074). The ECO's second round buffers the net, but the base flow does not.
+- Slew limits in R26's base: 2 pins at 1.003 ns against the SDC's 1.0 ns on the net of an
+  `a221oi_1`, which has no larger size, and the user table's `A_DIN[19]` at 0.5955 ns against
+  the macro's 0.5952 ns. The post-route stage's electrical repair had stopped on a missing
+  global route (RSZ-0074). The ECO's second round buffers the first net, and since commit
+  `61e0686` the post-route stage does too: its trial on R26's routed database (R26p) ended
+  with no electrical miss on the flow's extraction, but it has no sign-off. The flow reads
+  `A_DIN[19]` as met, so neither revision repairs it.
 - The user table was not moved off RE bank 2's pin face, so the strip remains. Moving it
   needs a new floorplan review.
-- No release has been made.
+- `make signoff` was not run from a clean checkout at this commit, the base's power and IR
+  at 8.138 ns (part of `make signoff`) were not run on R26, and no release has been made.
 
 The flow's own report at 8.138 ns on the final database (`final.rpt`) reads -0.131 ns on 13
 endpoints, all `scan_en` paths into `pclk` registers under the clk-to-pclk maximum delay,
