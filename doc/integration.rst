@@ -322,8 +322,9 @@ obstruction covers the pins too, and each pin must be reached from outside the d
 
 Neither revision is signed off yet. On R26 and its ECO revision every timing and layout check
 passes, and the README lists what stays open: the clock-pin slew of three registers of RE bank
-2's wrapper at the typical corner (255.8 ps against 150 ps), and in the base revision three
-pins at 1.003 ns against the 1.0 ns slew limit. Until both sign off, any view you receive comes
+2's wrapper at the typical corner (255.8 ps against 150 ps), the slew of the user table's
+``A_DIN[19]`` (0.5955 ns against the macro's 0.5952 ns), and in the base revision two pins
+at 1.003 ns against the 1.0 ns slew limit. Until both sign off, any view you receive comes
 from the best routed database (R26 at present), not from a signed-off one.
 
 What you must provide
