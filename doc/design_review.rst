@@ -136,7 +136,7 @@ The open items after the table list what nothing covers yet.
      - A tighter base limit, now 2.7% (see R-6), and the drop at 122.88 MHz analysed from the
        first grid.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R26 (0.112% on ``VSS``) and on its ECO revision at 122.88 MHz (its sign-off not finished)
+     - passes on R26 (0.112% on ``VSS``) and on its ECO revision at 122.88 MHz (0.116%)
    * - DR-14
      - The output budget seemed to leave 0.2 ns after a 2.8 ns insertion delay. Port budgets
        count from the mean clock arrival, so insertion delay drops out, but port registers

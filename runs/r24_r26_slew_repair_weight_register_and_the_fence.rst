@@ -269,6 +269,24 @@ at most 0.014 ns in ``shift`` and 0.072 ns for setup at the fast corner, where t
      - 43.6 mW
      - 40.4 mW
 
+Sign-off of the ECO revision
+----------------------------
+
+The first sign-off run of the ECO database failed electrical on one pin that no pending row
+listed, the user table's ``A_DIN[19]`` at 0.5955 ns against the macro's 0.5952 ns, and was
+stopped. With that row, the run from commit ``084e421`` (with ``--record``) gave::
+
+   PASS  slack        39 of 39 items passed
+   OPEN  electrical   17 of 19 items passed
+   OPEN  clocks       14 of 16 items passed
+   PASS  frozen
+   PASS  goals        5 of 5 items passed
+   SIGNOFF OPEN gyrfalcon_pucch_eco (not signed off): 29 passed; open: clocks, electrical; not applicable: rebuilt, levels, record
+
+At 8.138 ns the revision meets setup by 0.084 ns and hold by 0.023 ns, with 0.116% static
+drop on ``VSS`` and 41.7 mW in the workload run at 122.88 MHz. Its clock miss is the base's,
+since the ECO keeps the tree.
+
 What is left
 ------------
 
