@@ -19,13 +19,14 @@ strip that holds RE bank 2's wrapper.
 
 The figures are those of run R26 (RTL and flow of commit `0ca1ca4`, run from `6b1e29e`,
 whose RTL and flow are the same) and of its ECO revision (the rounds of eco/ at commit
-`cb12df0`). The base was signed off with `--record` from commit `613622f`, the ECO revision from commit `084e421`. runs/index.rst
-has the table of runs, and runs/r24_r26_slew_repair_weight_register_and_the_fence.rst the
+`cb12df0`). The base was signed off with `--record` from commit `613622f`, the ECO revision
+from commit `084e421`. runs/index.rst has the table of runs, and runs/r24_r26_slew_repair_weight_register_and_the_fence.rst the
 record of R24 to R26.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.271 ns, hold WNS +0.023 ns, every mode and corner | R26 sign-off |
+| Base at the ECO clock | | setup WNS +0.008 ns at 8.138 ns, hold met, on the flow's extraction as the ECO stage opens it (sign-off did not time the base at 8.138 ns) | R26, ECO stage's start |
 | Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.084 ns, hold WNS +0.023 ns, every mode and corner | ECO on R26, sign-off |
 | ECO disturbance | at most 3% of instances | 4 of 70,641 instances (0.006%; 0.008% by sign-off's sum of the four counts); grid and macros unchanged | ECO on R26 |
 | Outline | 3:2 at 56% of the area after repair | core 2,934.72 x 1,958.04 um, die 2,954.88 x 1,980.72 um (5,852,790 um2), frozen | R07 area |
@@ -36,7 +37,7 @@ record of R24 to R26.
 | Static IR drop | 3% (base held to 2.7%) | 0.099% on `VDD` (1.19 mV), 0.112% on `VSS` (1.35 mV) | R26 sign-off |
 | Power | | 40.4 mW in the workload run (typical corner, 8.4005 ns) | R26 sign-off |
 | Clock-pin slew, typical corner | 150 ps | 255.8 ps on 3 registers of RE bank 2's wrapper in the strip under the user table | R26 sign-off |
-| Port registers from the mean arrival | 0.5 ns | 0.412 ns (196 `clk` port registers) | R26, `make integration-figures` |
+| Port registers from the mean arrival | 0.5 ns | 0.412 ns | R26 sign-off |
 | Slew limits | 1.0 ns (SDC), Liberty's on macro pins | base: 2 pins at 1.003 ns on one net, and the user table's `A_DIN[19]` at 0.5955 ns against 0.5952 ns; ECO revision: `A_DIN[19]` only | R26 and its ECO, sign-off |
 | Sign-off, base | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; clocks and electrical open | R26 sign-off with `--record` |
 | Sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; clocks and electrical open | ECO on R26, sign-off with `--record` |
