@@ -37,19 +37,27 @@ ci:
 
 # whole sign-off from a clean build, base and ECO revision, then the project's
 # own checks on both final databases; every step runs, and the target fails
-# if any of them failed
+# if any of them failed. The two sign-off runs go side by side with half the
+# threads each, since each spends most of its time in the single-threaded
+# layout checks; each writes its own folder and log.
 ECO_ODB_FILE := $(BUILD_DIR)/eco/eco.odb
+SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 
 signoff:
 	$(MAKE) final views eco eco-views THREADS=$(THREADS)
-	@failed=0; \
-	signoff run $(CONFIG) -j $(THREADS) || failed=1; \
+	@mkdir -p build/signoff; failed=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) > build/signoff/base.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco > build/signoff/eco.log 2>&1 & eco=$$!; \
+	wait $$base || failed=1; \
+	wait $$eco || failed=1; \
+	echo "== sign-off of the base (build/signoff/base.log)"; tail -n 40 build/signoff/base.log; \
+	echo "== sign-off of the ECO revision (build/signoff/eco.log)"; tail -n 40 build/signoff/eco.log; \
 	$(MAKE) slack-agreement || failed=1; \
 	signoff run $(CONFIG) -j $(THREADS) --only power,ir -D clk_period=8.138 --out build/signoff/ir_eco || failed=1; \
+	$(MAKE) flow-tests || failed=1; \
 	$(MAKE) scan-check NETLIST=$(BUILD_DIR)/final/final.v || failed=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD_DIR)/final/final.v || failed=1; \
 	CHECK_ODB=$(BUILD_DIR)/final/final.odb $(MAKE) check-floorplan || failed=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco || failed=1; \
 	$(MAKE) scan-check NETLIST=$(BUILD_DIR)/eco/eco.v || failed=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD_DIR)/eco/eco.v || failed=1; \
 	CHECK_ODB=$(ECO_ODB_FILE) $(MAKE) check-floorplan || failed=1; \

@@ -112,11 +112,15 @@ set sram_spacing 250.0
 set sram_clock_buffer sg13g2_buf_8
 set sram_read_lead 0.3
 
+# The macros, listed once: find_macros walks every instance, and the
+# branch paths below are asked for at each clock sink
+set cts_macros [find_macros *]
+
 # A point outside every macro and its halo, moved across the macro's nearer
 # horizontal edge
 proc outside_macros {x y} {
-  global macro_halo
-  foreach macro [find_macros *] {
+  global macro_halo cts_macros
+  foreach macro $cts_macros {
     set box [$macro getBBox]
     set halo [dbu $macro_halo]
     if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
@@ -139,12 +143,12 @@ proc outside_macros {x y} {
 # would cross a macro, the path runs along x to the nearest clear column
 # beside the macros, down or up there, and along x again to the end.
 proc branch_path {start_x start_y end_x end_y} {
-  global macro_halo
+  global macro_halo cts_macros
   set y0 [expr {min($start_y, $end_y)}]
   set y1 [expr {max($start_y, $end_y)}]
   set clearance [dbu [expr {$macro_halo + 2.0}]]
   set boxes {}
-  foreach macro [find_macros *] {
+  foreach macro $cts_macros {
     set box [$macro getBBox]
     if {[$box yMax] > $y0 && [$box yMin] < $y1} {
       lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
@@ -592,6 +596,95 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $moved_trunks tree buffers moved out of fences"
+
+# Give the registers and clock gates that a clock net reaches only round a
+# macro a buffer of their own on their side of it. The tree builder hangs
+# some registers straight on its upper nets, and in run R26 three of them
+# sat across a macro from their net's driver: u_re_ingest.u_bank2.addr_q[6]
+# in the strip, below the user table, from a buffer above the table, and
+# two soft-combiner registers below soft bank 2 from a buffer above that
+# bank. Their wires went round the macros' ends, and the extracted
+# clock-pin slew at the typical corner reached 256 and 173 ps against
+# sign-off's 150 ps, where the placement estimate, which runs straight
+# across, saw none of it. The tree's other sinks behind a macro are buffer
+# inputs, whose buffers drive their registers over short wires; the new
+# buffers do the same. A sink is behind a macro when the path round the
+# macros (branch_path, as for the SRAM clock branches) is more than
+# detour_limit longer than the straight one. Sinks of a net on the same
+# side are grouped while they lie within detour_group of each other.
+set detour_limit 100.0
+set detour_group 200.0
+set detour_nets 0
+set detour_sinks 0
+set detour_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_box [$driver getBBox]
+  set start_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set start_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set blocked {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set end_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set end_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set straight [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    # With no clear column between the two, the sink is behind a macro too
+    if {[catch {path_length [branch_path $start_x $start_y $end_x $end_y]} length]} {
+      set length [expr {$straight + [dbu [expr {2 * $detour_limit}]]}]
+    }
+    if {[microns [expr {$length - $straight}]] > $detour_limit} {
+      lappend blocked [list $end_x $end_y $iterm]
+    }
+  }
+  if {![llength $blocked]} {
+    continue
+  }
+  # Group the blocked sinks in order of x, then of y within a group
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 0 $blocked] {
+    if {[llength $group] && ([lindex $sink 0] - [lindex $group end 0] > [dbu $detour_group] ||
+        abs([lindex $sink 1] - [lindex $group 0 1]) > [dbu $detour_group])} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set buffer [odb::dbInst_create $block $detour_buffer_master clock_detour_buffer_$detour_sinks]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clock_detour_$detour_sinks]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      puts "cts: [$iterm getName] behind a macro from [[$driver getInst] getName], on clock_detour_$detour_sinks"
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr detour_sinks
+  }
+  incr detour_nets
+}
+puts "cts: $detour_sinks buffers for the sinks of $detour_nets clock nets behind a macro"
 
 # Legalize the tree buffers
 legalize

@@ -338,6 +338,46 @@ proc estimate_changed_nets {} {
   }
 }
 
+# Pins whose slew is within slew_repair_margin of their limit or over it,
+# as {pin limit slew}, worst first. The flow's extraction and sign-off's
+# differ by a fraction of a picosecond: on run R26 the flow read the user
+# table's A_DIN[19] at 0.5952 ns against its limit of 0.5952 ns, met, and
+# sign-off at 0.5955 ns, so the repair below aims 2% under each limit.
+# The report lists the worst pins, met or not, with four digits; a line
+# of the report that is not understood stops the stage.
+set slew_repair_margin 0.02
+set slew_report_count 1000
+
+proc slew_misses {} {
+  global slew_repair_margin slew_report_count
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_count $slew_report_count -digits 4
+  set log [utl::redirectStringEnd]
+  set misses {}
+  set listed 0
+  foreach line [split $log \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit slew]} {
+      error "incremental: slew report line not understood: $line"
+    }
+    incr listed
+    if {$slew > (1.0 - $slew_repair_margin) * $limit} {
+      lappend misses [list $pin $limit $slew]
+    }
+  }
+  if {$listed == $slew_report_count && [llength $misses] == $listed} {
+    error "incremental: all $listed listed slew pins are within [expr {100 * $slew_repair_margin}]% of their limits; raise slew_report_count"
+  }
+  puts "incremental: [llength $misses] pins within [expr {100 * $slew_repair_margin}]% of their slew limits or over"
+  foreach miss $misses {
+    puts [format "incremental:   %s slew %.4f ns, limit %.4f ns" [lindex $miss 0] [lindex $miss 2] [lindex $miss 1]]
+  }
+  return $misses
+}
+
 # Size up the drivers of the nets that still break a slew limit. A net that
 # repair buffers gets a global-route estimate until the next extraction,
 # and on run R19 two new fanout buffers of the first pass were extracted at
@@ -346,16 +386,11 @@ proc estimate_changed_nets {} {
 # third over the limit goes up two sizes.
 proc size_slew_drivers {} {
   global repair_dont_use
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set log [utl::teeStringEnd]
   set block [ord::get_db_block]
   set db [ord::get_db]
   set sized {}
-  foreach line [split $log \n] {
-    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
-      continue
-    }
+  foreach miss [slew_misses] {
+    lassign $miss pin limit slew
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
@@ -417,15 +452,10 @@ proc size_slew_drivers {} {
 # insert_buffer crashed in the database's name uniquifier.
 proc buffer_slew_nets {prefix} {
   set block [ord::get_db_block]
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set log [utl::teeStringEnd]
   # Collect the nets first, because a buffered net's loads move to a new net
   set nets {}
-  foreach line [split $log \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
-      continue
-    }
+  foreach miss [slew_misses] {
+    set pin [lindex $miss 0]
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue

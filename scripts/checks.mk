@@ -99,3 +99,8 @@ slack-agreement:
 integration-figures:
 	FINAL_DIR=$(BUILD_DIR)/final OUT=$(BUILD_DIR)/final/integration_figures.txt \
 	  $(CHECK_OPENROAD) scripts/integration_figures.tcl
+
+# tests of the flow's own report readers, on written report text
+.PHONY: flow-tests
+flow-tests:
+	$(CHECK_OPENROAD) tests/flow/slew_misses.tcl

@@ -28,6 +28,9 @@ step function signoff run "$config" --only lock,design,bench,coverage,mutants --
 # driver fail on a mutant that is not
 step mutant-proofs make mutant-proofs
 
+# the flow's own report readers, on written report text
+step flow-tests make flow-tests
+
 # build through global placement
 step place make place THREADS="$THREADS"
 
