@@ -225,6 +225,19 @@ typical corner and a port register 0.504 ns from the mean arrival. Before the tr
 legalized, the script moves every such buffer to the nearest point beside the fence that is
 clear of macros and halos (5 buffers in run R23).
 
+Nor may a register or clock gate hang on a clock net whose driver lies across a macro from
+it. The builder puts some registers straight on its upper nets, and the placement estimate
+runs their wires straight across the macros, where the router takes them round the macros'
+ends. In run R26 three such registers missed the 150 ps limit once extracted at the typical
+corner: ``u_re_ingest.u_bank2.addr_q[6]`` in the strip at 256 ps from a buffer above the user
+table, and two soft-combiner registers below soft bank 2 at 173 ps from a buffer above it.
+After the fence moves, the script therefore takes every clock pin whose path round the
+macros (the path that the SRAM clock branches follow) is more than 100 um longer than the
+straight one, groups such pins of one net that lie within 200 um of each other, and gives
+each group a ``sg13g2_buf_8`` at its centre. The long wire then ends at that buffer's input.
+On R26's placement this made 14 buffers on 13 nets (run R27), and their sinks include all
+22 registers that R26's extraction showed over 120 ps at the typical corner.
+
 The registers on port paths must stay within 500 ps of the mean clock arrival, because port
 budgets count from that mean. The first flip-flop of each scan chain is such a register of its
 ``scan_in`` port. A chain whose westernmost flip-flop lies in a channel or in the strip
@@ -462,7 +475,15 @@ and in detail, antennas are repaired, and the layout is extracted again. The pas
 most three times, while it gains. Where ``repair_design`` stops on a net whose global route
 misses a pin (RSZ-0074, R19's second pass), the pass goes on, and the drivers of every net that
 is still over a slew limit are sized up one step, or two where the slew is more than a third
-over the limit.
+over the limit. A net whose driver has no larger size, or whose driver is an SRAM output over
+the macro's load limit, gets a ``sg13g2_buf_4`` beside the driver, or just outside the macro's
+halo at its pin (R27's second pass left RE bank 2's ``A_DOUT[27]`` at 65 fF against 64 fF when
+``repair_design`` stopped). These steps aim 2% under each slew and load limit
+(``limit_misses``), because the flow's extraction and sign-off's differ by a
+fraction of a picosecond: R26's post-route stage read the user table's ``A_DIN[19]`` as met
+and sign-off read 0.5955 ns against its limit of 0.5952 ns. ``make flow-tests`` runs the
+reader of the timer's slew and load reports on written report text, a line that it cannot read
+among it.
 
 The extraction runs in a session of its own on a copy of the database, because extraction
 rewrites the wires that it reads. Done in the repair session, the detailed route that followed

@@ -338,44 +338,53 @@ proc estimate_changed_nets {} {
   }
 }
 
-# Pins whose slew is within slew_repair_margin of their limit or over it,
-# as {pin limit slew}, worst first. The flow's extraction and sign-off's
-# differ by a fraction of a picosecond: on run R26 the flow read the user
-# table's A_DIN[19] at 0.5952 ns against its limit of 0.5952 ns, met, and
-# sign-off at 0.5955 ns, so the repair below aims 2% under each limit.
-# The report lists the worst pins, met or not, with four digits; a line
-# of the report that is not understood stops the stage.
+# Pins within slew_repair_margin of their slew or capacitance limit or over
+# it, as {pin limit value}, worst first. The flow's extraction and
+# sign-off's differ by a fraction of a picosecond: on run R26 the
+# post-route stage read the user table's A_DIN[19] as met, and sign-off read
+# 0.5955 ns against its limit of 0.5952 ns, so the repair below aims 2%
+# under each limit. The report lists the worst pins, met or not, with four
+# digits; a line of the report that is not understood stops the stage.
 set slew_repair_margin 0.02
 set slew_report_count 1000
 
-proc slew_misses {} {
+proc limit_misses {kind} {
   global slew_repair_margin slew_report_count
+  set title [dict get {max_slew "max slew" max_capacitance "max capacitance"} $kind]
   utl::redirectStringBegin
-  report_check_types -max_slew -max_count $slew_report_count -digits 4
+  report_check_types -$kind -max_count $slew_report_count -digits 4
   set log [utl::redirectStringEnd]
   set misses {}
   set listed 0
   foreach line [split $log \n] {
     set line [string trim $line]
-    if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
+    if {$line eq "" || $line eq $title || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit slew]} {
-      error "incremental: slew report line not understood: $line"
+    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit value]} {
+      error "incremental: $title report line not understood: $line"
     }
     incr listed
-    if {$slew > (1.0 - $slew_repair_margin) * $limit} {
-      lappend misses [list $pin $limit $slew]
+    if {$value > (1.0 - $slew_repair_margin) * $limit} {
+      lappend misses [list $pin $limit $value]
     }
   }
   if {$listed == $slew_report_count && [llength $misses] == $listed} {
-    error "incremental: all $listed listed slew pins are within [expr {100 * $slew_repair_margin}]% of their limits; raise slew_report_count"
+    error "incremental: all $listed listed $title pins are within [expr {100 * $slew_repair_margin}]% of their limits; raise slew_report_count"
   }
-  puts "incremental: [llength $misses] pins within [expr {100 * $slew_repair_margin}]% of their slew limits or over"
+  puts "incremental: [llength $misses] pins within [expr {100 * $slew_repair_margin}]% of their $title limits or over"
   foreach miss $misses {
-    puts [format "incremental:   %s slew %.4f ns, limit %.4f ns" [lindex $miss 0] [lindex $miss 2] [lindex $miss 1]]
+    puts [format "incremental:   %s %.4f, limit %.4f" [lindex $miss 0] [lindex $miss 2] [lindex $miss 1]]
   }
   return $misses
+}
+
+proc slew_misses {} {
+  limit_misses max_slew
+}
+
+proc capacitance_misses {} {
+  limit_misses max_capacitance
 }
 
 # Size up the drivers of the nets that still break a slew limit. A net that
@@ -445,16 +454,22 @@ proc size_slew_drivers {} {
   return [dict size $sized]
 }
 
-# Put a buffer beside each driver whose net still breaks a slew limit, for
-# drivers that sizing cannot raise (an a221oi_1 or a hold delay cell has no
-# larger size) where repair_design stopped on a missing global route
-# (RSZ-0074 on R26). The buffer and its net are named, because without names
-# insert_buffer crashed in the database's name uniquifier.
+# Put a buffer beside each driver whose net still breaks a slew or load
+# limit, for drivers that sizing cannot raise (an a221oi_1 or a hold delay
+# cell has no larger size, and an SRAM output has one size) where
+# repair_design stopped on a missing global route (RSZ-0074 on R26 and R27).
+# R27's second pass left RE bank 2's A_DOUT[27] at 70 fF against the
+# macro's 64 fF that way. A macro's buffer goes just outside its halo at
+# the pin, so that the macro drives only that short wire. The buffer and
+# its net are named, because without names insert_buffer crashed in the
+# database's name uniquifier.
 proc buffer_slew_nets {prefix} {
+  global macro_halo
   set block [ord::get_db_block]
-  # Collect the nets first, because a buffered net's loads move to a new net
+  # Collect the nets first, because a buffered net's loads move to a new net.
+  # A slew miss names a load or the driver, a load miss the driver.
   set nets {}
-  foreach miss [slew_misses] {
+  foreach miss [concat [slew_misses] [capacitance_misses]] {
     set pin [lindex $miss 0]
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -468,10 +483,24 @@ proc buffer_slew_nets {prefix} {
   set buffered {}
   foreach net $nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] isFixed]} {
+    if {$driver eq "NULL"} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] isBlock]} {
+      set pin_box [$driver getBBox]
+      set macro_box [$driver_inst getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] - [dbu [expr {$macro_halo + 2.0}]]}]
+      } else {
+        set y [expr {[$macro_box yMax] + [dbu [expr {$macro_halo + 2.0}]]}]
+      }
+    } elseif {[$driver_inst isFixed]} {
+      continue
+    } else {
+      lassign [$driver_inst getLocation] x y
+    }
     set index [llength $buffered]
     if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
           -location [list [microns $x] [microns $y]] \
@@ -481,6 +510,6 @@ proc buffer_slew_nets {prefix} {
     }
     lappend buffered [$net getName]
   }
-  puts "incremental: [llength $buffered] slew nets buffered at their drivers: [join $buffered { }]"
+  puts "incremental: [llength $buffered] slew and load nets buffered at their drivers: [join $buffered { }]"
   return $buffered
 }

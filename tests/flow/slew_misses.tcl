@@ -1,5 +1,5 @@
-# Test of the post-route stage's slew report reader (slew_misses in
-# flow/incremental.tcl) on written report text, with no database: a pin
+# Test of the post-route stage's slew and load report reader (limit_misses
+# in flow/incremental.tcl) on written report text, with no database: a pin
 # within 2% of its limit is taken, a pin under that is not, and a line that
 # the reader does not understand stops it. Run: make flow-tests
 source flow/config.tcl
@@ -40,6 +40,17 @@ set pins [lmap miss $misses {lindex $miss 0}]
 expect "violations taken" {"_53948_/C" in $pins && "u_hop_tracker.u_user_table.u_macro/A_DIN[19]" in $pins}
 expect "a pin 1.5% under its limit taken" {"u_hop_tracker.u_user_table.u_macro/A_DIN[14]" in $pins}
 expect "pins 3% under their limits left" {[llength $pins] == 3}
+
+# A load report (case of run R27)
+set report_text {max capacitance
+
+Pin                                    Limit     Cap   Slack
+------------------------------------------------------------
+u_re_ingest.u_bank2.u_macro/A_DOUT[27]    0.0640    0.0700   -0.0060 (VIOLATED)
+u_re_ingest.u_bank2.u_macro/A_DOUT[30]    0.0640    0.0600    0.0040 (MET)
+}
+set pins [lmap miss [capacitance_misses] {lindex $miss 0}]
+expect "a load miss taken, a pin 6% under left" {[llength $pins] == 1 && [lindex $pins 0] eq {u_re_ingest.u_bank2.u_macro/A_DOUT[27]}}
 
 # A bad input: a line with a field more than the reader knows
 set report_text {max slew

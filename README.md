@@ -110,7 +110,7 @@ yosys-abc, Python 3 with numpy, GNU make, patch and jq, and the IHP SG13G2 PDK u
 | `make cases`, `make model-check` | Regenerates the test cases from the reference model, and runs the model's self-test. |
 | `make synth`, `make place` | Runs the flow to synthesis or placement under `build/gyrfalcon_pucch/`. |
 | `make scan-check`, `make xcheck` | The scan shift simulation and the four-state reset check. |
-| `make flow-tests` | Tests of the flow's own report readers on written report text (the post-route slew reader), a bad line among them. |
+| `make flow-tests` | Tests of the flow's own report readers on written report text (the post-route slew and load reader), a bad line among them. |
 | `make signoff` | Rebuilds the design to GDS (post-route repair included), runs the ECO rounds under `eco/`, writes the hand-off views of both revisions, runs `signoff` on both configurations side by side, power and IR of the base at 8.138 ns, the slack agreement, and the project's own checks on both final databases (flow report readers, scan shift, four-state reset, floorplan and utilization, clock skew and slew, ECO disturbance and grid). |
 | `make postroute`, `make final` | The post-route repair on extracted wires, and the final database, GDS and clock report. |
 | `make eco`, `make eco-views` | The timing ECO at 8.138 ns: the round scripts under `eco/` applied in order to the final database, and its hand-off views. |
