@@ -205,7 +205,12 @@ foreach iterm [$bank2 getITerms] {
     }
   }
 }
-set wrapper_cells [lsort -unique $wrapper_cells]
+# Sorted by name: sorted as they come, the database handles order the group
+# by memory address, which differs from run to run, and the legalizer
+# places a fence's cells in the group's order (a rebuild of R27's commit
+# placed about 45 of the strip's cells elsewhere, and its global route
+# ended 1.26 ns worse)
+set wrapper_cells [lsort -unique -command compare_names $wrapper_cells]
 foreach inst $wrapper_cells {
   $strip_group addInst $inst
 }

@@ -140,6 +140,42 @@ puts "grt: $hold_cells hold cells"
 legalize
 set overflow [reroute_repair "sizing and hold repair"]
 
+# Repair again what that reroute broke. The incremental route after sizing
+# and hold repair can take a changed net the long way round: in a rebuild
+# of run R27's placement the net of an a221oi_1 on RE bank 2's address path
+# came out at 0.167 pF with a 3.25 ns edge, and the stage ended at
+# -1.057 ns, where R27 itself had ended at +0.203 ns. While a slew or load
+# limit is broken or setup is missed, at most twice, slew and load are
+# repaired with the same margin, setup sized, hold repaired, and the
+# changed nets routed again.
+proc electrical_violations {} {
+  set count 0
+  foreach kind {max_slew max_capacitance} {
+    utl::redirectStringBegin
+    report_check_types -$kind -violators
+    set log [utl::redirectStringEnd]
+    incr count [regexp -all {\(VIOLATED\)} $log]
+  }
+  return $count
+}
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  set violations [electrical_violations]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "grt: after the reroute, %d slew and load violations, setup WNS %.3f ns" $violations $setup_slack]
+  if {$violations == 0 && $setup_slack >= 0.0} {
+    break
+  }
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_design -max_wire_length $max_wire_length -slew_margin $grt_drv_margin -cap_margin $grt_drv_margin
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffering -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
+  puts "grt: round $round after the reroute added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+  legalize
+  set overflow [reroute_repair "round $round after the reroute"]
+}
+
 # Protect long nets with diodes where jumpers are not enough
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
 check_placement -verbose
