@@ -163,7 +163,12 @@ the strip can leave it only at its two ends. An exclusive region over the strip 
 admits only the cells of bank 2's wrapper, its read-data registers and the tie cells on its
 pins (424 cells), and the cells that repair or the tree builder later place in it join that
 group before each legalization. Without the region, run R07's placer filled the strip with
-job-list entries, and the global route detoured their clock nets by up to 4 mm.
+job-list entries, and the global route detoured their clock nets by up to 4 mm. The group
+lists its cells by name. Until commit ``91de2e1`` it listed them by their database handles,
+that is by memory address, and since the legalizer places a fence's cells in the group's
+order, two builds of the same commit at the same thread count placed about 45 of the strip's
+cells differently: R27 ended the global route at +0.203 ns and a clean rebuild of its commit at
+-1.057 ns.
 
 Every macro has a 20 um halo, in which the rows are cut. Row pieces narrower than 60 um, such
 as those beside the outer columns, are removed, because no pair of TopMetal1 straps is sure to
@@ -442,7 +447,12 @@ Liberty limits and puts a buffer at least every 600 um, and setup on global-rout
 repaired with a margin of 0.2 ns. Both answer run R11, whose extraction put a 760 um clock
 gate enable at 0.415 pF and an SRAM output at 196 fF on nets that the global route had passed.
 A buffer every 300 um (run R13) added 6,974 buffers at placement, and the band's global route
-no longer converged.
+no longer converged. The incremental route after the second session's sizing and hold repair
+can still take a changed net the long way round: in the rebuild of R27's commit it left the net
+of an ``a221oi_1`` on RE bank 2's address path at 0.167 pF with a 3.25 ns edge. The stage
+therefore times the rerouted design, and while a slew or load limit is broken or setup is
+missed, at most twice, repairs slew and load again with the same margin, sizes for setup,
+repairs hold and routes the changed nets again.
 
 The placement density is 0.52. The placer counts every placement blockage of the block, the
 four soft blockages of the column gaps (98,700 um2), into the fixed area of any fence, whatever

@@ -349,3 +349,25 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - 0 router violations
      - 
      - ``r24_r26_slew_repair_weight_register_and_the_fence.rst``
+   * - R27
+     - ``5a3a243`` and ``e49641b`` (R26's placement, not rebuildable)
+     - post-route pass 1, then stopped
+     - +0.060 (post-route pass 1)
+     - 0.00
+     -
+     - +0.038 (post-route pass 1, fast)
+     - 0
+     - 0 router violations
+     -
+     - ``r27_r28_clock_detours_load_repair_and_determinism.rst``
+   * - R27 rebuild
+     - ``5a3a243``, clean clone
+     - global route, stopped at the route stage's guard
+     - -1.057 (global route)
+     - -1.06
+     -
+     - +0.036
+     - 0
+     -
+     -
+     - ``r27_r28_clock_detours_load_repair_and_determinism.rst``
