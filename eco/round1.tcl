@@ -14,6 +14,9 @@ if {[eco_begin_round 1]} {
   # estimate made R17's worst path 0.17 ns worse.
   repair_timing -setup {*}[eco_setup_options] -skip_buffering -skip_pin_swap -skip_gate_cloning
 
+  # repair_timing leaves clock-gating checks out; size their paths here
+  size_gating_paths $setup_margin
+
   # Repair hold at both corners
   eco_repair_hold
   eco_end_round

@@ -513,3 +513,85 @@ proc buffer_slew_nets {prefix} {
   puts "incremental: [llength $buffered] slew and load nets buffered at their drivers: [join $buffered { }]"
   return $buffered
 }
+
+# The next larger size of a cell that repair may use, or "" where none is
+proc larger_master {master_name} {
+  global repair_dont_use
+  if {![regexp {^(.*)_(\d+)$} $master_name -> family size]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger <= $size} {
+      continue
+    }
+    set candidate ${family}_$bigger
+    if {[[ord::get_db] findMaster $candidate] eq "NULL"} {
+      continue
+    }
+    set barred 0
+    foreach pattern $repair_dont_use {
+      if {[string match $pattern $candidate]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# Size up the slowest cells on the paths into clock-gate enables that miss
+# setup or come within the margin of it. repair_timing leaves clock-gating
+# checks out: on R28's first post-route pass it sized a read-data register
+# of estimator bank 0 and left the enable of u_subframe_ctrl.u_job_gate at
+# -0.056 ns, from u_subframe_ctrl.state[3] through 16 cells and buffers,
+# with a nand2_1 at 0.65 ns. On each such path the three stages of largest
+# delay (from a cell's input arrival to its output's) whose cell is
+# combinational, not in a clock tree and has a larger size go up one size.
+proc size_gating_paths {margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sized {}
+  set paths 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set end_iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$end_iterm eq "NULL" || $end_iterm eq "" || [[$end_iterm getMTerm] getName] ne "GATE"} {
+      continue
+    }
+    incr paths
+    set stages {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output" && $previous ne ""} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+          set inst [$iterm getInst]
+          set net [$iterm getNet]
+          if {![[$inst getMaster] isBlock] && ![$inst isFixed] && [$inst findITerm CLK] eq "NULL"
+              && $net ne "NULL" && [$net getSigType] ne "CLOCK"
+              && [larger_master [[$inst getMaster] getName]] ne ""} {
+            lappend stages [list [expr {$arrival - $previous}] $inst]
+          }
+        }
+      }
+      set previous $arrival
+    }
+    foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 2] {
+      set inst [lindex $stage 1]
+      if {[dict exists $sized [$inst getName]]} {
+        continue
+      }
+      set choice [larger_master [[$inst getMaster] getName]]
+      $inst swapMaster [$db findMaster $choice]
+      dict set sized [$inst getName] $choice
+    }
+    puts [format "incremental: clock-gate enable %s at %.3f ns" [get_full_name [get_property $path_end endpoint]] \
+      [get_property $path_end slack]]
+  }
+  puts "incremental: [dict size $sized] cells sized up on $paths clock-gate enable paths"
+  return [dict size $sized]
+}

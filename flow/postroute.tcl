@@ -116,6 +116,7 @@ while {$pass < $max_passes} {
     # buffers took setup from -0.740 to -0.907 ns by that estimate alone.
     repair_timing -setup -setup_margin $postroute_setup_margin -repair_tns 100 -skip_buffer_removal \
       -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
+    size_gating_paths $postroute_setup_margin
     repair_timing -hold -hold_margin $postroute_hold_margin -setup_margin 0.0 -verbose
     legalize_changed $pass_cells
     unlock_cells $clock_cells
