@@ -141,7 +141,18 @@ proc split_slow_leaves {prefix} {
 # a 173 ps edge at the typical corner against 150 ps. Each such leaf's
 # registers are cut into groups along the leaf's longer side, each group
 # under a buffer at its centre, so that no leaf wire spans more than about
-# leaf_group_span.
+# leaf_group_span. Groups are taken by count along that side, so where the
+# registers lie unevenly a group can still span more than max_span (68
+# groups on R28, one of two registers 724 um apart, half perimeter, whose
+# far register saw 245.5 ps at the typical corner once extracted); such a
+# group is cut again, in the same order, wherever adding the next register
+# would take its half perimeter over max_span.
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 proc split_wide_leaves {prefix max_span group_span} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -179,8 +190,26 @@ proc split_wide_leaves {prefix max_span group_span} {
     set sinks [lsort -integer -index $axis $sinks]
     set groups [expr {min([llength $sinks], int(ceil($length / $group_span)))}]
     set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+    set groups_of_net {}
     for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-      set group [lrange $sinks $first [expr {$first + $size - 1}]]
+      set part {}
+      foreach sink [lrange $sinks $first [expr {$first + $size - 1}]] {
+        if {[llength $part] && [microns [sink_span [concat $part [list $sink]]]] > $max_span} {
+          lappend groups_of_net $part
+          set part {}
+        }
+        lappend part $sink
+      }
+      lappend groups_of_net $part
+    }
+    # The kit's fanout limit of 8 binds the split net too
+    if {[llength $groups_of_net] > 8} {
+      set groups_of_net {}
+      for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+        lappend groups_of_net [lrange $sinks $first [expr {$first + $size - 1}]]
+      }
+    }
+    foreach group $groups_of_net {
       set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
       incr index
