@@ -12,8 +12,8 @@ The outline was frozen at RTL freeze from the area of run R07. The core is 2,934
 west and east edges and 11.34 um at the north and south edges. The implementation section
 derives these sizes. Coordinates on this page are in um from the die's lower-left corner in R0.
 
-The latest routed database is that of run R26, and the positions, delays and lengths given
-here are R26's, as ``make integration-figures`` prints them. A later run of the base revision
+The latest routed database is that of run R28, and the positions, delays and lengths given
+here are R28's, as ``make integration-figures`` prints them. A later run of the base revision
 can change them. The ECO revision keeps the
 outline, pins, power grid and clock trees of the database that it starts from.
 
@@ -22,9 +22,9 @@ Pins and edges
 
 Each signal pin is a Metal3 rectangle of 0.72 x 0.20 um at the die edge, on the west or east
 edge. The flow would put north and south pins on Metal2, but no pin is placed there. The pins
-lie within the central band less 40 um at each end, which in R26 is y = 631.26 to 1,349.46 on
+lie within the central band less 40 um at each end, which in R28 is y = 631.26 to 1,349.46 on
 both edges. Because the pin placer orders the pins of an edge by their connections, the
-interfaces interleave. The table gives the span of each group in R26. Take exact positions
+interfaces interleave. The table gives the span of each group in R28 (the same as in R26). Take exact positions
 from the LEF view.
 
 .. list-table::
@@ -34,7 +34,7 @@ from the LEF view.
    * - Pins
      - Edge
      - Count
-     - y in R26 (um)
+     - y in R28 (um)
      - Budget outside the block
    * - ``clk``, ``rst_n``
      - west
@@ -86,10 +86,10 @@ hold, and you should check your side with the slow and fast Liberty views. In th
 mode each data and scan port has 50% of the 40 ns shift period.
 
 The block was timed with an ``sg13g2_buf_2`` driving each input and 15 fF on each output. Each
-port has a buffer at the pin, and each output is driven from a flip-flop. On R26 the outputs
-meet their budgets at all three corners, with a worst setup slack of 1.79 ns at the slow
-corner (``scan_out[0]``) and a worst hold slack of 0.09 ns at the fast corner
-(``res_tdata[17]``). These figures come from the flow's extraction, scaled by corner. On R19,
+port has a buffer at the pin, and each output is driven from a flip-flop. On R28 the outputs
+meet their budgets at all three corners, with a worst setup slack of 1.74 ns at the slow
+corner (``scan_out[0]``) and a worst hold slack of 0.06 ns at the fast corner
+(``res_tdata[24]``). These figures come from the flow's extraction, scaled by corner. On R19,
 where both were read, sign-off's own extraction differed from them by up to 0.085 ns.
 
 Clocks
@@ -125,7 +125,7 @@ limit, or run such a divider only with the ECO revision.
 clocks must run whenever either domain is out of reset.
 
 Each clock has its own tree inside the block, driven from its pin. The insertion delay from
-the pin to the registers' clock pins on R26's extracted layout is given below, over the
+the pin to the registers' clock pins on R28's extracted layout is given below, over the
 11,134 ``clk`` and 200 ``pclk`` registers. These are late arrivals, with the 5% derate. The
 figures change with each run of the base revision.
 
@@ -139,26 +139,26 @@ figures change with each run of the base revision.
      - ``pclk`` mean (ns)
      - ``pclk`` range (ns)
    * - slow (1.08 V, 125 C)
-     - 3.246
-     - 2.633 to 4.371
-     - 0.714
-     - 0.699 to 0.729
+     - 3.253
+     - 2.616 to 4.449
+     - 0.717
+     - 0.702 to 0.732
    * - typical (1.20 V, 25 C)
-     - 2.078
-     - 1.695 to 2.813
-     - 0.459
-     - 0.450 to 0.469
+     - 2.082
+     - 1.684 to 2.875
+     - 0.461
+     - 0.449 to 0.472
    * - fast (1.32 V, -40 C)
-     - 1.414
-     - 1.155 to 1.933
-     - 0.311
-     - 0.302 to 0.321
+     - 1.417
+     - 1.147 to 1.982
+     - 0.312
+     - 0.301 to 0.321
 
-The port budgets count from the mean arrival without derate, which on R26 is 3.092 ns for
-``clk`` and 0.680 ns for ``pclk`` at the slow corner. They assume that your registers at the
+The port budgets count from the mean arrival without derate, which on R28 is 3.098 ns for
+``clk`` and 0.683 ns for ``pclk`` at the slow corner. They assume that your registers at the
 block's ports are clocked at that time. Your tree must therefore reach the block's clock pins
 earlier than those registers by about the mean insertion delay. The 196 ``clk`` registers on
-port paths lie within 0.41 ns of the mean at the slow corner (the limit is 0.5 ns). The Liberty views
+port paths lie within 0.40 ns of the mean at the slow corner (the limit is 0.5 ns). The Liberty views
 carry the insertion delay in their arcs, and chip timing with them accounts for it.
 
 Resets
@@ -224,6 +224,16 @@ own limit leaves after that share. The measured drop is far below it.
      - 0.116% (1.39 mV)
      - 41.7 mW
      - 2.79%
+   * - R28 sign-off, 119.04 MHz
+     - 0.084% (1.01 mV)
+     - 0.110% (1.32 mV)
+     - 40.6 mW
+     - 2.7%
+   * - ECO revision of R28 sign-off, 122.88 MHz
+     - 0.087% (1.04 mV)
+     - 0.114% (1.36 mV)
+     - 41.9 mW
+     - 2.79%
 
 Scan
 ----
@@ -233,7 +243,7 @@ north, and chain 7 holds the ``pclk`` flip-flops, so no chain crosses clocks. Ea
 at ``scan_in[i]`` on the west edge and ends at ``scan_out[i]`` on the east edge. To shift, set
 ``scan_mode`` and ``scan_en`` to 1 and run both clocks at 25 MHz.
 
-.. list-table:: Chain lengths in R26's final netlist
+.. list-table:: Chain lengths in R28's final netlist (the same as in R26)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -320,12 +330,11 @@ free. The LEF leaves out the shapes inside the block, which leaves your router n
 under TopMetal2 over it, and it carries no antenna data for the pins. Note that the Metal3
 obstruction covers the pins too, and each pin must be reached from outside the die edge.
 
-Neither revision is signed off yet. On R26 and its ECO revision every timing and layout check
-passes, and the README lists what stays open: the clock-pin slew of three registers of RE bank
-2's wrapper at the typical corner (255.8 ps against 150 ps), the slew of the user table's
-``A_DIN[19]`` (0.5955 ns against the macro's 0.5952 ns), and in the base revision two pins
-at 1.003 ns against the 1.0 ns slew limit. Until both sign off, any view you receive comes
-from the best routed database (R26 at present), not from a signed-off one.
+Neither revision is signed off yet. On R28 and its ECO revision every timing, electrical
+and layout check that sign-off ran passes, and the README lists what stays open: the
+clock-pin slew of one list-entry register at the typical corner (245.5 ps against 150 ps).
+Until both sign off, any view you receive comes from the best routed database (R28 at
+present), not from a signed-off one.
 
 What you must provide
 ---------------------

@@ -371,3 +371,36 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      -
      -
      - ``r27_r28_clock_detours_load_repair_and_determinism.rst``
+   * - R28
+     - ``46c7159`` (stages to the detailed route at ``91de2e1``, the same scripts)
+     - sign-off (OPEN: clocks)
+     - +0.239
+     - 0.00
+     - -0.023 (ECO stage's start)
+     - +0.025
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1.418
+     - ``r27_r28_clock_detours_load_repair_and_determinism.rst``
+   * - R28b
+     - ``91de2e1``, second build
+     - global route, equal to R28's
+     - +0.204
+     - 0.00
+     -
+     - +0.026
+     - 0
+     -
+     - 1.416
+     - ``r27_r28_clock_detours_load_repair_and_determinism.rst``
+   * - R28 ECO
+     - ``46c7159``
+     - ECO round 1 at 8.138 ns, sign-off (OPEN: clocks)
+     -
+     -
+     - +0.045 (sign-off)
+     - +0.025
+     -
+     - 0 (DRC and LVS clean)
+     - 1.418
+     - ``r27_r28_clock_detours_load_repair_and_determinism.rst``

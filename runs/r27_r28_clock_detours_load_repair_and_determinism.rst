@@ -122,4 +122,141 @@ R28
 ---
 
 R28 is commit ``91de2e1`` built from synthesis at 8 threads. A second build of the same commit
-(R28b) ran through the global route beside it, to see whether the two agree.
+(R28b) ran through the global route beside it, to see whether the two agree. They do: the two
+placements list every instance at the same place and orientation, and the global-route
+reports are equal line for line::
+
+   report: utilization 56.91% (cells 1416420 um2, macros 1853909 um2, core 5746299 um2, 70601 cells)
+   (R28 and R28b alike)
+
+The global route's new round found what R27 had carried into its extraction::
+
+   grt: after the reroute, 44 slew and load violations, setup WNS 0.204 ns
+   grt: round 1 after the reroute added 254 cells
+   grt: after the reroute, 0 slew and load violations, setup WNS 0.204 ns
+   report: global route at 8.4005 ns: setup WNS 0.204 ns, TNS 0.00 ns, 0 failing endpoints, hold WNS 0.026 ns
+
+The extraction of the detailed route (0 router violations, 231 diodes) then read 6 slew and
+8 fanout misses and no load miss (R27: 48, 2 and 3). The first post-route pass met every
+electrical limit but ended at -0.056 ns on a clock-gating check::
+
+   Startpoint: u_subframe_ctrl.state[3]$_DFF_PN0_
+   Endpoint: u_subframe_ctrl.u_job_gate.u_cell (rising clock gating-check end-point clocked by clk)
+      ... _68218_/Y (sg13g2_nand2_1) 0.652 ns, place21913/X (sg13g2_buf_1) 0.488 ns ...
+      9.849 data arrival, 9.794 data required, -0.056 slack (VIOLATED)
+
+``repair_timing`` had sized a read-data register's path instead (``u_chan_est.bank_rdata[238]``,
++0.239 ns on the same extraction), since it leaves clock-gating checks out. The post-route
+stage and ECO round 1 now size the three slowest combinational stages of each path into a
+clock-gate enable within the setup margin (``size_gating_paths``, commit ``46c7159``). With
+the first pass's parasitics it took that path from -0.056 ns to above +0.239 ns with three
+cells. The post-route stage was run again from R28's routed database with it; in that run the
+step found no such path within its margin in either pass (the repair session times changed
+nets on their global routes), and the second pass's extraction ended at +0.239 ns::
+
+   pass 1 at slow: setup WNS -0.056 ns, TNS -0.06 ns, hold WNS 0.127 ns
+   pass 2 at slow: setup WNS 0.239 ns, TNS 0.00 ns, hold WNS 0.127 ns
+   pass 2 at fast: setup WNS 2.775 ns, TNS 0.00 ns, hold WNS 0.045 ns
+   pass 2: electrical misses max_slew 0, max_capacitance 0, max_fanout 0
+
+So R28's final database is what ``make final`` gives at ``46c7159``; which change of the second
+pass lifted the gating path was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R26
+     - R28
+   * - Placement
+     - +0.263 ns, 52.82%
+     - +0.263 ns, 52.82%, 61,581 cells
+   * - Tree stage
+     - +0.050 / +0.050 ns, 55.94%
+     - +0.050 / +0.050 ns, 55.94%, 67,972 cells
+   * - Global route
+     - +0.202 / -0.071 ns, 56.83%
+     - +0.204 / +0.026 ns, 56.91%, 70,601 cells
+   * - Final (flow's extraction)
+     - +0.271 / +0.050 ns, 56.89%, 70,628 cells
+     - +0.239 / +0.045 ns, 56.95%, 70,798 cells
+   * - ECO at 8.138 ns (flow's extraction)
+     - start +0.008, end +0.084 ns, 4 instances touched
+     - start -0.023, end +0.045 ns, 5 instances resized (one also moved), one round
+   * - Worst register clock-pin slew, typical (sign-off)
+     - 255.8 ps (3 pins over 150 ps)
+     - 245.5 ps (1 pin over 150 ps)
+
+The one clock pin over the limit is ``u_hop_tracker.entries[4255]``. Its leaf
+``clock_wide_140`` holds two list-entry registers at (612.0, 884.5) and (1181.8, 729.5), 724 um
+apart by half perimeter, behind a ``buf_8`` at (826.6, 816.5); its wire was extracted at
+0.254 pF (0.150 pF on R26, where the same leaf gave 108 ps). The tree stage's leaf split forms
+groups by count along a leaf's longer side, so uneven registers leave wide groups: R28's tree
+has 68 groups over 300 um. Commit ``b4204e1`` cuts such a group again wherever the next
+register would take it over 300 um; its run, R29, starts from R28's placement.
+
+Sign-off of R28 and its ECO revision
+------------------------------------
+
+The ECO stage opened R28's final database at 8.138 ns at -0.023 ns, and its first round
+(sizing, the clock-gate enable paths, hold) took it to +0.045 ns with 5 cells resized, one of
+them also moved; round 2 had nothing left to do. Both revisions were signed off with
+``--record`` from commit ``f23d845`` (``46c7159`` with the pending list), side by side at
+``-j 4`` each::
+
+   SIGNOFF OPEN gyrfalcon_pucch (not signed off): 28 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, record
+   SIGNOFF OPEN gyrfalcon_pucch_eco (not signed off): 29 passed; open: clocks; not applicable: lock, rebuilt, levels, record
+
+   fail slew/func/typ_1p20V_25C: 245.5 ps (at most 150), u_hop_tracker.entries[4255]$_DFF_PN0_/CLK; 1 of 11334 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R26
+     - R28
+     - R28 ECO (8.138 ns)
+   * - Setup WNS (ns)
+     - +0.271
+     - +0.239
+     - +0.045
+   * - Hold WNS (ns)
+     - +0.023
+     - +0.025
+     - +0.025
+   * - Clock-pin slew, typical (ps)
+     - 255.8
+     - 245.5
+     - 245.5
+   * - Port registers from the mean (ns)
+     - 0.412
+     - 0.395
+     - 0.395
+   * - Electrical
+     - 3 slew misses
+     - met
+     - met
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+   * - IR drop, worst net
+     - 0.112%
+     - 0.110%
+     - 0.114%
+   * - Power (mW)
+     - 40.4
+     - 40.6
+     - 41.9
+
+The lock check reads N/A in these runs because they ran in a clone outside the project's
+workplace, where the locked limits' source is absent; CI and runs in the checkout compare it.
+The ECO goal on the touched share divided by R26's instance count (70,641) in this run; the
+configuration now divides by R28's (70,811), as ``make eco-touched`` counts it: 5 of 70,811
+instances touched, 0.007%, and 6 by sign-off's sum of the four counts.
+
+The project's own checks pass on R28's build at commit ``46c7159``: the flow's reader tests,
+the scan shift simulation and the four-state reset check on both netlists, the floorplan check
+on both databases (56.95%), the clock report on the ECO database, and the ECO's disturbance
+(5 of 70,811) and grid checks (0 shapes added or removed). The base's power and IR at 8.138 ns
+read 41.9 mW and 0.114%. No ``make signoff`` ran from a clean checkout of ``46c7159``.
