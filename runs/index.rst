@@ -404,3 +404,14 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - 0 (DRC and LVS clean)
      - 1.418
      - ``r27_r28_clock_detours_load_repair_and_determinism.rst``
+   * - R29
+     - ``b4204e1`` (R28's placement)
+     - final, post-route pass dropped (GRT-0116)
+     - -0.053 (extracted route)
+     - -0.05
+     -
+     - -0.147
+     - 0
+     - 0 router violations
+     - 1.413
+     - ``r27_r28_clock_detours_load_repair_and_determinism.rst``

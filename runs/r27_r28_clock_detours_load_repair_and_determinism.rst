@@ -260,3 +260,29 @@ the scan shift simulation and the four-state reset check on both netlists, the f
 on both databases (56.95%), the clock report on the ECO database, and the ECO's disturbance
 (5 of 70,811) and grid checks (0 shapes added or removed). The base's power and IR at 8.138 ns
 read 41.9 mW and 0.114%. No ``make signoff`` ran from a clean checkout of ``46c7159``.
+
+R29: the leaf split by span
+---------------------------
+
+R29 is commit ``b4204e1`` at 8 threads from R28's placement (the flow before the tree stage is
+the same, and R28 and R28b showed the placement to repeat). The split made 958 buffers on the
+369 wide leaves (R28: 888), and the tree stage's utilization rose from 55.94% to 55.97%::
+
+   report: clock tree at 8.4005 ns: setup WNS 0.054 ns, TNS 0.00 ns, 0 failing endpoints, hold WNS 0.050 ns
+   grt: after the reroute, 0 slew and load violations, setup WNS 0.180 ns
+   report: global route at 8.4005 ns: setup WNS 0.185 ns, TNS 0.00 ns, 0 failing endpoints, hold WNS 0.045 ns
+   route: 0 router violations, 202 diodes
+
+On the flow's extraction of the routed database the worst register clock pin at the typical
+corner reads 98 ps (R28: 245.5 ps by sign-off), and 130 ps at the slow corner. The post-route
+stage's first pass then failed in its incremental global route, and the stage kept the
+routed database unrepaired::
+
+   postroute: extracted route: electrical misses max_slew 20, max_capacitance 0, max_fanout 4
+   postroute: 522 changed nets, 0 of them still had wires
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   postroute: pass 1 dropped: incremental global route failed: GRT-0116; the stage keeps route.odb
+
+R29's final database therefore stands at -0.053 ns setup and -0.147 ns hold at the slow corner
+with 20 slew misses, and it was not signed off. The incremental route wrote no congestion
+report, so where it overflowed was not read in this session.

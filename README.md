@@ -79,8 +79,12 @@ Open, so the design is **not signed off** (signoff/pending has each item with it
   registers 724 um apart (half perimeter), because the tree stage's leaf split formed groups
   by count; its wire was extracted at 0.254 pF (R26: 0.150 pF on the same leaf). Commit
   `b4204e1` cuts such groups again where they span more than 300 um (68 groups on R28's tree).
-  Run R29 with it was started and has no result in this revision of the README. The ECO keeps
-  the base's tree, so the ECO revision inherits the miss.
+  Run R29 with it read 98 ps at the typical corner on the flow's extraction of its routed
+  database, but its post-route pass failed in the incremental global route (GRT-0116), so its
+  final database is unrepaired (-0.053 ns setup, -0.147 ns hold, 20 slew misses) and was not
+  signed off. The ECO keeps the base's tree, so the ECO revision inherits the miss.
+- The post-route stage drops a pass whose incremental global route overflows and keeps the
+  database before it, without a second try (R29).
 - The user table was not moved off RE bank 2's pin face, so the strip remains. Moving it
   needs a new floorplan review.
 - `make signoff` was not run from a clean checkout of a commit whose flow gives the signed-off
