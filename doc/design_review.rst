@@ -303,7 +303,8 @@ The following stay open:
   registers 724 um apart that the tree stage's leaf split formed by count. R26's misses in the
   strip under the user table (255.8 ps, a leaf buffer above the table) are gone since the tree
   stage gives sinks behind a macro a buffer of their own (R27, R28). The split of commit
-  ``b4204e1`` cuts such wide groups; its run (R29) has no result here.
+  ``b4204e1`` cuts such wide groups; its run R29 read 98 ps on the flow's extraction, but its
+  post-route pass overflowed (GRT-0116) and it was not signed off.
 - Four mutants of sign-off's draw survive every run (caught shares above the bars):
   ``dq_rd_valid``, ``running`` or ``a_part`` left without reset, and the rotation stored one
   cycle later. No test can kill them, because each is proven equivalent to its module with SBY
