@@ -285,4 +285,10 @@ routed database unrepaired::
 
 R29's final database therefore stands at -0.053 ns setup and -0.147 ns hold at the slow corner
 with 20 slew misses, and it was not signed off. The incremental route wrote no congestion
-report, so where it overflowed was not read in this session.
+report. A global route of the failed pass's database (``pass1_failed.odb``, the same layer
+reserves, only the nets without wires to route) overflowed too, by 22 (4 horizontal and 2
+vertical at most in one cell), and its report puts all 28 entries in the list-read region
+just above the user table, x 828 to 893 um, y 849 to 929 um, where the detailed route leaves
+several cells no free track at all (``capacity:0 usage:1``), on nets such as
+``u_hop_tracker.read_select[38]`` and the repair's new nets ``net31149`` and ``net27508``.
+The repair's buffers and sizes there need room that the detailed route has already taken.
