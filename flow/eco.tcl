@@ -138,6 +138,10 @@ proc eco_end_round {} {
     write_db $out_dir/eco_failed.odb
     error "eco: $message"
   }
+  puts "eco: round $round: $message"
+  set handle [open $round_report a]
+  puts $handle "round $round: $message"
+  close $handle
   set drc_file $out_dir/round${round}_drc.rpt
   route_round $drc_file
   set antenna_violations [repair_antennas_routed $drc_file $out_dir/round${round}_antennas.rpt]

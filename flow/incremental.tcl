@@ -252,15 +252,114 @@ proc electrical_misses {} {
 # allowed, because the detailed router refuses congested guides (DRT-0352).
 set incremental_adjustment {Metal2 0.1 Metal3 0.05 Metal4 0.0 Metal5 0.0}
 
+# Rings of gcells around an overflowed gcell whose signal nets are ripped
+# up and routed again when the incremental global route of a repair's nets
+# overflows. Run R29's post-route pass 1 overflowed by 22 in the list-read
+# region above the user table, where the detailed route had left several
+# gcells no free track (capacity 0): the repair's new nets could not pass.
+# A global route of that pass's database routed clean once the wires of the
+# 498 signal nets whose guides come within two gcells of the overflow were
+# removed too (clock nets kept).
+set ripup_rings {2 4 8}
+
 proc reroute_globally {report_file} {
-  global incremental_adjustment
+  global incremental_adjustment ripup_rings
   foreach {layer adjustment} $incremental_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   file delete $report_file
-  if {[catch {global_route -end_incremental -congestion_report_file $report_file} message]} {
+  if {![catch {global_route -end_incremental -congestion_report_file $report_file} message]} {
+    return "incremental global route clean"
+  }
+  if {![string match *GRT-0116* $message]} {
     error "incremental global route failed: $message"
   }
+  set notes {}
+  set base [file rootname $report_file]
+  foreach rings $ripup_rings {
+    set boxes [congestion_boxes $report_file]
+    lassign [rip_up_around $boxes $rings] ripped clock_nets
+    set note "overflow in [llength $boxes] gcells; $ripped signal nets within $rings gcells ripped up ($clock_nets clock nets kept)"
+    puts "incremental: $note"
+    lappend notes $note
+    set report_file ${base}_ripup$rings.rpt
+    file delete $report_file
+    if {![catch {global_route -congestion_report_file $report_file} message]} {
+      return "[join $notes {; }]; global route clean"
+    }
+    if {![string match *GRT-0116* $message]} {
+      error "global route after rip-up failed: $message"
+    }
+  }
+  error "global route still overflows after rip-up: [join $notes {; }]"
+}
+
+# Gcell boxes, in database units, of a global route's congestion report.
+# Every entry must give one box; a report without entries is an error, since
+# it comes from a route that overflowed.
+proc congestion_boxes {report_file} {
+  if {![file exists $report_file]} {
+    error "congestion report $report_file was not written"
+  }
+  set handle [open $report_file]
+  set text [read $handle]
+  close $handle
+  set entries [regexp -all {violation type:} $text]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
+  }
+  if {$entries == 0 || [llength $boxes] != $entries} {
+    error "congestion report $report_file: $entries entries, [llength $boxes] boxes read"
+  }
+  lsort -unique $boxes
+}
+
+# Remove the wires of every routed signal net whose global-route guides come
+# within a number of gcells of a box, so that the next global route routes
+# them again with the nets that overflowed. Clock nets keep their wires, so
+# that the tree stays as built. Returns the nets ripped up and the clock
+# nets kept.
+proc rip_up_around {boxes rings} {
+  set windows {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set margin [expr {$rings * max($x1 - $x0, $y1 - $y0)}]
+    lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  set ripped 0
+  set clock_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set near 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
+  }
+  list $ripped $clock_nets
 }
 
 # Repair antennas on rerouted nets, with a detailed route after each pass,

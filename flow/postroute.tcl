@@ -141,7 +141,10 @@ while {$pass < $max_passes} {
   # and the stage keeps the database of the pass before it.
   set drc_file $out_dir/pass${pass}_drc.rpt
   set failed [catch {
-    reroute_globally $out_dir/pass${pass}_congestion.rpt
+    set reroute [reroute_globally $out_dir/pass${pass}_congestion.rpt]
+    set handle [open $round_report a]
+    puts $handle "pass $pass: $reroute"
+    close $handle
     route_round $drc_file
     set antenna_violations [repair_antennas_routed $drc_file $out_dir/pass${pass}_antennas.rpt]
     set violations [router_violations $drc_file]

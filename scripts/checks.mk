@@ -104,3 +104,4 @@ integration-figures:
 .PHONY: flow-tests
 flow-tests:
 	$(CHECK_OPENROAD) tests/flow/slew_misses.tcl
+	$(CHECK_OPENROAD) tests/flow/congestion_boxes.tcl
