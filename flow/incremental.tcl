@@ -274,8 +274,17 @@ proc reroute_globally {report_file} {
   if {![string match *GRT-0116* $message]} {
     error "incremental global route failed: $message"
   }
-  set notes {}
+  # The incremental route writes no congestion report when it overflows
+  # (R29, R30). A global route of the nets without wires writes one, and
+  # counts only the wires that are there, so it is tried first.
+  set notes [list "incremental global route overflowed"]
   set base [file rootname $report_file]
+  if {![catch {global_route -congestion_report_file $report_file} message]} {
+    return "[join $notes {; }]; global route of the unrouted nets clean"
+  }
+  if {![string match *GRT-0116* $message]} {
+    error "global route of the unrouted nets failed: $message"
+  }
   foreach rings $ripup_rings {
     set boxes [congestion_boxes $report_file]
     lassign [rip_up_around $boxes $rings] ripped clock_nets
