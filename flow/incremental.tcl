@@ -280,7 +280,9 @@ proc reroute_globally {report_file} {
   set notes [list "incremental global route overflowed"]
   set base [file rootname $report_file]
   if {![catch {global_route -congestion_report_file $report_file} message]} {
-    return "[join $notes {; }]; global route of the unrouted nets clean"
+    lappend notes "global route of the unrouted nets clean"
+    lappend notes [clear_stale_congestion]
+    return [join $notes {; }]
   }
   if {![string match *GRT-0116* $message]} {
     error "global route of the unrouted nets failed: $message"
@@ -294,13 +296,49 @@ proc reroute_globally {report_file} {
     set report_file ${base}_ripup$rings.rpt
     file delete $report_file
     if {![catch {global_route -congestion_report_file $report_file} message]} {
-      return "[join $notes {; }]; global route clean"
+      lappend notes "global route clean"
+      lappend notes [clear_stale_congestion]
+      return [join $notes {; }]
     }
     if {![string match *GRT-0116* $message]} {
       error "global route after rip-up failed: $message"
     }
   }
   error "global route still overflows after rip-up: [join $notes {; }]"
+}
+
+# The overflowing incremental route saves the guides of every net marked
+# congested, and a global route afterwards rewrites only the guides of the
+# nets that it routes, so the detailed router then refuses the rest
+# (DRT-0352 on run R30's first rip-up). Once a route is clean, the marks are
+# stale: rewrite those guides unmarked, with their boxes and layers as they
+# are. Returns a note of how many nets' guides were rewritten.
+proc clear_stale_congestion {} {
+  set rewritten 0
+  foreach net [[ord::get_db_block] getNets] {
+    set saved {}
+    set congested 0
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set congested 1
+      }
+      set box [$guide getBox]
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {!$congested} {
+      continue
+    }
+    $net clearGuides
+    foreach record $saved {
+      lassign $record layer via_layer x0 y0 x1 y1 connected jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $guide setIsConnectedToTerm $connected
+      $guide setIsJumper $jumper
+    }
+    incr rewritten
+  }
+  return "congestion marks of an earlier try cleared from the guides of $rewritten nets"
 }
 
 # Gcell boxes, in database units, of a global route's congestion report.
