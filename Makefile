@@ -39,15 +39,17 @@ ci:
 # own checks on both final databases; every step runs, and the target fails
 # if any of them failed. The two sign-off runs go side by side with half the
 # threads each, since each spends most of its time in the single-threaded
-# layout checks; each writes its own folder and log.
+# layout checks; each writes its own folder and log. SIGNOFF_FLAGS passes
+# options to both runs, such as --release --record for a release.
+SIGNOFF_FLAGS ?=
 ECO_ODB_FILE := $(BUILD_DIR)/eco/eco.odb
 SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 
 signoff:
 	$(MAKE) final views eco eco-views THREADS=$(THREADS)
 	@mkdir -p build/signoff; failed=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) > build/signoff/base.log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco > build/signoff/eco.log 2>&1 & eco=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/base.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco > build/signoff/eco.log 2>&1 & eco=$$!; \
 	wait $$base || failed=1; \
 	wait $$eco || failed=1; \
 	echo "== sign-off of the base (build/signoff/base.log)"; tail -n 40 build/signoff/base.log; \

@@ -477,11 +477,31 @@ proc unlock_cells {cells} {
 # routes, and the rest keep their extracted parasitics. Without the estimate
 # repair fell back to wire load models for changed nets (EST-0027), and on
 # run R17 a pass that repaired hold and slew left setup 0.06 ns worse.
+#
+# Where the global routes miss pins (EST-0026: nets that antenna repair gave
+# a diode after the last global route, or that a rip-up left out of the
+# router's memory), repair on those estimates stops: RSZ-0074 on R19, and on
+# R30's second pass EST-0104 (inconsistent parasitics state), which dropped
+# the pass with seven slew misses left. Changed nets are then estimated on
+# their placement (Steiner trees) instead; a dry run of that second pass on
+# R30's pass-1 database repaired all seven on those estimates. Returns the
+# estimate used.
 proc estimate_changed_nets {} {
-  estimate_parasitics -global_routing
+  utl::teeStringBegin
+  set failed [catch {estimate_parasitics -global_routing} message]
+  set log [utl::teeStringEnd]
+  set missing [regexp -all {EST-0026} $log]
+  set source global_routing
+  if {$failed || $missing > 0} {
+    set reason [expr {$failed ? $message : "$missing missing-route warnings (EST-0026)"}]
+    puts "incremental: global routes incomplete ($reason); changed nets estimated on placement"
+    estimate_parasitics -placement
+    set source placement
+  }
   dict for {corner file} $::corner_spefs {
     read_spef -corner $corner $file
   }
+  return $source
 }
 
 # Pins within slew_repair_margin of their slew or capacitance limit or over

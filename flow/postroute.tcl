@@ -98,7 +98,10 @@ while {$pass < $max_passes} {
   remove_fillers
   set failed [catch {
     global_route -start_incremental
-    estimate_changed_nets
+    set estimate [estimate_changed_nets]
+    set handle [open $round_report a]
+    puts $handle "pass $pass: changed nets estimated on $estimate"
+    close $handle
     set clock_cells [lock_clock_cells]
 
     # Repair only what the extraction shows. The long-wire rule of the
