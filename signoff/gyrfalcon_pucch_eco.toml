@@ -182,11 +182,11 @@ figure = "period_ns"
 max = 8.138
 
 # At most 3% of the start's instances touched over all rounds. The count is
-# that of R28's final database, fill aside (make eco-touched prints it);
-# R28's sign-off still divided by R26's 70,641, which reads a little higher.
+# that of R31's final database, fill aside (70,628, as the ECO stage and
+# make eco-touched count it); R28's sign-off divided by 70,811, its own.
 # Sign-off counts a cell both resized and moved twice, so this goal is the
 # stricter of the two.
 [[goal]]
 figure = "eco_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 70811"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 70628"
 max = 3.0
