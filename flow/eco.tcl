@@ -139,7 +139,7 @@ proc eco_end_round {} {
     error "eco: $message"
   }
   puts "eco: round $round: $message"
-  set handle [open $round_report a]
+  set handle [open $::round_report a]
   puts $handle "round $round: $message"
   close $handle
   set drc_file $out_dir/round${round}_drc.rpt
