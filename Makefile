@@ -40,7 +40,10 @@ ci:
 # if any of them failed. The two sign-off runs go side by side with half the
 # threads each, since each spends most of its time in the single-threaded
 # layout checks; each writes its own folder and log. SIGNOFF_FLAGS passes
-# options to both runs, such as --release --record for a release.
+# options to both runs: --record writes their figures to runs/signoff.csv,
+# and --release applies the release bars. signoff takes the two only in
+# runs of their own (R31's make signoff with both stopped on SIGNOFF ERROR),
+# so a release is one make signoff with --record, then one with --release.
 SIGNOFF_FLAGS ?=
 ECO_ODB_FILE := $(BUILD_DIR)/eco/eco.odb
 SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))

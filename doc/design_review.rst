@@ -118,7 +118,7 @@ The open items after the table list what nothing covers yet.
      - The central band takes the core height less 1,159 um and must keep at least 560 um.
        The outer rows lie flush with the core edges, with no halo there.
      - Floorplan script, CI floorplan check
-     - band 798.96 um; the floorplan check passes in CI and on R28's final and ECO databases (56.95%)
+     - band 798.96 um; the floorplan check passes in CI and on R31's final and ECO databases (56.90%)
    * - DR-12
      - The SRAM inputs need 0.72 to 0.90 ns of hold at the slow corner. With balanced clocks
        about 730 input pins need delay cells, and the read path keeps only 0.65 to 0.80 ns
@@ -127,7 +127,7 @@ The open items after the table list what nothing covers yet.
      - Each SRAM clock pin is fed ahead of its wrapper's flops. R-14 raises the advance to at
        least 0.65 ns at the slow corner.
      - Clock report at the tree and on the extracted layout, sign-off ``slack``
-     - passes on R28: every SRAM clock pin 0.86 to 1.69 ns ahead of its input registers once
+     - passes on R31: every SRAM clock pin 0.89 to 1.71 ns ahead of its input registers once
        extracted, hold met at both corners (R17 missed by 0.365 ns, see R-14)
    * - DR-13
      - Static IR drop grows with the clock. A base result between 2.906% and 3% fails at
@@ -136,7 +136,7 @@ The open items after the table list what nothing covers yet.
      - A tighter base limit, now 2.7% (see R-6), and the drop at 122.88 MHz analysed from the
        first grid.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R28 (0.110% on ``VSS``) and on its ECO revision at 122.88 MHz (0.114%)
+     - passes on R31 (0.111% on ``VSS``) and on its ECO revision at 122.88 MHz (0.115%)
    * - DR-14
      - The output budget seemed to leave 0.2 ns after a 2.8 ns insertion delay. Port budgets
        count from the mean clock arrival, so insertion delay drops out, but port registers
@@ -145,7 +145,7 @@ The open items after the table list what nothing covers yet.
      - Outputs are driven straight from flops at their edge, and port registers stay within
        500 ps of the mean arrival.
      - Sign-off clock checks in both modes and corners
-     - passes on R28: the 196 ``clk`` port registers lie within 0.42 ns of the mean at the slow
+     - passes on R31: the 196 ``clk`` port registers lie within 0.44 ns of the mean at the slow
        corner (R19 missed with 0.504 ns behind tree buffers in the strip under the user table)
    * - R-1
      - Despreading left out the format 3 symbol rotation (90 degrees times
@@ -296,15 +296,18 @@ The open items after the table list what nothing covers yet.
 Open items
 ----------
 
+The clock-pin slew at the typical corner that stayed open on R28 (245.5 ps on
+``u_hop_tracker.entries[4255]``, behind a leaf of two registers 724 um apart) is closed on R31
+by the leaf split by span of commit ``b4204e1``: 122.3 ps at worst by sign-off.
+
 The following stay open:
 
-- Clock-pin slew at the typical corner: on R28 one list-entry register,
-  ``u_hop_tracker.entries[4255]``, sees 245.5 ps against 150 ps, behind a leaf of two
-  registers 724 um apart that the tree stage's leaf split formed by count. R26's misses in the
-  strip under the user table (255.8 ps, a leaf buffer above the table) are gone since the tree
-  stage gives sinks behind a macro a buffer of their own (R27, R28). The split of commit
-  ``b4204e1`` cuts such wide groups; its run R29 read 98 ps on the flow's extraction, but its
-  post-route pass overflowed (GRT-0116) and it was not signed off.
+- The post-route stage's reroute after an overflow (rip-up round the overflowed gcells, commit
+  ``a4f4d12`` and the two after it) and its placement estimate where global routes miss pins
+  (``5adf96a``) were exercised on one design only (R30, R31). A second overflow in a pass, or
+  an overflow of the rip-up's own route at 8 gcells, drops the pass as before. OpenROAD writes
+  a later congestion report into a file with a corrupted name in the working folder after an
+  overflowing route (two in R31's clone); the flow does not read them.
 - Four mutants of sign-off's draw survive every run (caught shares above the bars):
   ``dq_rd_valid``, ``running`` or ``a_part`` left without reset, and the rotation stored one
   cycle later. No test can kill them, because each is proven equivalent to its module with SBY

@@ -499,8 +499,21 @@ The extraction runs in a session of its own on a copy of the database, because e
 rewrites the wires that it reads. Done in the repair session, the detailed route that followed
 started from 1.26 million violations on R17. The incremental global route runs with a smaller
 reserve (0.1 on Metal2, 0.05 on Metal3), because the base route's guides already hold every
-other net's pin access, and it fails on congestion rather than passing congested guides on.
-The ECO rounds use the same steps.
+other net's pin access. It does not pass congested guides on, because the detailed router
+refuses them (DRT-0352). Where it overflows (GRT-0116; R29's first pass, in the list-read
+region above the user table, where the detailed route leaves some gcells no free track), the
+nets without wires are routed again in a plain global route, which writes the congestion
+report that the incremental route does not, and if that overflows too, the wires of every
+signal net whose guides come within 2, then 4, then 8 gcells of an overflowed gcell are
+removed and those nets routed with the rest. Clock nets keep their wires, so the tree stays as
+built. Once a route is clean, the congestion marks that the overflowing route left on the
+other nets' guides are cleared, boxes unchanged. On R31 the first pass overflowed in 4 gcells
+and routed clean with 344 nets ripped up; ``make flow-tests`` runs the congestion report
+reader on written reports, an entry without its box among them. Where the global routes miss
+pins when a pass opens (EST-0026: nets that antenna repair gave a diode after their global
+route), the changed nets are estimated on their placement instead, because repair on the
+incomplete routes stops (RSZ-0074, EST-0104; R30's second pass). The ECO rounds use the same
+steps.
 
 SRAM read paths
 ~~~~~~~~~~~~~~~
@@ -632,6 +645,9 @@ nothing and a setup round with buffering lost 0.1 ns, so no round buffers for se
 
 On R26 round 1 resized three cells and took setup at 8.138 ns from +0.008 to +0.084 ns, and
 round 2 buffered the one net that kept 1.003 ns, so that 4 of 70,641 instances were touched.
+On R31, the released base, round 1 took setup at 8.138 ns from -0.058 to +0.061 ns with one
+instance added and four resized, one of which also moved: 5 of 70,628 instances, 0.007%. Round
+2 found timing and the electrical limits met and did not run.
 
 An instance is any placed cell of the start database other than fill: standard cells, clock
 tree cells, hold cells, antenna diodes and the 13 SRAMs. An instance is touched when it is

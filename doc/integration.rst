@@ -12,8 +12,9 @@ The outline was frozen at RTL freeze from the area of run R07. The core is 2,934
 west and east edges and 11.34 um at the north and south edges. The implementation section
 derives these sizes. Coordinates on this page are in um from the die's lower-left corner in R0.
 
-The latest routed database is that of run R28, and the positions, delays and lengths given
-here are R28's, as ``make integration-figures`` prints them. A later run of the base revision
+The latest routed database is that of run R31, and the positions, delays and lengths given
+here are R31's, as ``make integration-figures`` prints them (pins, supply straps and chains are
+the same as in R28 and R26). A later run of the base revision
 can change them. The ECO revision keeps the
 outline, pins, power grid and clock trees of the database that it starts from.
 
@@ -22,9 +23,9 @@ Pins and edges
 
 Each signal pin is a Metal3 rectangle of 0.72 x 0.20 um at the die edge, on the west or east
 edge. The flow would put north and south pins on Metal2, but no pin is placed there. The pins
-lie within the central band less 40 um at each end, which in R28 is y = 631.26 to 1,349.46 on
+lie within the central band less 40 um at each end, which in R31 is y = 631.26 to 1,349.46 on
 both edges. Because the pin placer orders the pins of an edge by their connections, the
-interfaces interleave. The table gives the span of each group in R28 (the same as in R26). Take exact positions
+interfaces interleave. The table gives the span of each group in R31 (the same as in R28 and R26). Take exact positions
 from the LEF view.
 
 .. list-table::
@@ -34,7 +35,7 @@ from the LEF view.
    * - Pins
      - Edge
      - Count
-     - y in R28 (um)
+     - y in R31 (um)
      - Budget outside the block
    * - ``clk``, ``rst_n``
      - west
@@ -86,10 +87,10 @@ hold, and you should check your side with the slow and fast Liberty views. In th
 mode each data and scan port has 50% of the 40 ns shift period.
 
 The block was timed with an ``sg13g2_buf_2`` driving each input and 15 fF on each output. Each
-port has a buffer at the pin, and each output is driven from a flip-flop. On R28 the outputs
-meet their budgets at all three corners, with a worst setup slack of 1.74 ns at the slow
+port has a buffer at the pin, and each output is driven from a flip-flop. On R31 the outputs
+meet their budgets at all three corners, with a worst setup slack of 1.59 ns at the slow
 corner (``scan_out[0]``) and a worst hold slack of 0.06 ns at the fast corner
-(``res_tdata[24]``). These figures come from the flow's extraction, scaled by corner. On R19,
+(``res_tdata[5]``). These figures come from the flow's extraction, scaled by corner. On R19,
 where both were read, sign-off's own extraction differed from them by up to 0.085 ns.
 
 Clocks
@@ -125,7 +126,7 @@ limit, or run such a divider only with the ECO revision.
 clocks must run whenever either domain is out of reset.
 
 Each clock has its own tree inside the block, driven from its pin. The insertion delay from
-the pin to the registers' clock pins on R28's extracted layout is given below, over the
+the pin to the registers' clock pins on R31's extracted layout is given below, over the
 11,134 ``clk`` and 200 ``pclk`` registers. These are late arrivals, with the 5% derate. The
 figures change with each run of the base revision.
 
@@ -139,26 +140,26 @@ figures change with each run of the base revision.
      - ``pclk`` mean (ns)
      - ``pclk`` range (ns)
    * - slow (1.08 V, 125 C)
-     - 3.253
-     - 2.616 to 4.449
-     - 0.717
-     - 0.702 to 0.732
+     - 3.268
+     - 2.623 to 4.204
+     - 0.721
+     - 0.708 to 0.733
    * - typical (1.20 V, 25 C)
-     - 2.082
-     - 1.684 to 2.875
-     - 0.461
-     - 0.449 to 0.472
+     - 2.092
+     - 1.687 to 2.710
+     - 0.464
+     - 0.453 to 0.473
    * - fast (1.32 V, -40 C)
-     - 1.417
-     - 1.147 to 1.982
-     - 0.312
-     - 0.301 to 0.321
+     - 1.425
+     - 1.149 to 1.862
+     - 0.314
+     - 0.304 to 0.324
 
-The port budgets count from the mean arrival without derate, which on R28 is 3.098 ns for
-``clk`` and 0.683 ns for ``pclk`` at the slow corner. They assume that your registers at the
+The port budgets count from the mean arrival without derate, which on R31 is 3.112 ns for
+``clk`` and 0.686 ns for ``pclk`` at the slow corner. They assume that your registers at the
 block's ports are clocked at that time. Your tree must therefore reach the block's clock pins
 earlier than those registers by about the mean insertion delay. The 196 ``clk`` registers on
-port paths lie within 0.40 ns of the mean at the slow corner (the limit is 0.5 ns). The Liberty views
+port paths lie within 0.44 ns of the mean at the slow corner (the limit is 0.5 ns). The Liberty views
 carry the insertion delay in their arcs, and chip timing with them accounts for it.
 
 Resets
@@ -234,6 +235,16 @@ own limit leaves after that share. The measured drop is far below it.
      - 0.114% (1.36 mV)
      - 41.9 mW
      - 2.79%
+   * - R31 sign-off, 119.04 MHz
+     - 0.083% (0.995 mV)
+     - 0.111% (1.33 mV)
+     - 40.4 mW
+     - 2.7%
+   * - ECO revision of R31 sign-off, 122.88 MHz
+     - 0.086% (1.03 mV)
+     - 0.115% (1.38 mV)
+     - 41.7 mW
+     - 2.79%
 
 Scan
 ----
@@ -243,7 +254,7 @@ north, and chain 7 holds the ``pclk`` flip-flops, so no chain crosses clocks. Ea
 at ``scan_in[i]`` on the west edge and ends at ``scan_out[i]`` on the east edge. To shift, set
 ``scan_mode`` and ``scan_en`` to 1 and run both clocks at 25 MHz.
 
-.. list-table:: Chain lengths in R28's final netlist (the same as in R26)
+.. list-table:: Chain lengths in R31's final netlist (the same as in R28 and R26)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -330,11 +341,9 @@ free. The LEF leaves out the shapes inside the block, which leaves your router n
 under TopMetal2 over it, and it carries no antenna data for the pins. Note that the Metal3
 obstruction covers the pins too, and each pin must be reached from outside the die edge.
 
-Neither revision is signed off yet. On R28 and its ECO revision every timing, electrical
-and layout check that sign-off ran passes, and the README lists what stays open: the
-clock-pin slew of one list-entry register at the typical corner (245.5 ps against 150 ps).
-Until both sign off, any view you receive comes from the best routed database (R28 at
-present), not from a signed-off one.
+Both revisions of R31 are signed off (SIGNOFF PASS for the base at 119.04 MHz and for the
+ECO revision at 122.88 MHz), and the views built from R31's databases are the hand-off views.
+No release run (``signoff run --release``) has been made on them yet.
 
 What you must provide
 ---------------------

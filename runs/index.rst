@@ -415,3 +415,36 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - 0 router violations
      - 1.413
      - ``r27_r28_clock_detours_load_repair_and_determinism.rst``
+   * - R30 (three trials)
+     - ``a4f4d12``, ``6139a3d``, ``c0f03bd`` (R29's route)
+     - final; trial 3 kept post-route pass 1, pass 2 stopped (EST-0104)
+     - +0.206
+     - 0.00
+     - -0.151 (``final.rpt``)
+     - +0.039
+     - 0
+     - 0 router violations
+     - 1.415
+     - ``r30_r31_post_route_rip_up_and_clean_rebuild.rst``
+   * - R31
+     - ``a4f4d12`` to route, ``5adf96a`` after, sign-off ``af4a614``
+     - ``make signoff`` from a clean checkout, sign-off with ``--record`` (SIGNOFF PASS)
+     - +0.205 (sign-off)
+     - 0.00
+     - -0.058 (ECO start)
+     - +0.033
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1.416
+     - ``r30_r31_post_route_rip_up_and_clean_rebuild.rst``
+   * - R31 ECO
+     - ``f2adfa7``
+     - ECO round 1 at 8.138 ns, sign-off with ``--record`` (SIGNOFF PASS)
+     -
+     -
+     - +0.075 (sign-off)
+     - +0.033
+     -
+     - 0 (DRC and LVS clean)
+     - 1.416
+     - ``r30_r31_post_route_rip_up_and_clean_rebuild.rst``

@@ -8,95 +8,98 @@ of up to 22 bits. Results leave on a second AXI4-Stream, jobs arrive as 64-bit d
 configuration is over APB on its own clock. The base revision targets 119.04 MHz, and a timing
 ECO on the routed database raises it to 122.88 MHz.
 
-![Routed block, run R28](runs/r28_final.png)
+![Routed block, run R31](runs/r31_final.png)
 
-The picture is the routed layout of run R28: RE buffer, estimate and soft-bit SRAM columns
+The picture is the routed layout of run R31: RE buffer, estimate and soft-bit SRAM columns
 from west to east in four rows, logic in the central band and the wrappers of the outer banks
 in the channels between the rows, and the user table at the west end of the band, above the
 strip that holds RE bank 2's wrapper.
 
 ## Targets and results
 
-The figures are those of run R28 and of its ECO revision. R28 is the flow of commit `46c7159`
-built from synthesis at 8 threads (its stages up to the detailed route ran at `91de2e1`,
-whose scripts for those stages are the same, and a second build of `91de2e1` gave the same
-placement and global route). Both revisions were signed off with `--record` from commit
-`f23d845`, which is `46c7159` with the pending list of that run. runs/index.rst has the table
-of runs, and runs/r27_r28_clock_detours_load_repair_and_determinism.rst the record of R27 and
-R28.
+The figures are those of run R31, a `make signoff THREADS=8` from a clean checkout, which
+rebuilt the design from synthesis, ran the ECO round, wrote the views of both revisions and
+ran the project's own checks. Its stages up to the detailed route were built at commit
+`a4f4d12` and the rest at `5adf96a` (the ECO stage at `f2adfa7`); the scripts of every stage
+are the same at `af4a614` as where they ran (the flow's input digests match), and the routed
+database is bit for bit the one that R29 built from R28's placement. The make was given
+`SIGNOFF_FLAGS="--release --record"`, which `signoff` refuses together (SIGNOFF ERROR: the
+record is written in a run of its own), so its two sign-off runs did not run. Both
+configurations were then signed off in the same clone by `signoff run ... --record`, the
+make's own command with `--record`, reading the configuration of commit `af4a614`.
+runs/index.rst has the table of runs, and runs/r30_r31_post_route_rip_up_and_clean_rebuild.rst
+the record of R30 and R31.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.239 ns, hold WNS +0.025 ns, every mode and corner | R28 sign-off |
-| Base at the ECO clock | | setup WNS -0.023 ns at 8.138 ns, hold met, on the flow's extraction as the ECO stage opens it (sign-off did not time the base at 8.138 ns) | R28, ECO stage's start |
-| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.045 ns, hold WNS +0.025 ns, every mode and corner | ECO on R28, sign-off |
-| ECO disturbance | at most 3% of instances | 5 of 70,811 instances resized (one of them also moved), 0.007%; grid and macros unchanged | ECO on R28 |
+| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.205 ns, hold WNS +0.033 ns, every mode and corner | R31 sign-off |
+| Base at the ECO clock | | setup WNS -0.058 ns, TNS -0.09 ns at 8.138 ns, hold met, on the flow's extraction as the ECO stage opens it (sign-off did not time the base at 8.138 ns) | R31, ECO stage's start |
+| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.075 ns, hold WNS +0.033 ns, every mode and corner | R31 ECO, sign-off |
+| ECO disturbance | at most 3% of instances | 5 of 70,628 instances touched (1 added, 4 resized, one of them also moved), 0.007%; 0.008% by sign-off, which counts the moved one twice; grid, macros, clock tree and logic unchanged | R31 ECO |
 | Outline | 3:2 at 56% of the area after repair | core 2,934.72 x 1,958.04 um, die 2,954.88 x 1,980.72 um (5,852,790 um2), frozen | R07 area |
-| Utilization | 56% | 56.95% after routing (the floorplan check allows 57%) | R28 |
-| Standard cells | about 31,000 (estimate) | 70,798 placed cells after routing, with tree, repair, hold and antenna cells | R28 |
+| Utilization | 56% | 56.90% after routing (the floorplan check allows 57%) | R31 |
+| Standard cells | about 31,000 (estimate) | 70,615 placed cells after routing, with tree, repair, hold and antenna cells | R31 |
 | Subframe throughput | at most 119,040 cycles | 19,143 cycles (`bench_subframe_cycles`) | `make bench` at this commit |
 | Result latency | at most 4,500 cycles | 1,369 cycles (`bench_result_latency_cycles`) | `make bench` at this commit |
-| Static IR drop | 3% (base held to 2.7%) | 0.084% on `VDD` (1.01 mV), 0.110% on `VSS` (1.32 mV) at 8.4005 ns; 0.114% (1.37 mV) at 8.138 ns (`make signoff`'s power and IR run at the ECO clock) | R28 sign-off |
-| Power | | 40.6 mW in the workload run (typical corner, 8.4005 ns) | R28 sign-off |
-| Clock-pin slew, typical corner | 150 ps | 245.5 ps on 1 of 11,334 register clock pins (`u_hop_tracker.entries[4255]`); R26's 255.8 ps on RE bank 2's wrapper is gone | R28 sign-off |
-| Port registers from the mean arrival | 0.5 ns | 0.395 ns | R28 sign-off |
-| Slew, load and fanout limits | 1.0 ns (SDC), Liberty's | met in both revisions | R28 and its ECO, sign-off |
-| Sign-off, base | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (DRC 0 violations, LVS clean); clocks open | R28 sign-off with `--record` |
-| Sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (DRC 0 violations, LVS clean, frozen grid and macros); clocks open | ECO on R28, sign-off with `--record` |
+| Static IR drop | 3% (base held to 2.7%) | 0.083% on `VDD` (0.995 mV), 0.111% on `VSS` (1.33 mV) at 8.4005 ns; 0.086% and 0.115% (1.38 mV) at 8.138 ns, on the base (`make signoff`) and on the ECO revision (its sign-off) | R31 sign-off |
+| Power | | 40.4 mW in the workload run (typical corner, 8.4005 ns); 41.7 mW at 8.138 ns | R31 sign-off |
+| Clock-pin slew, typical corner | 150 ps | 122.3 ps, worst of 11,334 register clock pins (`u_hop_tracker.entries[300]`) | R31 sign-off |
+| Port registers from the mean arrival | 0.5 ns | 0.435 ns (`clk`, slow corner), 0.012 ns (`pclk`) | R31 sign-off |
+| Slew, load and fanout limits | 1.0 ns (SDC), Liberty's | met in both revisions | R31 and its ECO, sign-off |
+| Sign-off, base | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass (DRC 0 violations, LVS clean); lock, frozen, rebuilt, levels and record not applicable | R31, `--record` |
+| Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks pass (DRC 0 violations, LVS clean, frozen logic, tree, pins, outline and top layers unchanged); lock, rebuilt, levels and record not applicable | R31, `--record` |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model and cases, the RTL of every unit, the
-testbench (twelve runs), coverage and mutants (sign-off's function group passes at this
-commit), and the flow from synthesis to GDS with a post-route repair stage on extracted
-wires. The four mutants that no run kills are proven equal to their modules
-(`make mutant-proofs`, in CI). On R28 setup and hold are met at both corners in both modes at
-119.04 MHz, and the ECO revision meets them at 122.88 MHz with 5 instances resized. Slew, load
-and fanout limits are met in both revisions. Every SRAM input is clocked 0.86 ns or more ahead of its launching registers, the port
-registers lie within 0.40 ns of the mean arrival, and utilization is 56.95%. The flow's
-report-reader tests, the scan shift simulation, the four-state reset check, the floorplan
-check, the clock report on the ECO database and the ECO's disturbance and grid checks pass on
-R28 and its ECO revision (`make flow-tests`, `make scan-check`, `make xcheck`,
-`make check-floorplan`, the clock report, `make eco-touched` and `make grid-compare`, run at
-commit `46c7159` on R28's build). The ECO revision's IR drop at 122.88 MHz is 0.114% and its
-power 41.9 mW (its sign-off).
+testbench (twelve runs), coverage and mutants (sign-off's function group passes), and the
+flow from synthesis to GDS with a post-route repair stage on extracted wires and the timing
+ECO. The four mutants that no run kills are proven equal to their modules
+(`make mutant-proofs`, in CI). Both revisions are **signed off**: `signoff` gives SIGNOFF PASS for `signoff/gyrfalcon_pucch.toml` at 119.04 MHz and for `signoff/gyrfalcon_pucch_eco.toml` at 122.88 MHz on R31, and signoff/pending is empty. On R31 setup and hold are met at every corner in
+both modes at 119.04 MHz, and the ECO revision meets them at 122.88 MHz with 5 of 70,628
+instances touched. Slew, load and fanout limits are met in both revisions, the typical-corner
+clock-pin slew is 122.3 ps against 150 ps, every SRAM clock pin is 0.89 ns or more ahead of its
+input registers, the port registers lie within 0.44 ns of the mean arrival, and utilization
+is 56.90%. The project's own checks of `make signoff` pass on R31's two final databases: the
+flow's reader tests, the scan shift simulation and the four-state reset check on both
+netlists, the floorplan check on both (56.90%), the clock report on the ECO database, the
+ECO's disturbance (5 of 70,628) and grid checks (0 supply shapes added or removed), and the
+base's power and IR at 8.138 ns (41.7 mW, 0.115%); and the flow's slack agrees with sign-off's on the worst 20 endpoints of each mode and corner within 0.030 ns (`make slack-agreement`, run in the clone after the sign-off runs, since the make had none to compare with).
 
-Since R26, five causes were removed (runs R27 and R28). The tree stage gives registers and
-clock gates that a clock net reaches only round a macro a buffer of their own, which took
-R26's 255.8 ps in the strip away. The post-route stage's fallback repair, for when
-`repair_design` stops on a missing global route, aims 2% under each slew and load limit and
-buffers SRAM outputs over their load limit. The strip's fence lists its cells by name: it was
-ordered by memory address, so two builds of one commit placed the strip differently, and a
-clean rebuild of R27's commit ended its global route at -1.057 ns. The global-route stage
-repairs again what its last reroute breaks. The post-route stage and ECO round 1 size the
-paths into clock-gate enables, which `repair_timing` leaves out (R28's first pass ended at
--0.056 ns on one).
+Since R28 three faults of the post-route stage were removed (runs R29 to R31): where the
+incremental global route of a pass overflows, the stage routes the unrouted nets in a plain
+global route, rips up the signal nets round the overflowed gcells and routes them again,
+clears the stale congestion marks that the detailed router would refuse, and estimates a
+pass's changed nets on placement where the global routes miss pins. With these and the leaf
+split by span (commit `b4204e1`), the clock-pin slew that R28 left open (245.5 ps) is gone.
 
-Open, so the design is **not signed off** (signoff/pending has each item with its figure):
+Open:
 
-- Clock-pin slew at the typical corner, in both revisions: 245.5 ps against 150 ps on one
-  register, `u_hop_tracker.entries[4255]`. Its leaf `clock_wide_140` holds two list-entry
-  registers 724 um apart (half perimeter), because the tree stage's leaf split formed groups
-  by count; its wire was extracted at 0.254 pF (R26: 0.150 pF on the same leaf). Commit
-  `b4204e1` cuts such groups again where they span more than 300 um (68 groups on R28's tree).
-  Run R29 with it read 98 ps at the typical corner on the flow's extraction of its routed
-  database, but its post-route pass failed in the incremental global route (GRT-0116), so its
-  final database is unrepaired (-0.053 ns setup, -0.147 ns hold, 20 slew misses) and was not
-  signed off. The ECO keeps the base's tree, so the ECO revision inherits the miss.
-- The post-route stage drops a pass whose incremental global route overflows and keeps the
-  database before it, without a second try (R29).
-- The user table was not moved off RE bank 2's pin face, so the strip remains. Moving it
-  needs a new floorplan review.
-- `make signoff` was not run from a clean checkout of a commit whose flow gives the signed-off
-  result; the rebuild of `5a3a243` stopped at its route stage (see above). No release has been
-  made.
+- Release 1.0 is not made. No `signoff run --release` ran on R31: the release bars compare
+  the figures with the record, which R31's sign-off runs have just written, and a release pair
+  of runs (about 55 minutes) did not fit in the session after them. The next step is
+  `signoff run --release` on both configurations in a build of this commit.
+- `make signoff` of R31 reported FAILED, because its sign-off runs stopped on the refused flag
+  pair and its slack agreement then had no sign-off output to read; every other step of it
+  passed. The same sign-off commands then passed by hand in its clone, as above. A `make
+  signoff SIGNOFF_FLAGS=--record` from a clean checkout, which would run it all in one
+  command, has not been run.
 
-The flow's own report at 8.138 ns on the final database (`final.rpt`) reads -0.078 ns on 14
-endpoints. On R26 the same report's misses were all `scan_en` paths into `pclk` registers
-under the clk-to-pclk maximum delay, which that report times with the test controls free
-while sign-off's `func` mode holds them at 0; R28's 14 endpoints were not read one by one. A
-fresh session at 8.138 ns, as the ECO stage opens it, reads -0.023 ns on the same database,
-and the ECO's round 1 takes that to +0.045 ns.
+Known weaknesses, measured and not fixed:
+
+- OpenROAD writes a later congestion report of the incremental global route into a file of
+  the working folder whose name is a few bytes of memory, after a route that overflowed (two
+  such files of 870 bytes in R31's clone). The flow does not read them; they stay out of the
+  repository.
+- The flow's own report at 8.138 ns on the final database (`final.rpt`) reads -0.152 ns on 16
+  endpoints, where the ECO stage's fresh session reads -0.058 ns on the same database. That
+  report times the test controls free, while sign-off's `func` mode holds them at 0; R31's
+  16 endpoints were not read one by one.
+- The user table was not moved off RE bank 2's pin face, so the strip under it remains.
+  Moving it needs a new floorplan review.
+- The post-route stage's rip-up and the placement estimate were exercised on one design
+  (R30, R31); a second overflow inside one pass, or an overflow of the rip-up's own route at
+  8 gcells, ends the pass as before, keeping the database of the pass before it.
 
 The specification's planned size is about 49,000 logic cells at `MASK_ENGINES` = 3 (runs R01
 and R17), 1.6 times the requirements' estimate of about 31,000. The `cells = 62000` of the
@@ -116,8 +119,8 @@ yosys-abc, Python 3 with numpy, GNU make, patch and jq, and the IHP SG13G2 PDK u
 | `make cases`, `make model-check` | Regenerates the test cases from the reference model, and runs the model's self-test. |
 | `make synth`, `make place` | Runs the flow to synthesis or placement under `build/gyrfalcon_pucch/`. |
 | `make scan-check`, `make xcheck` | The scan shift simulation and the four-state reset check. |
-| `make flow-tests` | Tests of the flow's own report readers on written report text (the post-route slew and load reader), a bad line among them. |
-| `make signoff` | Rebuilds the design to GDS (post-route repair included), runs the ECO rounds under `eco/`, writes the hand-off views of both revisions, runs `signoff` on both configurations side by side, power and IR of the base at 8.138 ns, the slack agreement, and the project's own checks on both final databases (flow report readers, scan shift, four-state reset, floorplan and utilization, clock skew and slew, ECO disturbance and grid). |
+| `make flow-tests` | Tests of the flow's own report readers on written report text (the post-route slew and load reader, and the congestion report reader of the reroute), a bad input among them. |
+| `make signoff` | Rebuilds the design to GDS (post-route repair included), runs the ECO rounds under `eco/`, writes the hand-off views of both revisions, runs `signoff` on both configurations side by side, power and IR of the base at 8.138 ns, the slack agreement, and the project's own checks on both final databases (flow report readers, scan shift, four-state reset, floorplan and utilization, clock skew and slew, ECO disturbance and grid). `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that record; `signoff` takes the two only in separate runs. |
 | `make postroute`, `make final` | The post-route repair on extracted wires, and the final database, GDS and clock report. |
 | `make eco`, `make eco-views` | The timing ECO at 8.138 ns: the round scripts under `eco/` applied in order to the final database, and its hand-off views. |
 | `make views` | The base's hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode. |
