@@ -343,7 +343,7 @@ obstruction covers the pins too, and each pin must be reached from outside the d
 
 Both revisions of R31 are signed off (SIGNOFF PASS for the base at 119.04 MHz and for the
 ECO revision at 122.88 MHz), and the views built from R31's databases are the hand-off views.
-No release run (``signoff run --release``) has been made on them yet.
+Both also pass ``signoff run --release`` on R31's build, which makes them release 1.0.
 
 What you must provide
 ---------------------

@@ -448,3 +448,14 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - 0 (DRC and LVS clean)
      - 1.416
      - ``r30_r31_post_route_rip_up_and_clean_rebuild.rst``
+   * - R31 release
+     - ``cbb2730``
+     - ``signoff run --release`` on both configurations, R31's build (SIGNOFF PASS, 30 and 31 checks)
+     - +0.205
+     -
+     - +0.075 (ECO)
+     - +0.033
+     -
+     - 0 (DRC and LVS clean)
+     - 1.416
+     - ``r31_release_excerpt.txt``

@@ -230,8 +230,38 @@ endpoints of each mode and corner.
      - PASS, 29 checks
      - PASS, 30 checks
 
-No ``signoff run --release`` ran on R31, so release 1.0 is not made; its runs would have taken
-about 55 minutes more than the session had.
+Release runs
+------------
+
+In the next session both configurations ran ``signoff run --release`` in R31's clone, at
+commit ``cbb2730`` with R31's build and the record that R31's ``--record`` runs wrote
+(``runs/signoff.csv``), side by side with four threads each, from 02:11 to 02:39 UTC on
+2026-12-27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Record
+     - Faults
+     - Setup, hold (ns)
+   * - ``signoff/gyrfalcon_pucch.toml``
+     - SIGNOFF PASS, 30 checks (lock, frozen, rebuilt, levels not applicable)
+     - 19 of 19 figures within 2%
+     - 3 of 3 caught
+     - +0.205, +0.033
+   * - ``signoff/gyrfalcon_pucch_eco.toml``
+     - SIGNOFF PASS, 31 checks (lock, rebuilt, levels not applicable)
+     - 20 of 20 figures within 2%
+     - 3 of 3 caught
+     - +0.075, +0.033
+
+The figures equal those of the ``--record`` runs (``power_mw`` 40.421 and 41.696,
+``eco_touched_pct`` 0.0085). With these runs both revisions are release 1.0. The clone
+has no locked limits beside it, so its lock check was not applicable; ``signoff lock`` in the
+working checkout, whose locked files are those of the clone, gave LOCK PASS.
+``r31_release_excerpt.txt`` has the verdict lines of both logs.
 
 Files of R31 beside this record: ``r31_postroute.rpt`` and ``r31_eco.rpt`` (the post-route
 stage's and the ECO stage's round reports, as the flow wrote them), ``r31_signoff_excerpt.txt``

@@ -8,6 +8,12 @@ of up to 22 bits. Results leave on a second AXI4-Stream, jobs arrive as 64-bit d
 configuration is over APB on its own clock. The base revision targets 119.04 MHz, and a timing
 ECO on the routed database raises it to 122.88 MHz.
 
+**Release 1.0** is the commit that adds this paragraph (tag `v1.0`): both revisions pass
+`signoff run --release` on run R31's build, the base at 119.04 MHz and the ECO revision at
+122.88 MHz with 5 of 70,628 instances touched. The figures below come from R31, whose stages
+ran at commits `a4f4d12` to `f2adfa7` and whose release runs read the configuration of
+commit `cbb2730`; the commits since then change only documents and run records.
+
 ![Routed block, run R31](runs/r31_final.png)
 
 The picture is the routed layout of run R31: RE buffer, estimate and soft-bit SRAM columns
@@ -48,6 +54,8 @@ the record of R30 and R31.
 | Slew, load and fanout limits | 1.0 ns (SDC), Liberty's | met in both revisions | R31 and its ECO, sign-off |
 | Sign-off, base | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass (DRC 0 violations, LVS clean); lock, frozen, rebuilt, levels and record not applicable | R31, `--record` |
 | Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks pass (DRC 0 violations, LVS clean, frozen logic, tree, pins, outline and top layers unchanged); lock, rebuilt, levels and record not applicable | R31, `--record` |
+| Release, base | SIGNOFF PASS with `--release` | **SIGNOFF PASS**: 30 checks pass, the release bars among them (record: 19 figures within 2% of `runs/signoff.csv`; faults: 3 of 3 caught); lock, frozen, rebuilt and levels not applicable | R31, `--release` |
+| Release, ECO revision | SIGNOFF PASS with `--release` | **SIGNOFF PASS**: 31 checks pass (record: 20 figures; faults: 3 of 3); lock, rebuilt and levels not applicable | R31, `--release` |
 
 ## What is closed and what is open
 
@@ -55,7 +63,7 @@ Closed: the specification (doc/), the reference model and cases, the RTL of ever
 testbench (twelve runs), coverage and mutants (sign-off's function group passes), and the
 flow from synthesis to GDS with a post-route repair stage on extracted wires and the timing
 ECO. The four mutants that no run kills are proven equal to their modules
-(`make mutant-proofs`, in CI). Both revisions are **signed off**: `signoff` gives SIGNOFF PASS for `signoff/gyrfalcon_pucch.toml` at 119.04 MHz and for `signoff/gyrfalcon_pucch_eco.toml` at 122.88 MHz on R31, and signoff/pending is empty. On R31 setup and hold are met at every corner in
+(`make mutant-proofs`, in CI). Both revisions are **signed off**: `signoff` gives SIGNOFF PASS for `signoff/gyrfalcon_pucch.toml` at 119.04 MHz and for `signoff/gyrfalcon_pucch_eco.toml` at 122.88 MHz on R31, and signoff/pending is empty. Both also pass `signoff run --release`, which compares their figures with the record and plants the configured faults: release 1.0. On R31 setup and hold are met at every corner in
 both modes at 119.04 MHz, and the ECO revision meets them at 122.88 MHz with 5 of 70,628
 instances touched. Slew, load and fanout limits are met in both revisions, the typical-corner
 clock-pin slew is 122.3 ps against 150 ps, every SRAM clock pin is 0.89 ns or more ahead of its
@@ -75,15 +83,15 @@ split by span (commit `b4204e1`), the clock-pin slew that R28 left open (245.5 p
 
 Open:
 
-- Release 1.0 is not made. No `signoff run --release` ran on R31: the release bars compare
-  the figures with the record, which R31's sign-off runs have just written, and a release pair
-  of runs (about 55 minutes) did not fit in the session after them. The next step is
-  `signoff run --release` on both configurations in a build of this commit.
+- The `make signoff THREADS=8` from a clean checkout (run R32) had not ended when the release
+  commit was made. R32 is a fresh clone of `cbb2730` with an empty build, started at 02:11 UTC
+  on 2026-12-27; the release commit, which changes documents and run records only, is pulled
+  into it before its sign-off step. Its comparison with this README is recorded in runs/ when
+  it ends.
 - `make signoff` of R31 reported FAILED, because its sign-off runs stopped on the refused flag
   pair and its slack agreement then had no sign-off output to read; every other step of it
-  passed. The same sign-off commands then passed by hand in its clone, as above. A `make
-  signoff SIGNOFF_FLAGS=--record` from a clean checkout, which would run it all in one
-  command, has not been run.
+  passed. The same sign-off commands then passed by hand in its clone, as above. R32 runs the
+  make without flags, so that its sign-off runs and slack agreement run inside it.
 
 Known weaknesses, measured and not fixed:
 
@@ -92,9 +100,18 @@ Known weaknesses, measured and not fixed:
   such files of 870 bytes in R31's clone). The flow does not read them; they stay out of the
   repository.
 - The flow's own report at 8.138 ns on the final database (`final.rpt`) reads -0.152 ns on 16
-  endpoints, where the ECO stage's fresh session reads -0.058 ns on the same database. That
-  report times the test controls free, while sign-off's `func` mode holds them at 0; R31's
-  16 endpoints were not read one by one.
+  endpoints, where the ECO stage's fresh session reads -0.058 ns on 3 endpoints of the same
+  database. The 16 were read one by one on R31's final database: 13 are scan-enable pins
+  (`SCE`) of `u_apb_regs` registers fed by the `scan_en` port, which the flow times free at
+  the core clock, while sign-off's `func` mode holds it at 0 and its `shift` mode clocks at
+  40 ns, so neither times them at 8.138 ns; the other 3 are the estimator's `bank_rdata`
+  registers (-0.058, -0.021 and -0.011 ns), the endpoints that the ECO round repairs. The
+  two sessions differ because the report reads the constraints again after the extracted
+  parasitics, and the SDC then takes another register near the mean clock arrival as the
+  ports' reference pin, which moves the `scan_en` paths by about 0.1 ns. The ECO stage reads
+  the constraints before the parasitics, so its port budgets count from a register chosen
+  on unextracted wires; sign-off's slack check passes on the ECO database, but the ECO
+  stage's port figures were not compared with sign-off's.
 - The user table was not moved off RE bank 2's pin face, so the strip under it remains.
   Moving it needs a new floorplan review.
 - The post-route stage's rip-up and the placement estimate were exercised on one design
