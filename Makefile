@@ -58,6 +58,7 @@ signoff:
 	echo "== sign-off of the base (build/signoff/base.log)"; tail -n 40 build/signoff/base.log; \
 	echo "== sign-off of the ECO revision (build/signoff/eco.log)"; tail -n 40 build/signoff/eco.log; \
 	$(MAKE) slack-agreement || failed=1; \
+	$(MAKE) eco-slack-agreement || failed=1; \
 	signoff run $(CONFIG) -j $(THREADS) --only power,ir -D clk_period=8.138 --out build/signoff/ir_eco || failed=1; \
 	$(MAKE) flow-tests || failed=1; \
 	$(MAKE) scan-check NETLIST=$(BUILD_DIR)/final/final.v || failed=1; \

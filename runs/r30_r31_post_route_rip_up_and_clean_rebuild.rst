@@ -263,6 +263,12 @@ has no locked limits beside it, so its lock check was not applicable; ``signoff 
 working checkout, whose locked files are those of the clone, gave LOCK PASS.
 ``r31_release_excerpt.txt`` has the verdict lines of both logs.
 
+After them, the flow's slack on the ECO database at 8.138 ns was compared with the ECO
+release run's on the worst 20 endpoints of each mode, corner and check (``make
+eco-slack-agreement``, new in the commit after the release): the worst difference is 0.030 ns
+(func, fast corner, setup), and 0.000 ns on func's slow-corner setup, where the worst endpoint
+reads +0.075 ns in both (``r31_eco_slack_agreement.txt``).
+
 Files of R31 beside this record: ``r31_postroute.rpt`` and ``r31_eco.rpt`` (the post-route
 stage's and the ECO stage's round reports, as the flow wrote them), ``r31_signoff_excerpt.txt``
 (the verdict lines of both sign-off logs and the slack agreement, copied from the logs), and

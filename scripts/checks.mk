@@ -94,6 +94,14 @@ slack-agreement:
 	AGREE_DB=$(BUILD_DIR)/final/final.odb AGREE_SIGNOFF=build/signoff/gyrfalcon_pucch \
 	  $(CHECK_OPENROAD) scripts/slack_agreement.tcl
 
+# the same on the ECO database against the ECO revision's sign-off, at its
+# clock (the functional SDC reads the period from CLK_PERIOD)
+ECO_AGREE_SIGNOFF ?= build/signoff/eco
+.PHONY: eco-slack-agreement
+eco-slack-agreement:
+	CLK_PERIOD=8.138 AGREE_DB=$(BUILD_DIR)/eco/eco.odb AGREE_SIGNOFF=$(ECO_AGREE_SIGNOFF) \
+	  $(CHECK_OPENROAD) scripts/slack_agreement.tcl
+
 # figures of the integration notes, from the final database
 .PHONY: integration-figures
 integration-figures:

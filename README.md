@@ -72,7 +72,7 @@ is 56.90%. The project's own checks of `make signoff` pass on R31's two final da
 flow's reader tests, the scan shift simulation and the four-state reset check on both
 netlists, the floorplan check on both (56.90%), the clock report on the ECO database, the
 ECO's disturbance (5 of 70,628) and grid checks (0 supply shapes added or removed), and the
-base's power and IR at 8.138 ns (41.7 mW, 0.115%); and the flow's slack agrees with sign-off's on the worst 20 endpoints of each mode and corner within 0.030 ns (`make slack-agreement`, run in the clone after the sign-off runs, since the make had none to compare with).
+base's power and IR at 8.138 ns (41.7 mW, 0.115%); and the flow's slack agrees with sign-off's on the worst 20 endpoints of each mode and corner within 0.030 ns (`make slack-agreement`, run in the clone after the sign-off runs, since the make had none to compare with). On the ECO database at 8.138 ns the flow's slack agrees with the ECO revision's release run within 0.030 ns too (`make eco-slack-agreement`, added to `make signoff` after release 1.0 and run by hand on R31's build; R32 does not run it).
 
 Since R28 three faults of the post-route stage were removed (runs R29 to R31): where the
 incremental global route of a pass overflows, the stage routes the unrouted nets in a plain
@@ -137,13 +137,13 @@ yosys-abc, Python 3 with numpy, GNU make, patch and jq, and the IHP SG13G2 PDK u
 | `make synth`, `make place` | Runs the flow to synthesis or placement under `build/gyrfalcon_pucch/`. |
 | `make scan-check`, `make xcheck` | The scan shift simulation and the four-state reset check. |
 | `make flow-tests` | Tests of the flow's own report readers on written report text (the post-route slew and load reader, and the congestion report reader of the reroute), a bad input among them. |
-| `make signoff` | Rebuilds the design to GDS (post-route repair included), runs the ECO rounds under `eco/`, writes the hand-off views of both revisions, runs `signoff` on both configurations side by side, power and IR of the base at 8.138 ns, the slack agreement, and the project's own checks on both final databases (flow report readers, scan shift, four-state reset, floorplan and utilization, clock skew and slew, ECO disturbance and grid). `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that record; `signoff` takes the two only in separate runs. |
+| `make signoff` | Rebuilds the design to GDS (post-route repair included), runs the ECO rounds under `eco/`, writes the hand-off views of both revisions, runs `signoff` on both configurations side by side, power and IR of the base at 8.138 ns, the slack agreement on both final databases, and the project's own checks on both final databases (flow report readers, scan shift, four-state reset, floorplan and utilization, clock skew and slew, ECO disturbance and grid). `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that record; `signoff` takes the two only in separate runs. |
 | `make postroute`, `make final` | The post-route repair on extracted wires, and the final database, GDS and clock report. |
 | `make eco`, `make eco-views` | The timing ECO at 8.138 ns: the round scripts under `eco/` applied in order to the final database, and its hand-off views. |
 | `make views` | The base's hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode. |
 | `make eco-touched`, `make grid-compare` | The ECO's disturbance against the 3% limit, and its supply shapes against the base's. |
 | `make mutant-proofs` | The equivalence proofs of the four mutants that no run kills. |
-| `make slack-agreement` | The flow's slack against sign-off's on the worst endpoints, after a sign-off run. |
+| `make slack-agreement`, `make eco-slack-agreement` | The flow's slack against sign-off's on the worst endpoints, after a sign-off run: on the base's final database, and on the ECO database at 8.138 ns. |
 | `make power-sources` | Writes the IR feed points from the power grid. |
 | `make integration-figures` | Prints the figures of the integration notes (pins, supply straps, insertion delays, port registers, chains, output slacks) for the final database. |
 
