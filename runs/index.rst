@@ -459,3 +459,14 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - 0 (DRC and LVS clean)
      - 1.416
      - ``r31_release_excerpt.txt``
+   * - R32
+     - ``16a244e`` (``v1.0``)
+     - ``make signoff THREADS=8`` from a clean checkout: both revisions SIGNOFF PASS, own checks passed, databases bit for bit R31's
+     - +0.205
+     -
+     - +0.075 (ECO)
+     - +0.033
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1.416
+     - ``r32_make_signoff_of_the_release.rst``

@@ -8,11 +8,15 @@ of up to 22 bits. Results leave on a second AXI4-Stream, jobs arrive as 64-bit d
 configuration is over APB on its own clock. The base revision targets 119.04 MHz, and a timing
 ECO on the routed database raises it to 122.88 MHz.
 
-**Release 1.0** is the commit that adds this paragraph (tag `v1.0`): both revisions pass
+**Release 1.0** is commit `16a244e` (tag `v1.0`): both revisions pass
 `signoff run --release` on run R31's build, the base at 119.04 MHz and the ECO revision at
 122.88 MHz with 5 of 70,628 instances touched. The figures below come from R31, whose stages
 ran at commits `a4f4d12` to `f2adfa7` and whose release runs read the configuration of
-commit `cbb2730`; the commits since then change only documents and run records.
+commit `cbb2730`; the release commit changes only documents and run records against it, and
+after it `debacd9` adds the ECO database's slack agreement to `make signoff`. Run R32, a
+`make signoff THREADS=8` from a clean checkout of the release commit, rebuilt the same
+databases bit for bit and gave SIGNOFF PASS for both configurations with every sign-off
+figure equal to R31's (runs/r32_make_signoff_of_the_release.rst).
 
 ![Routed block, run R31](runs/r31_final.png)
 
@@ -56,6 +60,7 @@ the record of R30 and R31.
 | Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks pass (DRC 0 violations, LVS clean, frozen logic, tree, pins, outline and top layers unchanged); lock, rebuilt, levels and record not applicable | R31, `--record` |
 | Release, base | SIGNOFF PASS with `--release` | **SIGNOFF PASS**: 30 checks pass, the release bars among them (record: 19 figures within 2% of `runs/signoff.csv`; faults: 3 of 3 caught); lock, frozen, rebuilt and levels not applicable | R31, `--release` |
 | Release, ECO revision | SIGNOFF PASS with `--release` | **SIGNOFF PASS**: 31 checks pass (record: 20 figures; faults: 3 of 3); lock, rebuilt and levels not applicable | R31, `--release` |
+| `make signoff` from a clean checkout of the release | passes | exit 0, project checks passed; both sign-off runs SIGNOFF PASS (30 and 31 checks), databases bit for bit R31's, every sign-off figure equal to R31's but the RTL simulation's wall time | R32 |
 
 ## What is closed and what is open
 
@@ -74,6 +79,13 @@ netlists, the floorplan check on both (56.90%), the clock report on the ECO data
 ECO's disturbance (5 of 70,628) and grid checks (0 supply shapes added or removed), and the
 base's power and IR at 8.138 ns (41.7 mW, 0.115%); and the flow's slack agrees with sign-off's on the worst 20 endpoints of each mode and corner within 0.030 ns (`make slack-agreement`, run in the clone after the sign-off runs, since the make had none to compare with). On the ECO database at 8.138 ns the flow's slack agrees with the ECO revision's release run within 0.030 ns too (`make eco-slack-agreement`, added to `make signoff` after release 1.0 and run by hand on R31's build; R32 does not run it).
 
+Run R32 repeated the whole `make signoff THREADS=8` (no flags) in a fresh clone of the
+release commit with an empty build: place, clock tree, route, post-route, final and ECO
+databases are bit for bit R31's, both sign-off runs inside the make gave SIGNOFF PASS (30 and
+31 checks, the record compared and the faults caught), every sign-off figure but the RTL
+simulation's wall time equals R31's, and the make's own checks passed (it printed `signoff: project checks passed` and exited 0). R31's make, by
+contrast, had reported FAILED on the refused flag pair `--release --record`.
+
 Since R28 three faults of the post-route stage were removed (runs R29 to R31): where the
 incremental global route of a pass overflows, the stage routes the unrouted nets in a plain
 global route, rips up the signal nets round the overflowed gcells and routes them again,
@@ -83,15 +95,8 @@ split by span (commit `b4204e1`), the clock-pin slew that R28 left open (245.5 p
 
 Open:
 
-- The `make signoff THREADS=8` from a clean checkout (run R32) had not ended when the release
-  commit was made. R32 is a fresh clone of `cbb2730` with an empty build, started at 02:11 UTC
-  on 2026-12-27; the release commit, which changes documents and run records only, is pulled
-  into it before its sign-off step. Its comparison with this README is recorded in runs/ when
-  it ends.
-- `make signoff` of R31 reported FAILED, because its sign-off runs stopped on the refused flag
-  pair and its slack agreement then had no sign-off output to read; every other step of it
-  passed. The same sign-off commands then passed by hand in its clone, as above. R32 runs the
-  make without flags, so that its sign-off runs and slack agreement run inside it.
+- No sign-off item, pending row or project check stands open for either revision; the
+  weaknesses below are measured and not fixed.
 
 Known weaknesses, measured and not fixed:
 
