@@ -44,6 +44,12 @@ foreach corner $analysis_corners {
   dict set ::corner_spefs $corner $start_dir/$corner.spef
 }
 
+# Read the constraints again on the extracted wires. The port budgets count
+# from the register nearest the mean clock arrival, and chosen before the
+# SPEF that was u_rm_decoder.engine_magnitude[43], 0.165 ns ahead of the
+# reference that sign-off takes at the slow corner on R31's database.
+read_constraints_again
+
 # The budget is 3% of the start's instances, fill aside, and covers every
 # cell added, removed, resized or moved in all rounds together
 set budget_percent 3.0

@@ -62,6 +62,10 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   dict set ::corner_spefs $corner $out_dir/$corner.spef
 }
 
+# Choose the port budgets' reference register on the extracted wires, as
+# sign-off does
+read_constraints_again
+
 # Reports
 report_stage_timing "final at $::clk_period ns" $out_dir/final.rpt
 report_corner_slack "final" $out_dir/final.rpt
