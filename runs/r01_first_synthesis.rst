@@ -38,6 +38,7 @@ subframe budget. The bench figures at 3 engines (``make bench``): ``subframe_cyc
 
 The tie cells are mostly the SRAM macros' test inputs, which the wrappers tie to 0.
 
-Open after this run: the pass engines are being restructured for area with their arithmetic
-unchanged, and the count is within the specification's planned size of 62,000 cells
-(``cells`` in the locked limits), which the size check allows to 1.5 times.
+The pass engines were then restructured for area with their arithmetic unchanged (run R04).
+The count is below the ``cells`` limit of 62,000 in signoff/gyrfalcon_pucch.limits.toml, which
+the size check allows to 1.5 times. That limit is a ceiling at twice the requirements' estimate,
+not a planned size.
