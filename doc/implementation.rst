@@ -629,33 +629,71 @@ Timing ECO
 ----------
 
 The ECO revision runs ``clk`` at 122.88 MHz (8.138 ns). It starts from the base revision's
-final database and its extracted parasitics, and leaves the RTL, the outline, the pins, the
-macros, the power grid and the clock tree as the base built them. Each round is a script
-under ``eco/`` (``eco/round1.tcl`` and so on), and ``make eco`` applies them in order to a
-copy of the base's routed database (``flow/eco.tcl`` reads the start, applies the rounds and
-extracts the result). A round opens on the extracted wires, makes its own repairs, then
-legalizes the new and resized cells with the clock tree locked, routes the changed nets
-incrementally, repairs antennas and saves ``roundN.odb``. A round is skipped when timing and
-the electrical limits are already met or the budget is spent. Round 1 repairs slew and load
-that the extraction shows, sizes cells up on the failing paths to the 0.05 ns setup margin
-and repairs hold at both corners. Round 2 puts a ``sg13g2_buf_4`` beside each driver that still
-breaks the slew limit, which covers a driver with no larger size where round 1's electrical
-repair stopped on a missing global route (RSZ-0074). On R19 a second sizing round gained
-nothing and a setup round with buffering lost 0.1 ns, so no round buffers for setup.
+final database and its extracted parasitics, and keeps the RTL, the outline, the pins, the
+macros, the power grid and the clock tree as the base built them. Each round is a script under
+``eco/`` (``eco/round1.tcl`` and so on). ``make eco`` applies the rounds in order to a copy of
+the base's routed database, and ``flow/eco.tcl`` reads the start, applies the rounds and
+extracts the result.
 
-On R26 round 1 resized three cells and took setup at 8.138 ns from +0.008 to +0.084 ns, and
-round 2 buffered the one net that kept 1.003 ns, so that 4 of 70,641 instances were touched.
-On R31, the released base, round 1 took setup at 8.138 ns from -0.058 to +0.061 ns with one
-instance added and four resized, one of which also moved: 5 of 70,628 instances, 0.007%. Round
-2 found timing and the electrical limits met and did not run.
+A round opens on the extracted wires and makes its own repairs. It then legalizes the new and
+resized cells with the clock tree locked, routes the changed nets incrementally, repairs
+antennas and saves ``roundN.odb``. A round is skipped when timing and the electrical limits are
+already met or the budget is spent. Round 1 repairs the slew and load that the extraction
+shows, sizes cells up on the failing paths to the 0.05 ns setup margin and repairs hold at both
+corners. Round 2 puts a ``sg13g2_buf_4`` beside each driver that still breaks the slew limit,
+which covers a driver with no larger size where round 1's electrical repair stopped on a
+missing global route (RSZ-0074). No round buffers for setup, because buffering lost 0.1 ns of
+setup in run R19.
+
+On R31, round 1 took setup at 8.138 ns from -0.058 to +0.061 ns. It added one instance and
+resized four, one of which also moved, so 5 of 70,628 instances (0.007%) were touched. Round 2
+found every limit met and did not run.
 
 An instance is any placed cell of the start database other than fill: standard cells, clock
 tree cells, hold cells, antenna diodes and the 13 SRAMs. An instance is touched when it is
 added, removed, resized (its master changes) or moved (its origin or orientation changes), and
 a cell that is both resized and moved counts once. At most 3% of the start's instances may be
-touched over all rounds, and no SRAM may change at all. ``make eco-touched`` counts both the
-touched instances and the sum of the four counts, which is how sign-off's goal counts, and
-fails when either exceeds 3% or an SRAM changed. ``make grid-compare`` checks that every
-``VDD`` and ``VSS`` shape from Metal1 to TopMetal1 is the same in both databases, because no
-key of sign-off's frozen table covers the grid below TopMetal1 without also freezing the ECO's
-own routing there.
+touched over all rounds, and no SRAM may change at all.
+
+Checks of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision has its own sign-off configuration (``signoff/gyrfalcon_pucch_eco.toml``) with
+the base's limits, a clock of 8.138 ns and a frozen table. Its ``equiv`` check compares the ECO
+netlist with the synthesized netlist (``synth.v``) in functional mode (``scan_en`` =
+``scan_mode`` = 0), so the eight ``scan_out`` ports are not compared. Its ``frozen`` check
+compares the ECO database with the base's final database (``final.odb``). No key of the frozen
+table covers the grid below TopMetal1 without also freezing the ECO's own routing there, so
+``make grid-compare`` checks that every ``VDD`` and ``VSS`` shape from Metal1 to TopMetal1 is
+the same in both databases. ``make eco-touched`` counts the touched instances, and also the sum
+of the four counts, which is how sign-off's goal counts. It fails when either exceeds 3% or an
+SRAM changed.
+
+.. list-table:: Checks of the ECO revision on R31
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Compared
+     - Result
+   * - ``equiv``
+     - Ports, the 70 outputs, and the next state, clock and reset of each of the 11,334
+       registers and the 3,798 macro inputs
+     - 6 of 6 items pass
+   * - ``frozen``
+     - ``ports``, ``logic``, ``clock_tree``, ``pins``, ``pin_order``, ``outline``, and the
+       layers TopVia1, TopMetal1, TopVia2 and TopMetal2
+     - 10 of 10 items pass, each with 0 changes
+   * - ``make grid-compare``
+     - Every ``VDD`` and ``VSS`` shape from Metal1 to TopMetal1
+     - 0 supply shapes added or removed
+   * - ``make eco-touched``
+     - Touched instances of the start database
+     - 5 of 70,628 (0.007%), no SRAM changed
+   * - ``goals``
+     - Touched share by the sum of the four counts
+     - 0.0085%, limit 3%
+
+Sign-off's share is larger because it counts the moved cell twice. The items of ``equiv``,
+``frozen`` and ``goals`` are in ``runs/r31_eco_checks_excerpt.txt``, and the verdict lines of
+the whole run in ``runs/r31_signoff_excerpt.txt``.
