@@ -12,11 +12,9 @@ The outline was frozen at RTL freeze from the area of run R07. The core is 2,934
 west and east edges and 11.34 um at the north and south edges. The implementation section
 derives these sizes. Coordinates on this page are in um from the die's lower-left corner in R0.
 
-The latest routed database is that of run R31, and the positions, delays and lengths given
-here are R31's, as ``make integration-figures`` prints them (pins, supply straps and chains are
-the same as in R28 and R26). A later run of the base revision
-can change them. The ECO revision keeps the
-outline, pins, power grid and clock trees of the database that it starts from.
+Positions, delays and lengths on this page are those of the hand-off database of run R31, as
+``make integration-figures`` prints them. The ECO revision keeps the outline, pins, power grid
+and clock trees of the base.
 
 Pins and edges
 --------------
@@ -25,7 +23,7 @@ Each signal pin is a Metal3 rectangle of 0.72 x 0.20 um at the die edge, on the 
 edge. The flow would put north and south pins on Metal2, but no pin is placed there. The pins
 lie within the central band less 40 um at each end, which in R31 is y = 631.26 to 1,349.46 on
 both edges. Because the pin placer orders the pins of an edge by their connections, the
-interfaces interleave. The table gives the span of each group in R31 (the same as in R28 and R26). Take exact positions
+interfaces interleave. The table gives the span of each group in R31. Take exact positions
 from the LEF view.
 
 .. list-table::
@@ -90,8 +88,8 @@ The block was timed with an ``sg13g2_buf_2`` driving each input and 15 fF on eac
 port has a buffer at the pin, and each output is driven from a flip-flop. On R31 the outputs
 meet their budgets at all three corners, with a worst setup slack of 1.59 ns at the slow
 corner (``scan_out[0]``) and a worst hold slack of 0.06 ns at the fast corner
-(``res_tdata[5]``). These figures come from the flow's extraction, scaled by corner. On R19,
-where both were read, sign-off's own extraction differed from them by up to 0.085 ns.
+(``res_tdata[5]``). These figures come from the flow's extraction, scaled by corner. On R31
+the flow's slack agrees with sign-off's within 0.030 ns (``make slack-agreement``).
 
 Clocks
 ------
@@ -215,26 +213,6 @@ own limit leaves after that share. The measured drop is far below it.
      - ``VSS``
      - Power
      - Block's share
-   * - R26 sign-off, 119.04 MHz
-     - 0.099% (1.19 mV)
-     - 0.112% (1.35 mV)
-     - 40.4 mW
-     - 2.7%
-   * - ECO revision of R26 sign-off, 122.88 MHz
-     - 0.102% (1.22 mV)
-     - 0.116% (1.39 mV)
-     - 41.7 mW
-     - 2.79%
-   * - R28 sign-off, 119.04 MHz
-     - 0.084% (1.01 mV)
-     - 0.110% (1.32 mV)
-     - 40.6 mW
-     - 2.7%
-   * - ECO revision of R28 sign-off, 122.88 MHz
-     - 0.087% (1.04 mV)
-     - 0.114% (1.36 mV)
-     - 41.9 mW
-     - 2.79%
    * - R31 sign-off, 119.04 MHz
      - 0.083% (0.995 mV)
      - 0.111% (1.33 mV)
@@ -254,7 +232,7 @@ north, and chain 7 holds the ``pclk`` flip-flops, so no chain crosses clocks. Ea
 at ``scan_in[i]`` on the west edge and ends at ``scan_out[i]`` on the east edge. To shift, set
 ``scan_mode`` and ``scan_en`` to 1 and run both clocks at 25 MHz.
 
-.. list-table:: Chain lengths in R31's final netlist (the same as in R28 and R26)
+.. list-table:: Chain lengths in R31's final netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -296,19 +274,21 @@ chip through them.
 Views
 -----
 
-``make views`` writes the views below into ``build/gyrfalcon_pucch/views/`` from the final
-database, and ``make final`` writes the GDS. They are built, not kept in the repository.
+``make views`` writes the views of the base revision into ``build/gyrfalcon_pucch/views/``
+from its final database. ``make eco-views`` writes the views of the ECO revision into
+``build/gyrfalcon_pucch/views_eco/`` from the ECO database, with the timing views at 8.138 ns.
+Both folders hold the same files, listed below. They are built, not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 34 52
+   :widths: 16 34 50
 
    * - View
      - File
      - Contents
    * - GDS
-     - ``build/gyrfalcon_pucch/final/final.gds``
-     - The full layout, standard cells and macros merged
+     - ``gyrfalcon_pucch.gds``
+     - The full layout, standard cells and macros merged, as the final or ECO stage streamed it
    * - LEF
      - ``gyrfalcon_pucch.lef``
      - The abstract described below
@@ -318,20 +298,29 @@ database, and ``make final`` writes the GDS. They are built, not kept in the rep
        extracted layout, with the clock insertion delay in the arcs and no driving cell
    * - Verilog
      - ``gyrfalcon_pucch.v``
-     - The final netlist, with scan
+     - The final netlist, with scan and without fill
    * - SPEF
      - ``gyrfalcon_pucch.spef``
      - Parasitics extracted with the kit's nominal rules
+   * - SPEF, slow and fast (estimate)
+     - ``gyrfalcon_pucch_slow.spef``, ``gyrfalcon_pucch_fast.spef``
+     - The nominal extraction with its capacitance unit scaled by 1.12 and 0.88, and its
+       resistance unchanged
    * - SDC
      - ``gyrfalcon_pucch_func.sdc``, ``gyrfalcon_pucch_shift.sdc``
      - The block's two timing modes, with propagated clocks and the mean arrival of the port
        budgets resolved on the final layout
 
-Each Liberty view is written in an OpenROAD session of its own, with only its corner's
+Each OpenROAD session that writes a view also leaves its log in the folder (``lef.log``,
+``func_sdc.log``, ``shift_sdc.log``, ``slow_lib.log``, ``typ_lib.log`` and ``fast_lib.log``).
+
+The kit gives nominal extraction rules only. The slow and fast SPEF files are therefore not
+extracted at their corners but are copies of the nominal extraction with the capacitance
+scaled, the spread of the kit's own minimum and maximum rule sets. Treat them, and the slow and
+fast Liberty views timed on them, as estimates. Sign-off scales its own extraction in the same
+way. Each Liberty view is written in an OpenROAD session of its own, with only its corner's
 libraries and parasitics loaded, because with several corners loaded the fast view takes the
-slow clock-to-output. The slow and fast views are timed on copies of the nominal extraction
-with the capacitance scaled by 1.12 and 0.88, which the final stage writes beside it. Those
-copies are not among the views.
+slow clock-to-output.
 
 The LEF is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. It gives the
 die outline, each signal pin as its Metal3 rectangle, and ``VDD`` and ``VSS`` as their
@@ -341,9 +330,8 @@ free. The LEF leaves out the shapes inside the block, which leaves your router n
 under TopMetal2 over it, and it carries no antenna data for the pins. Note that the Metal3
 obstruction covers the pins too, and each pin must be reached from outside the die edge.
 
-Both revisions of R31 are signed off (SIGNOFF PASS for the base at 119.04 MHz and for the
-ECO revision at 122.88 MHz), and the views built from R31's databases are the hand-off views.
-Both also pass ``signoff run --release`` on R31's build, which makes them release 1.0.
+Both revisions are signed off on R31, the base at 119.04 MHz and the ECO revision at
+122.88 MHz. The views built from R31's databases are the hand-off views of release 1.0.
 
 What you must provide
 ---------------------
