@@ -10,8 +10,7 @@ sections and the RTL as they then stood.
 
 A case counts as covered only when the named run passes. "Passes on RTL" means that the named
 run passed in ``make bench``, with all twelve runs passing, on the RTL as it stood when this
-table was written.
-The open items after the table list what nothing covers yet.
+table was written. Sign-off figures are those of run R31.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +75,8 @@ The open items after the table list what nothing covers yet.
      - The job descriptor carries the repetition index, checked against the table. After
        ``rst_n`` the table is cleared in 64 cycles with ``job_ready`` low.
      - ``repetitions``, ``errors``, ``reset_core``
-     - passes on RTL and on R19's synthesized and routed netlists (sign-off ``gatesim``)
+     - passes on RTL and on R31's synthesized and final netlists (sign-off ``gatesim``, 24 of
+       24 items)
    * - DR-7
      - Two copies of the configuration drift apart under one-domain resets. Writes before
        ``rst_n`` is released hang the bus or are lost, ``rst_n`` alone silently reverts the
@@ -86,7 +86,8 @@ The open items after the table list what nothing covers yet.
        copied to a ``clk`` shadow on every write and after every reset, from a held copy that
        ``presetn`` does not reset. The ports stay not ready until the first copy arrives.
      - ``apb``, ``reset_core``, ``reset_apb``, ``reset_both``
-     - passes on RTL and on R19's synthesized and routed netlists (sign-off ``gatesim``)
+     - passes on RTL and on R31's synthesized and final netlists (sign-off ``gatesim``, 24 of
+       24 items)
    * - DR-8
      - Payloads of 1 to 11 bits use one (32,O) code repeated to 48 bits, and 12 to 22 bits
        interleave two codewords in pairs of bits. Decoding the two halves apart gets both
@@ -124,11 +125,13 @@ The open items after the table list what nothing covers yet.
        about 730 input pins need delay cells, and the read path keeps only 0.65 to 0.80 ns
        for wire.
      - minor
-     - Each SRAM clock pin is fed ahead of its wrapper's flops. R-14 raises the advance to at
-       least 0.65 ns at the slow corner.
-     - Clock report at the tree and on the extracted layout, sign-off ``slack``
-     - passes on R31: every SRAM clock pin 0.89 to 1.71 ns ahead of its input registers once
-       extracted, hold met at both corners (R17 missed by 0.365 ns, see R-14)
+     - Each SRAM clock pin is fed ahead of its wrapper's flops. R-14 aims the advance at
+       0.7 ns at the slow corner.
+     - Clock report (``scripts/clock_report.tcl``) at the tree and on the extracted layout,
+       hold-cell count of the tree stage, sign-off ``slack``
+     - passes on R31: every SRAM clock pin 0.89 to 1.71 ns ahead of its input registers at
+       the slow corner once extracted, hold met at both corners, 258 hold cells at the tree
+       stage and 410 in the final netlist
    * - DR-13
      - Static IR drop grows with the clock. A base result between 2.906% and 3% fails at
        122.88 MHz, and the ECO may not touch the grid.
@@ -144,9 +147,10 @@ The open items after the table list what nothing covers yet.
      - minor
      - Outputs are driven straight from flops at their edge, and port registers stay within
        500 ps of the mean arrival.
-     - Sign-off clock checks in both modes and corners
-     - passes on R31: the 196 ``clk`` port registers lie within 0.44 ns of the mean at the slow
-       corner (R19 missed with 0.504 ns behind tree buffers in the strip under the user table)
+     - Sign-off ``clocks`` (port skew in both modes at every corner), and the clock report
+       (``scripts/clock_report.tcl``) on the final layout in ``make signoff``
+     - passes on R31: the 196 ``clk`` port registers lie within 0.435 ns of the mean at the
+       slow corner by sign-off, and within 0.456 ns with late derate by the clock report
    * - R-1
      - Despreading left out the format 3 symbol rotation (90 degrees times
        ``floor(n_cs_cell/64)``, 3GPP TS 36.211, 5.4.2A) and the slot 1 cover
@@ -197,7 +201,7 @@ The open items after the table list what nothing covers yet.
      - minor
      - The base is held to 2.7% at 119.04 MHz, which scales to 2.79% at 122.88 MHz.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R19: 0.126% at 119.04 MHz, and on its ECO revision at 122.88 MHz
+     - passes on R31: 0.111% at 119.04 MHz, and 0.115% on its ECO revision at 122.88 MHz
    * - R-7
      - After ``rst_n`` the interface drops every descriptor other than a subframe descriptor
        until the first one arrives. That includes the rotation descriptor, which must come
@@ -248,7 +252,7 @@ The open items after the table list what nothing covers yet.
        straps cross it, every 200 um (``make power-sources``), so the segment between two
        feeds is part of the analysis.
      - IR analysis in ``make signoff``
-     - passes on R17: 0.117% with those feed points
+     - passes on R31: 0.111% on ``VSS`` with those feed points
    * - R-12
      - The base sign-off configuration takes the locked 3% IR limit as it is, so a base with
        2.95% passes sign-off and then fails at 122.88 MHz. The fix of R-6 is not enforced.
@@ -256,7 +260,7 @@ The open items after the table list what nothing covers yet.
      - The base configuration carries a goal of 2.7% on ``ir_drop_pct``, since the locked
        limit cannot be tightened in place.
      - ``goals`` in ``make signoff``
-     - passes on R19 (0.126% against 2.7%)
+     - passes on R31 (0.111% against 2.7%)
    * - R-13
      - At 56% utilization the west and east margins beside the macro columns fall below the
        20 um halo once the standard-cell area after repair is under about 0.66 mm2, and the
@@ -275,11 +279,12 @@ The open items after the table list what nothing covers yet.
        architecture hangs the SRAM clock pins, gives only 0.14 to 0.27 ns.
      - minor
      - The clock tree script gives each SRAM clock pin a branch of its own, measures its
-       advance, and aims at 0.7 ns at the slow corner since run R09 (0.5 ns before). The
-       input paths keep more than 5 ns of setup slack with up to 1.5 ns.
+       advance, and aims at 0.7 ns at the slow corner (run R09). The input paths keep more
+       than 5 ns of setup slack with up to 1.5 ns.
      - Post-CTS hold timing and hold-cell count, ``cts/hang.rpt``, and the clock report on the
        extracted layout
-     - passes on R19 and R26 since the branches run round the macro rows (see DR-12); R17 missed
+     - passes on R31: 258 hold cells at the tree stage, and on the extracted layout every
+       SRAM clock pin at least 0.89 ns ahead of its input registers at the slow corner
 
    * - R-15
      - The architecture's Metal5 straps over the cell area run parallel to the Metal1 rails. With the
@@ -291,43 +296,41 @@ The open items after the table list what nothing covers yet.
        test floorplan builds a complete grid. They reach only TopMetal1 and carry no cell
        current.
      - ``make pdn``, sign-off ``grid``
-     - passes on R17
+     - passes on R31 (``grid``, 7 of 7 items)
 
 Open items
 ----------
 
-The clock-pin slew at the typical corner that stayed open on R28 (245.5 ps on
-``u_hop_tracker.entries[4255]``, behind a leaf of two registers 724 um apart) is closed on R31
-by the leaf split by span of commit ``b4204e1``: 122.3 ps at worst by sign-off.
-
 The following stay open:
 
-- The post-route stage's reroute after an overflow (rip-up round the overflowed gcells, commit
-  ``a4f4d12`` and the two after it) and its placement estimate where global routes miss pins
-  (``5adf96a``) were exercised on one design only (R30, R31). A second overflow in a pass, or
-  an overflow of the rip-up's own route at 8 gcells, drops the pass as before. OpenROAD writes
-  a later congestion report into a file with a corrupted name in the working folder after an
-  overflowing route (two in R31's clone); the flow does not read them.
-- Four mutants of sign-off's draw survive every run (caught shares above the bars):
-  ``dq_rd_valid``, ``running`` or ``a_part`` left without reset, and the rotation stored one
-  cycle later. No test can kill them, because each is proven equivalent to its module with SBY
-  (``make mutant-proofs``, also in CI): mutant 31 in ``soft_combiner`` and mutant 107 in
-  ``hop_tracker`` (106 in the proof's name, from an earlier draw) by PDR in seconds, mutant 96
-  in ``chan_est`` by signal correspondence and PDR in about 7 s, and mutant 90 in
-  ``rm_decoder`` by induction over an invariant of 123 assertions in about seven to nine minutes
-  on an idle machine (its limit is 1,500 s, because one task ran past 840 s on a loaded one). The
-  driver sees a counterexample for a mutant with ``queue_full`` inverted, as it must, and the
-  ``chan_est`` proof gives one when ``a_part`` is also inverted. The proofs hold in functional
-  mode only: mutant 107 differs with ``scan_en`` high outside scan mode, the ``chan_est`` proof
-  leaves out the stage-B weight assertion (a free ``job`` input can break it, which
-  ``subframe_ctrl`` never does), and the ``rm_decoder`` invariant is written for three engines
-  and the present pipeline, so a change there makes the proof fail rather than pass falsely.
-  Sign-off's own proof attempts of these mutants leave empty logs and stay counted as survivors.
-  Three former survivors (the status copy started one ``clk`` cycle earlier, landed one
-  ``pclk`` cycle later, and ``CORE_LOADED`` rising early after ``presetn`` alone, which
-  reported a copy that had not yet landed) fail the readback checks of ``reset_apb`` and
-  ``reset_core``.
+- The post-route stage's reroute after an overflow and its placement estimate where global
+  routes miss pins have run on this design only (R30, R31). A second overflow in one pass, or an
+  overflow of the rip-up's own route at 8 gcells, still ends the pass.
+- After an overflowing route, OpenROAD writes a later congestion report into a file of the
+  working folder whose name is a few bytes of memory. The flow does not read these files.
+- Four mutants of sign-off's draw survive every run: ``dq_rd_valid``, ``running`` or
+  ``a_part`` left without reset, and the rotation stored one cycle later. No test in functional
+  mode can kill them, because each is proven equal to its module in functional mode
+  (``scan_mode`` = ``scan_en`` = 0) with SBY (``make mutant-proofs``, also in CI). Mutant 107
+  differs from ``hop_tracker`` with ``scan_en`` high outside scan mode.
+- The proofs take different lengths of time. Mutant 31 in ``soft_combiner`` and mutant 107 in
+  ``hop_tracker`` (106 in the proof's name, from an earlier draw) are proven by PDR in seconds,
+  and mutant 96 in ``chan_est`` by signal correspondence and PDR in about 7 s. Mutant 90 in
+  ``rm_decoder`` is proven by induction over an invariant of 123 assertions in about seven to
+  nine minutes on an idle machine. Its limit is 1,500 s, because one task ran past 840 s on a
+  loaded one.
+- The driver sees a counterexample for a mutant with ``queue_full`` inverted, as it must, and
+  the ``chan_est`` proof gives one when ``a_part`` is also inverted. The ``chan_est`` proof
+  leaves out the stage-B weight assertion, which a free ``job`` input can break and
+  ``subframe_ctrl`` never does. The ``rm_decoder`` invariant is written for three engines and
+  the present pipeline, so a change there makes the proof fail rather than pass falsely.
+  Sign-off's own proof attempts of these mutants leave empty logs and stay counted as
+  survivors.
 - The collision check of the two-port macro (DR-10) relies on ``rm_decoder`` reading only
-  filled queue slots. The proofs found that with free decoder inputs the wrapper's assertion
-  fires, and no bench assertion states that a read enable needs a valid slot.
+  filled queue slots. With free decoder inputs the proofs make the wrapper's assertion fire, and
+  no testbench assertion states that a read enable needs a valid slot.
 - R-10 can only be closed by the chip team's own analysis.
+
+Three former survivors fail the readback checks of ``reset_apb`` and ``reset_core``: the status
+copy started one ``clk`` cycle earlier, the copy landed one ``pclk`` cycle later, and
+``CORE_LOADED`` rising early after ``presetn`` alone.
