@@ -1,11 +1,9 @@
 Implementation
 ==============
 
-The block is implemented flat, with OpenROAD and Yosys, from the scripts in ``flow/`` and the
-settings in ``flow/config.tcl``. This section derives the floorplan, the clock plan, the power
-grid and the timing budgets from the kit's data and the data flow. Figures that come from a
-run name it, and runs/index.rst lists the runs. Figures without a run are estimates and are
-marked as such.
+The block is implemented flat with Yosys and OpenROAD, from the scripts in ``flow/`` and the
+settings in ``flow/config.tcl``. A figure with a run name was measured in that run (see the
+run table in runs/), and every other figure is an estimate.
 
 RTL freeze
 ----------
@@ -98,7 +96,7 @@ It still prints the core that the synthesized netlist would give (its cell area,
 swap and 7% for repair), as a check on later netlists. For the netlist of R08 that estimate
 is 51.9% utilization of the frozen core, because the tree and hold cells come later.
 
-The placed database therefore lies below 56%, and the landing checks hold it to at most 57%,
+The placed database therefore lies below 56%, and the CI checks hold it to at most 57%,
 the outline to ``core_outline`` and to 3:2 within 1%, the central band to at least 560 um and
 the halos free of cells. ``make signoff`` runs the same checks on the final database.
 
@@ -164,11 +162,8 @@ admits only the cells of bank 2's wrapper, its read-data registers and the tie c
 pins (424 cells), and the cells that repair or the tree builder later place in it join that
 group before each legalization. Without the region, run R07's placer filled the strip with
 job-list entries, and the global route detoured their clock nets by up to 4 mm. The group
-lists its cells by name. Until commit ``91de2e1`` it listed them by their database handles,
-that is by memory address, and since the legalizer places a fence's cells in the group's
-order, two builds of the same commit at the same thread count placed about 45 of the strip's
-cells differently: R27 ended the global route at +0.203 ns and a clean rebuild of its commit at
--1.057 ns.
+lists its cells by name, because the legalizer places a fence's cells in the group's order and
+an order by database handle changes from build to build (run R27).
 
 Every macro has a 20 um halo, in which the rows are cut. Row pieces narrower than 60 um, such
 as those beside the outer columns, are removed, because no pair of TopMetal1 straps is sure to
@@ -203,54 +198,40 @@ Clock plan
 
 ``clk`` enters at the west edge and ``pclk`` at the east edge, both in the central band, and
 each port drives its tree through a ``sg13g2_buf_16`` placed at the port. The tree builder
-works from the placed sinks with ``sg13g2_buf_8`` for its tree and sink buffers, a
-``sg13g2_buf_16`` at the root and repeaters at most 250 um apart. With ``sg13g2_buf_16``
-throughout, run R19's 3,413 tree buffers took 2.7 points of the core, and its final layout lay
-1.3 points over the outline's 56%. On R19's placement the ``sg13g2_buf_8`` tree saved 0.5
-points for 0.16 ns more skew at the tree stage (runs R21 and R21b). Sinks are clustered by eight, because the kit's
-Liberty fanout limit of 8 binds clock nets too. The builder still leaves up to 32 loads on the
-roots of small and gated trees, so the script splits every tree net of more than eight loads
-into groups of eight, in order of x, each behind a ``sg13g2_buf_8`` at its centre. Clock gates are ``sg13g2_slgcp_1`` behind the
-``clock_gate`` wrapper, with ``scan_en`` on their test enable.
+works from the placed sinks with a ``sg13g2_buf_16`` at the root, ``sg13g2_buf_8`` for its tree
+and sink buffers and repeaters at most 250 um apart. A tree of ``sg13g2_buf_16`` took 2.7% of
+the core and pushed utilization over 56% (run R19). Sinks are clustered by eight, because the
+kit's Liberty fanout limit of 8 applies to clock nets too. The builder still leaves up to 32
+loads on the roots of small and gated trees, so the script splits every tree net of more than
+eight loads into groups of eight, in order of x, each behind a ``sg13g2_buf_8`` at its centre.
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` on their
+test enable.
 
-The gated trees of the job-list entries get no sink clusters from the builder, which splits
-them top-down until eight sinks remain, and an entry's registers spread over the whole
-list-read region. In run R17 one leaf of four registers spanned 384 x 189 um. Its wire was
-estimated at 0.12 pF at the tree stage and extracted at 0.23 pF, and its far register saw a
-173 ps edge at the typical corner, against the 150 ps limit. The tree stage therefore cuts
-every leaf whose registers span more than 300 um (half perimeter) into groups about 150 um
-long, each behind a ``sg13g2_buf_8`` at its centre. In R19 that split 310 leaves with 718
-buffers. The builder's ``-sink_clustering_size`` does not change the split, because the
-fanout limit of 8 sets its stop.
+The tree stage cuts every leaf whose registers span more than 300 um (half perimeter) into
+groups about 150 um long, each behind a ``sg13g2_buf_8`` at its centre. The builder gives the
+gated job-list trees no sink clusters, and a wide leaf breaks the 150 ps clock-pin slew once
+extracted (173 ps in run R17). The builder's ``-sink_clustering_size`` does not change the
+split, because the fanout limit of 8 sets its stop.
 
-No tree buffer that drives a load outside the strip under the user table may stay inside it.
-The table and RE bank 2 cover the strip on Metal1 to Metal4, so such a buffer's nets leave it
-only at its ends: in run R19 they gave RE bank 3's wrapper a 198 ps clock-pin edge at the
-typical corner and a port register 0.504 ns from the mean arrival. Before the tree is
-legalized, the script moves every such buffer to the nearest point beside the fence that is
-clear of macros and halos (5 buffers in run R23).
+Before the tree is legalized, the script moves every tree buffer in the strip under the user
+table that drives a load outside it to the nearest clear point beside the fence. Nets in the
+strip can leave it only at its ends, because the table and RE bank 2 cover it on Metal1 to
+Metal4 (run R19).
 
-Nor may a register or clock gate hang on a clock net whose driver lies across a macro from
-it. The builder puts some registers straight on its upper nets, and the placement estimate
-runs their wires straight across the macros, where the router takes them round the macros'
-ends. In run R26 three such registers missed the 150 ps limit once extracted at the typical
-corner: ``u_re_ingest.u_bank2.addr_q[6]`` in the strip at 256 ps from a buffer above the user
-table, and two soft-combiner registers below soft bank 2 at 173 ps from a buffer above it.
-After the fence moves, the script therefore takes every clock pin whose path round the
-macros (the path that the SRAM clock branches follow) is more than 100 um longer than the
-straight one, groups such pins of one net that lie within 200 um of each other, and gives
-each group a ``sg13g2_buf_8`` at its centre. The long wire then ends at that buffer's input.
-On R26's placement this made 14 buffers on 13 nets (run R27), and their sinks include all
-22 registers that R26's extraction showed over 120 ps at the typical corner.
+After the fence moves, the script gives one ``sg13g2_buf_8`` to each group of clock pins of one
+net that lie within 200 um of each other and whose path round the macros is more than 100 um
+longer than the straight one. The placement estimate runs such wires across the macro, while
+the router takes them round its end (run R26). No register or clock gate is then connected to
+a clock net whose driver lies across a macro from it.
 
 The registers on port paths must stay within 500 ps of the mean clock arrival, because port
 budgets count from that mean. The first flip-flop of each scan chain is such a register of its
 ``scan_in`` port. A chain whose westernmost flip-flop lies in a channel or in the strip
 starts instead at the westernmost flip-flop inside the band on the ungated tree, because the
-tree reaches the channels late (run R19's chain 2 began 0.504 ns from the mean). The constraints are read again once the tree is built, so that
-repair works against the built tree's mean. Setup is then repaired with a margin of 50 ps, and
-hold with a margin of 50 ps at the slow and fast corners. The stage reports the number of hold
-cells that it added.
+tree reaches the channels late (run R19). The constraints are read again once the tree is
+built, so that repair works against the built tree's mean. Setup is then repaired with a
+margin of 50 ps, and hold with a margin of 50 ps at the slow and fast corners. The stage
+reports the number of hold cells that it added (258 in run R31).
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -267,28 +248,27 @@ them, and builds a branch of its own from one of those nets to a ``sg13g2_buf_8`
 the macro's halo at the pin, with a repeater every 250 um. No vertical wire can cross an SRAM,
 because the macros block Metal1 to Metal4 and Metal5 runs horizontally. A branch whose straight
 run would cross a macro row therefore runs along x to the nearest clear column beside the
-macros, down or up there, and along x to the pin, with its repeaters on that path. In run R17
-the branch to RE bank 3 ran straight across RE bank 2 at the tree stage (33 fF estimated on
-227 um), and the router took it round the macro (201 fF extracted), so the pin's advance fell
-from 0.7 ns at the tree to 0.05 ns. The net is chosen so that the pin's
-clock arrives 0.5 ns ahead of the registers at the slow corner, within 0.1 ns. After each
-branch is built the advance is measured again, and a branch that misses is moved a level up or
-down, in two rounds at most. ``cts/hang.rpt`` lists the level, the buffers and the advance of
-every pin. The read-data registers of each wrapper are clocked through the wrapper's own clock
-gate. That gate can put them well ahead of the input registers (0.78 ns for RE bank 2 in run
-R11, whose read path then missed by 1.28 ns), so the pin is aimed at least 0.3 ns ahead of the
-read-data registers' mean arrival as well, which only widens the advance over the input
-registers.
+macros, down or up there, and along x to the pin, with its repeaters on that path. A straight
+branch lost most of its advance once the router took it round the macro (run R17).
+
+The net is chosen so that the pin's clock arrives 0.7 ns ahead of the registers at the slow
+corner, within 0.1 ns (run R09). After each branch is built the advance is measured again, and
+a branch that misses is moved a level up or down, in two rounds at most. ``cts/hang.rpt`` lists
+the level, the buffers and the advance of every pin. The read-data registers of each wrapper
+are clocked through the wrapper's own clock gate, which can put them well ahead of the input
+registers (run R11). The pin is therefore also aimed at least 0.3 ns ahead of the read-data
+registers' mean arrival, which only widens the advance over the input registers.
 
 The amount needed follows from the kit's slow-corner tables at 0.1 ns slews. The address and
 data inputs need 0.85 and 0.99 ns of hold. A wrapper flop (``sg13g2_sdfrbp_1``) launches after
 0.42 ns, or 0.40 ns with the 5% early derate, and the hold uncertainty is 50 ps. Address inputs
 therefore need an advance of 0.50 ns and data inputs 0.65 ns before any delay cell is used. At
 the fast corner the need is 0.22 ns, which the same tree levels give because they scale with
-the corner. The advance of 0.5 ns that the script aims at leaves the 576 data inputs of the
-single-port macros about 0.15 ns short, so hold repair adds delay cells there (entry R-14 of
-the design review). The input paths keep more than 5 ns of setup slack with any advance up to
-1.5 ns, so a target of 0.65 ns or more costs nothing.
+the corner. The target of 0.7 ns clears the data inputs of every macro without delay cells
+(entry R-14 of the design review), and in R31's final netlist no delay cell drives an SRAM
+pin. The input paths keep more than 5 ns of setup slack with any advance up to 1.5 ns, so the
+larger advance costs nothing. On R31's extracted layout every SRAM clock pin is 0.89 to
+1.71 ns ahead of its input registers at the slow corner.
 
 Power grid
 ----------
@@ -346,11 +326,9 @@ clock, so 2.7% becomes at most 2.79% at 122.88 MHz, which leaves 0.21% for the c
 ECO adds or enlarges. Sign-off measures the drop at the typical corner (1.2 V), so 2.7% is
 32.4 mV on ``VDD`` and on ``VSS`` each.
 
-No power figure exists yet. The budget below assumes 100 mW at 122.88 MHz, a deliberately
-high round figure: the 12,311 flip-flops of run R01, at the kit's clock-pin energy of about
-20 fJ a cycle, would take 30 mW if every one were clocked in every cycle. The current is spread
-over the area outside the macros and halos of run R03 (3.34 mm2), with three times the mean
-density at the worst spot. The first power run replaces the figure.
+The table estimates the drop at 100 mW, about 2.4 times the 41.7 mW that sign-off measures at
+122.88 MHz (run R31). The current is spread over the area outside the macros and halos of run
+R03 (3.34 mm2), with three times the mean density at the worst spot.
 
 .. list-table:: Drop on one rail at 100 mW (estimate)
    :header-rows: 1
@@ -372,7 +350,8 @@ density at the worst spot. The first power run replaces the figure.
      -
      - about 0.5 mV (0.04%)
 
-The grid is therefore far inside the budget, even at ten times the assumed power. The
+The grid is therefore far inside the budget. Sign-off measures 0.111% on ``VSS`` at
+119.04 MHz and 0.115% at 122.88 MHz (run R31). The
 sign-off analysis feeds each TopMetal1 strap only where the chip's TopMetal2 straps may
 cross it, every 200 um, starting 100 um from the die's south edge (290 points for each net).
 ``make power-sources`` writes those points from the power grid into
@@ -433,39 +412,24 @@ clock model of 2.49 ohm/um. With the platform's model, run R11's tree was balanc
 of skew and spread to 1.67 ns on its global route, where the clock nets ran partly on the upper
 layers. Run R17 built its tree to 0.52 ns and kept 0.84 ns once extracted.
 
-Repair on global-route wires may add buffers. When rebuffering stops with RSZ-0074, which
-happens where a global route reaches fewer pins than its net has, the repair goes on by
-resizing alone. Setup repair with buffering strings ``rebuffer`` cells along some paths: R19's
-worst paths kept chains of up to 50 cells of a few femtofarads each, 5.9 ns on one path, to the
-end. The global-route stage therefore writes its database after the buffering repair and runs
-again in a second session, which removes every chained ``rebuffer`` cell, routes from scratch,
-repairs slew and load on its new routes, sizes for setup and repairs hold. In the first
-session ``remove_buffers`` crashed in the router's net callback (run R21). The second session's
-slew and load repair keeps 30% under the limits, because the extracted wire capacitance of
-R23's list-read nets was 1.2 to 2.0 times this estimate. The electrical repair of every stage keeps slew and load 20% under the
-Liberty limits and puts a buffer at least every 600 um, and setup on global-route wires is
-repaired with a margin of 0.2 ns. Both answer run R11, whose extraction put a 760 um clock
-gate enable at 0.415 pF and an SRAM output at 196 fF on nets that the global route had passed.
-A buffer every 300 um (run R13) added 6,974 buffers at placement, and the band's global route
-no longer converged. The incremental route after the second session's sizing and hold repair
-can still take a changed net the long way round: in the rebuild of R27's commit it left the net
-of an ``a221oi_1`` on RE bank 2's address path at 0.167 pF with a 3.25 ns edge. The stage
-therefore times the rerouted design, and while a slew or load limit is broken or setup is
-missed, at most twice, repairs slew and load again with the same margin, sizes for setup,
-repairs hold and routes the changed nets again.
+When rebuffering stops with RSZ-0074, which happens where a global route reaches fewer pins
+than its net has, repair goes on by resizing alone. The global-route stage runs in two
+sessions, because ``remove_buffers`` crashes in the router's net callback (run R21). The second
+session removes every chained ``rebuffer`` cell, routes from scratch and repairs with slew and
+load 30% under the limits, because setup repair with buffering leaves long chains of small
+``rebuffer`` cells (run R19). The other stages keep slew and load 20% under the limits and put
+a buffer at least every 600 um, and setup on global-route wires is repaired with a margin of
+0.2 ns, because extraction reads long nets well above the global-route estimate (run R11).
+The incremental route after the second session's repair can take a changed net the long way
+round. The stage therefore times the rerouted design, and while a slew or load limit is broken
+or setup is missed, at most twice, repairs slew and load again with the same margin, sizes for
+setup, repairs hold and routes the changed nets again.
 
-The placement density is 0.52. The placer counts every placement blockage of the block, the
-four soft blockages of the column gaps (98,700 um2), into the fixed area of any fence, whatever
-its place, and so reads the strip's fence as 99.97% full. With the fence in place, its
-routability mode therefore stops after its first round (GPL-0053) and reverts its inflation of
-the crowded cells. Run R20 covered the table's footprint with the fence as well, so that the
-count fell to 18% and the mode ran to its end, but its tree missed setup by 0.231 ns. The
-timing-driven global placement therefore runs without the fence: the strip's cells are held
-where the first placement put them, the strip is blocked for every other cell, and the fence
-is restored before legalization. In run R26 the mode then ran ten rounds, and the global route
-needed 8.02 m of wire where R25, with the same RTL and the fence, needed 11.93 m and stopped
-on congestion in the list read of ``hop_tracker``. At a density of 0.60 the global route
-overflowed there or detoured nets by up to eight times their length (runs R13 to R16).
+The placement density is 0.52, because at 0.60 the global route overflowed in the list read
+(runs R13 to R16). The placer counts the column gaps' soft blockages into the strip's fence and
+stops its routability mode after one round (GPL-0053). The timing-driven global placement
+therefore runs without the fence. The strip's cells are held in place, the strip is blocked for
+every other cell, and the fence is restored before legalization (run R26).
 
 Every net has a slew limit of 1.0 ns in both modes (``set_max_transition``), so that repair
 sees long nets behind small drivers from placement on. Liberty allows up to 2.5 ns, and R17's
@@ -474,46 +438,37 @@ worst setup path had an ``a221oi_1`` on 0.101 pF with a 2.0 ns edge.
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-The repair on global-route wires cannot see what extraction shows. From there to the extracted
-layout run R17 lost 0.25 ns of setup and 0.28 ns of hold, and RE bank 2's pin slews appeared.
-The post-route stage (``flow/postroute.tcl``) extracts the routed database as the final stage
-does and repairs slew, load and fanout, then setup with a margin of 50 ps, then hold with a
-margin of 50 ps at both corners. Nets that repair changes are estimated on their new global
-routes, and the rest keep their extracted parasitics. New and resized cells are legalized with
-every other cell and the clock tree locked. The changed nets are then routed again, globally
-and in detail, antennas are repaired, and the layout is extracted again. The pass repeats, at
-most three times, while it gains. Where ``repair_design`` stops on a net whose global route
-misses a pin (RSZ-0074, R19's second pass), the pass goes on, and the drivers of every net that
-is still over a slew limit are sized up one step, or two where the slew is more than a third
-over the limit. A net whose driver has no larger size, or whose driver is an SRAM output over
-the macro's load limit, gets a ``sg13g2_buf_4`` beside the driver, or just outside the macro's
-halo at its pin (R27's second pass left RE bank 2's ``A_DOUT[27]`` at 65 fF against 64 fF when
-``repair_design`` stopped). These steps aim 2% under each slew and load limit
-(``limit_misses``), because the flow's extraction and sign-off's differ by a
-fraction of a picosecond: R26's post-route stage read the user table's ``A_DIN[19]`` as met
-and sign-off read 0.5955 ns against its limit of 0.5952 ns. ``make flow-tests`` runs the
-reader of the timer's slew and load reports on written report text, a line that it cannot read
-among it.
+The repair on global-route wires cannot see what extraction shows, and run R17 lost 0.25 ns of
+setup and 0.28 ns of hold between the two. The post-route stage (``flow/postroute.tcl``)
+therefore extracts the routed database as the final stage does and repairs slew, load and
+fanout, then setup with a margin of 50 ps, then hold with a margin of 50 ps at both corners.
+Nets that repair changes are estimated on their new global routes, and the rest keep their
+extracted parasitics. New and resized cells are legalized with every other cell and the clock
+tree locked. The changed nets are then routed again, globally and in detail, antennas are
+repaired, and the layout is extracted again. The pass repeats, at most three times, while it
+gains.
+
+Where ``repair_design`` stops on a net whose global route misses a pin (RSZ-0074), the pass
+goes on. The drivers of every net that is still over a slew limit are then sized up one step,
+or two where the slew is more than a third over the limit. A net whose driver has no larger
+size, or whose driver is an SRAM output over the macro's load limit, gets a ``sg13g2_buf_4``
+beside the driver, or just outside the macro's halo at its pin. These steps aim 2% under each
+slew and load limit (``limit_misses``), because the flow's extraction and sign-off's can
+differ by a fraction of a picosecond. ``make flow-tests`` runs the reader of the timer's slew
+and load reports on written report text, with a line that it cannot read among it.
 
 The extraction runs in a session of its own on a copy of the database, because extraction
-rewrites the wires that it reads. Done in the repair session, the detailed route that followed
-started from 1.26 million violations on R17. The incremental global route runs with a smaller
-reserve (0.1 on Metal2, 0.05 on Metal3), because the base route's guides already hold every
-other net's pin access. It does not pass congested guides on, because the detailed router
-refuses them (DRT-0352). Where it overflows (GRT-0116; R29's first pass, in the list-read
-region above the user table, where the detailed route leaves some gcells no free track), the
-nets without wires are routed again in a plain global route, which writes the congestion
-report that the incremental route does not, and if that overflows too, the wires of every
-signal net whose guides come within 2, then 4, then 8 gcells of an overflowed gcell are
-removed and those nets routed with the rest. Clock nets keep their wires, so the tree stays as
-built. Once a route is clean, the congestion marks that the overflowing route left on the
-other nets' guides are cleared, boxes unchanged. On R31 the first pass overflowed in 4 gcells
-and routed clean with 344 nets ripped up; ``make flow-tests`` runs the congestion report
-reader on written reports, an entry without its box among them. Where the global routes miss
-pins when a pass opens (EST-0026: nets that antenna repair gave a diode after their global
-route), the changed nets are estimated on their placement instead, because repair on the
-incomplete routes stops (RSZ-0074, EST-0104; R30's second pass). The ECO rounds use the same
-steps.
+rewrites the wires that it reads. The incremental global route runs with a smaller reserve
+(0.1 on Metal2, 0.05 on Metal3), because the base route's guides already hold every other
+net's pin access. Where the incremental route overflows (GRT-0116), the nets without wires are
+routed in a plain global route, which writes a congestion report. If that route overflows too,
+the stage removes the wires of every signal net whose guides come within 2, then 4, then 8
+gcells of an overflowed gcell, and routes them again. Clock nets keep their wires. Once a route
+is clean, the stage clears the congestion marks on the other guides, because the detailed
+router refuses marked guides (DRT-0352). Where the global routes miss pins (EST-0026), the
+changed nets are estimated on their placement, because repair stops on incomplete routes
+(RSZ-0074, EST-0104). ``make flow-tests`` runs the congestion report reader on written
+reports, with an entry without its box among them. The ECO rounds use the same steps.
 
 SRAM read paths
 ~~~~~~~~~~~~~~~
@@ -551,16 +506,17 @@ wire and the capture flop's setup. The table uses the kit's slow tables at a clo
      - 0.73
      - 0.59
      - 2.06
-   * - Left with a 0.5 ns clock advance
-     - 1.23
-     - 1.09
-     - 2.56
+   * - Left with a 0.7 ns clock advance
+     - 1.43
+     - 1.29
+     - 2.76
 
 At 8.4005 ns every margin is 0.26 ns larger. After placement in run R03, with ideal clocks,
 the worst two-port read path kept 0.20 ns at 8.138 ns and the worst RE buffer read path
 0.24 ns, against the 0.59 and 0.73 ns that the table leaves for wire and clock variation.
 Wire, load and setup therefore take about 0.4 to 0.5 ns more than this budget assumes, and the
-clock advance is needed to close these paths at the ECO clock. The two-port macro is the tightest, and its read
+clock advance is needed to close these paths at the ECO clock. The two-port macro is the
+tightest, and its read
 data feeds the combiner's adder slice one cycle later, from the registered read data to the
 write port. That second path starts late, behind the wrapper's clock gate, but ends on the data
 input of a macro whose hold and setup tables allow data up to 0.77 ns after the clock edge, so
@@ -615,12 +571,12 @@ crosses a clock. Each chain runs from west to east, from ``scan_in`` to a buffer
 ``scan_out``. Flip-flops behind one clock gate (nets of at most 200 flip-flops) are sorted by
 their group's centre, so that they follow each other on a chain. Gated branches of the tree
 can differ by more than a branch's own skew, and a chain that changes branch at every
-flip-flop needs a hold delay at every change (run R05). The second stage of every synchronizer is stitched right behind its first stage,
-so a first stage never ends a chain. Each chain ends on a flip-flop with a reset, so that
-``scan_out`` is known once the reset has acted. The nearest such flip-flop from the chain's end
-moves there (run R11's ``pclk`` chain ended on a configuration register without one). In shift mode ``scan_mode`` and
-``scan_en`` are 1, the reset synchronizers are bypassed, and every clock gate is open through its
-test enable, so each chain shifts on its own clock at 25 MHz.
+flip-flop needs a hold delay at every change (run R05). The second stage of every synchronizer
+is stitched right behind its first stage, so a first stage never ends a chain. Each chain ends
+on a flip-flop with a reset, so that ``scan_out`` is known once the reset has acted, and the
+nearest such flip-flop from the chain's end moves there (run R11). In shift mode ``scan_mode``
+and ``scan_en`` are 1, the reset synchronizers are bypassed, and every clock gate is open
+through its test enable. Each chain then shifts on its own clock at 25 MHz.
 
 The BIST ports of the macros are tied off. The memories have no test access at the block's
 boundary.
