@@ -5,6 +5,15 @@ One line a run that reached a stage. Slack is at the slow corner with 5% derate 
 specification's uncertainty, at the base clock (8.4005 ns) unless the column says 8.138 ns.
 Areas are standard-cell area without fill. A blank field was not measured in that run.
 
+The column at 8.138 ns names the measure of each figure. "Placement" is the placement stage's
+report with ideal clocks. "ECO stage's start" is the ECO stage's fresh session on the final
+database and its extraction, before any round, and it counts no endpoints. ``final.rpt`` is
+the final stage's report, which reads the constraints again in the timed session and also
+counts the ``scan_en`` paths into the ``pclk`` registers of ``u_apb_regs``, which sign-off's
+``func`` mode holds at 0 (13 of R31's 16 endpoints). "Sign-off" is the ECO revision's
+sign-off run. Only figures of the same measure compare. TNS and endpoint counts that the run
+records do not give come from the runs' own stage logs.
+
 .. list-table::
    :header-rows: 1
 
@@ -13,7 +22,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - Stage reached
      - WNS (ns)
      - TNS (ns)
-     - WNS at 8.138 ns
+     - At 8.138 ns: WNS (ns), TNS (ns), failing endpoints
      - Hold WNS (ns)
      - Overflow
      - DRC
@@ -35,7 +44,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - placement
      - -0.263
      - -4.57
-     - -0.526
+     - -0.526, -29.95, not measured (placement)
      - -0.619 (ideal)
      - 0
      -
@@ -46,7 +55,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - placement
      - +0.258
      - 0
-     - -0.005
+     - -0.005, -0.04, not measured (placement)
      - -0.612 (ideal)
      - 0
      -
@@ -57,7 +66,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - placement
      - +0.275
      - 0
-     - +0.013
+     - +0.013, 0, 0 (placement)
      - -0.619 (ideal)
      - estimate stopped (GRT-0228)
      -
@@ -200,7 +209,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - detailed route, GDS, whole sign-off
      - -0.740
      - -18.11
-     - -1.002
+     - -1.002, -37.64, not measured (ECO stage's start)
      - -0.365
      - 0
      - 0 router violations
@@ -222,7 +231,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - post-route repair, GDS, whole sign-off
      - -0.248
      - -1.47
-     - -0.510
+     - -0.510, -7.87, 51 (ECO stage's start and ``final.rpt`` alike)
      - +0.031
      - 0
      - 0 router violations
@@ -288,7 +297,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - post-route repair, pass 1 (stopped in its incremental route at 10,554 violations)
      - -0.570 (extracted route)
      - -15.29
-     - +0.007 (placement)
+     - +0.007, 0, 0 (placement)
      - -0.115 (extracted route)
      - 0
      - 0 router violations
@@ -299,7 +308,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - detailed route (stopped before the post-route repair)
      - -0.188 (global route)
      - -0.60
-     - 
+     - not measured
      - +0.014 (global route)
      - 0
      - 0 router violations
@@ -310,7 +319,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - global route (stopped by GRT-0232 after setup repair)
      - -10.289 (before repair)
      - -1982.89
-     - +0.015 (placement)
+     - +0.015, 0, 0 (placement)
      - -3.591 (before repair)
      - 0 (42 extra iterations)
      - 
@@ -321,7 +330,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - sign-off (OPEN: clocks, electrical)
      - +0.271
      - 0.00
-     - +0.008 (ECO stage's start)
+     - +0.008, 0, 0 (ECO stage's start); ``final.rpt`` -0.131, TNS not measured, 13
      - +0.023
      - 0
      - 0 (DRC and LVS clean)
@@ -332,7 +341,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - ECO rounds 1 and 2 at 8.138 ns, sign-off
      - 
      - 
-     - +0.084 (ECO stage's extraction)
+     - +0.084, 0, 0 (ECO stage's extraction)
      - +0.050
      - 
      - 0 router violations
@@ -343,7 +352,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - post-route repair on R26's routed database
      - +0.278 (post-route, flow's extraction)
      - 0.00
-     - 
+     - not measured
      - +0.050 (post-route)
      - 
      - 0 router violations
@@ -355,7 +364,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - +0.060 (post-route pass 1)
      - 0.00
      -
-     - +0.038 (post-route pass 1, fast)
+     - not measured
      - 0
      - 0 router violations
      -
@@ -366,7 +375,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - -1.057 (global route)
      - -1.06
      -
-     - +0.036
+     - not measured
      - 0
      -
      -
@@ -376,7 +385,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - sign-off (OPEN: clocks)
      - +0.239
      - 0.00
-     - -0.023 (ECO stage's start)
+     - -0.023, -0.02, not measured (ECO stage's start); ``final.rpt`` -0.078, -0.67, 14
      - +0.025
      - 0
      - 0 (DRC and LVS clean)
@@ -388,7 +397,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - +0.204
      - 0.00
      -
-     - +0.026
+     - not measured
      - 0
      -
      - 1.416
@@ -401,7 +410,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - +0.045 (sign-off)
      - +0.025
      -
-     - 0 (DRC and LVS clean)
+     - +0.045, 0, 0 (sign-off)
      - 1.418
      - ``r27_r28_clock_detours_load_repair_and_determinism.rst``
    * - R29
@@ -410,7 +419,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - -0.053 (extracted route)
      - -0.05
      -
-     - -0.147
+     - ``final.rpt`` -0.316, -2.32, 17 (no ECO stage)
      - 0
      - 0 router violations
      - 1.413
@@ -420,7 +429,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - final; trial 3 kept post-route pass 1, pass 2 stopped (EST-0104)
      - +0.206
      - 0.00
-     - -0.151 (``final.rpt``)
+     - ``final.rpt`` -0.151, -1.84, 16 (no ECO stage)
      - +0.039
      - 0
      - 0 router violations
@@ -431,7 +440,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - ``make signoff`` from a clean checkout, sign-off with ``--record`` (SIGNOFF PASS)
      - +0.205 (sign-off)
      - 0.00
-     - -0.058 (ECO start)
+     - -0.058, -0.09, not measured (ECO stage's start); ``final.rpt`` -0.152, -1.85, 16
      - +0.033
      - 0
      - 0 (DRC and LVS clean)
@@ -445,7 +454,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - +0.075 (sign-off)
      - +0.033
      -
-     - 0 (DRC and LVS clean)
+     - +0.075, 0, 0 (sign-off)
      - 1.416
      - ``r30_r31_post_route_rip_up_and_clean_rebuild.rst``
    * - R31 release
@@ -454,7 +463,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - +0.205
      -
      - +0.075 (ECO)
-     - +0.033
+     - +0.075, 0, 0 (sign-off, ECO revision)
      -
      - 0 (DRC and LVS clean)
      - 1.416
@@ -465,7 +474,7 @@ Areas are standard-cell area without fill. A blank field was not measured in tha
      - +0.205
      -
      - +0.075 (ECO)
-     - +0.033
+     - +0.075, 0, 0 (sign-off, ECO revision)
      - 0
      - 0 (DRC and LVS clean)
      - 1.416
