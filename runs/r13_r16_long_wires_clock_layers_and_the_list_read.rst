@@ -138,7 +138,9 @@ incremental global route:
    [ERROR GRT-0116] Global routing finished with congestion.
    Error: eco.tcl, 409 eco: incremental global route failed: GRT-0116
 
-The stage wrote ``eco_failed.odb``, and no ECO round was routed or signed off. The overflow's
-place was not read. A trial on R11's database in the same session routed its round with no
+The stage wrote ``eco_failed.odb``, and no ECO round was routed or signed off. The place of
+this overflow was not read. The only post-route overflow whose place was read is that of R29's
+post-route pass, in the list-read region above the user table (record of R27 to R29). The
+rip-up of commit ``a4f4d12`` that followed it is shared by the ECO reroute. A trial on R11's database in the same session routed its round with no
 router violations and stopped on one antenna violation, which the stage's antenna repair now
 handles as the route stage does.

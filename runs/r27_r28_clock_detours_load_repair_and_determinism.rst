@@ -249,8 +249,8 @@ them also moved; round 2 had nothing left to do. Both revisions were signed off 
      - 40.6
      - 41.9
 
-The lock check reads N/A in these runs because they ran in a clone outside the project's
-workplace, where the locked limits' source is absent; CI and runs in the checkout compare it.
+The lock check does not apply in a clone without the locked limits. CI and runs in the
+checkout make it.
 The ECO goal on the touched share divided by R26's instance count (70,641) in this run; the
 configuration now divides by R28's (70,811), as ``make eco-touched`` counts it: 5 of 70,811
 instances touched, 0.007%, and 6 by sign-off's sum of the four counts.

@@ -80,20 +80,21 @@ MD5 sums of the stages' databases in R32's build and in R31's:
 
 The global-route database differs in its bytes from R31's, though the stage's log (timing
 lines aside) and all seven of its reports are byte for byte the same, and the routed
-database built from it is equal. R32's file equals R29's, so the file takes one of at least
-two byte forms for one result; what differs inside it was not read.
+database built from it is equal. R32's file equals R29's, so the stage writes one of at least
+two byte forms for the same result. The difference inside the file was not examined.
 
 Against the README
 ------------------
 
-Both sign-off runs inside the make gave SIGNOFF PASS: the base with 30 checks (lock, frozen,
+Both sign-off runs inside the make gave SIGNOFF PASS, the base with 30 checks (lock, frozen,
 rebuilt and levels not applicable) and the ECO revision with 31 (lock, rebuilt and levels not
-applicable). Without ``--release`` they still compared their figures with the record
-(``record``: 19 and 20 of them within 2%) and planted the configured faults (3 of 3 caught in
-each). Every figure of their reports equals the one of R31's release runs, except the wall
+applicable). Without ``--release`` they still compared their figures with the record and
+planted the configured faults. The ``record`` check passed 19 and 20 items, in which the 17
+and 18 figures of ``runs/signoff.csv`` are each within 2%, and 3 of 3 faults were caught in
+each run. Every figure of their reports equals the one of R31's release runs, except the wall
 time of the RTL simulation (``rtl_simulation_s``, 10.4 s against 9.9 s and 11.2 s against
-12.6 s): 95 of 96 figures of the base and 101 of 102 of the ECO revision, compared key by key
-with ``jq`` on the two ``report.json`` files.
+12.6 s). That is 95 of 96 figures of the base and 101 of 102 of the ECO revision, compared key
+by key with ``jq`` on the two ``report.json`` files.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,7 @@ with ``jq`` on the two ``report.json`` files.
      - +0.075 (0.075323), +0.033 (0.032972) ns
      - yes
    * - ECO disturbance
-     - 5 of 70,628 (1 added, 4 resized, 1 moved), 0.0085% by sign-off
+     - 5 of 70,628 (1 added, 4 resized, 1 moved), 0.008% by sign-off
      - 1 added, 0 removed, 4 resized, 1 moved; ``eco_touched_pct`` 0.0085
      - yes
    * - Placed cells, utilization
@@ -152,20 +153,28 @@ Result
 ------
 
 The make printed ``signoff: project checks passed`` and exited 0. Besides the two sign-off
-runs, everything that it runs passed, as its log shows: the slack agreement on the base's
-final database (worst difference 0.030 ns, func, fast corner, setup; equal to R31's), power and
-IR of the base at 8.138 ns (``--only power,ir``, SIGNOFF PARTIAL as a partial run is, both
-checks passing), the flow's reader tests (nine cases, bad inputs among them), the scan shift
-simulation on both netlists (8 chains passed on each), the four-state reset check on both (0
-samples with an unknown output), the floorplan check on both databases (outline, aspect ratio
-1.499, utilization 56.90%), the clock report on the ECO database (every limit met), and the
-ECO's disturbance (5 of 70,628 instances, 0.007%, limit 3%) and grid checks (0 supply shapes
-added or removed on Metal1 to TopMetal1).
+runs, everything that it runs passed, as its log shows:
 
-R32 does not run ``make eco-slack-agreement``, which ``make signoff`` gained in the commit after
-the release; it ran by hand on R31's identical ECO database (``r31_eco_slack_agreement.txt``).
+- the slack agreement on the base's final database, with a worst difference of 0.030 ns
+  (func, fast corner, setup), equal to R31's,
+- power and IR of the base at 8.138 ns (``--only power,ir``, SIGNOFF PARTIAL as a partial run
+  is, both checks passing),
+- the flow's reader tests (nine cases, bad inputs among them),
+- the scan shift simulation on both netlists (8 chains passed on each) and the four-state
+  reset check on both (0 samples with an unknown output),
+- the floorplan check on both databases (outline, aspect ratio 1.499, utilization 56.90%),
+- the clock report on the ECO database (every limit met),
+- the ECO's disturbance (5 of 70,628 instances, 0.007%, limit 3%) and grid checks (0 supply
+  shapes added or removed on Metal1 to TopMetal1).
 
-So the release commit rebuilds from a clean checkout to the databases, figures and verdicts
-that the README gives, and its ``make signoff`` passes as one command. R31's make had
-reported FAILED because it was given ``--release --record`` together.
+R32 does not run ``make eco-slack-agreement``, which ``make signoff`` gained in commit
+``debacd9``. It was run separately on R31's identical ECO database
+(``r31_eco_slack_agreement.txt``).
+
+The release commit therefore rebuilds to the figures and verdicts that the README gives, with
+five of the six stage databases equal to R31's and ``grt.odb`` differing in its bytes, and its
+``make signoff`` passes as one command. The clone was fast-forwarded to the release commit
+during the global route. R31's make had reported FAILED because it was given ``--release
+--record`` together. The ``make signoff`` of a later commit, which includes
+``make eco-slack-agreement``, was not run in R32.
 
