@@ -172,7 +172,7 @@ R32 does not run ``make eco-slack-agreement``, which ``make signoff`` gained in 
 (``r31_eco_slack_agreement.txt``).
 
 The release commit therefore rebuilds to the figures and verdicts that the README gives, with
-five of the six stage databases equal to R31's and ``grt.odb`` differing in its bytes, and its
+six of the seven stage databases equal to R31's and ``grt.odb`` differing in its bytes, and its
 ``make signoff`` passes as one command. The clone was fast-forwarded to the release commit
 during the global route. R31's make had reported FAILED because it was given ``--release
 --record`` together. The ``make signoff`` of a later commit, which includes
