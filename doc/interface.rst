@@ -3,9 +3,7 @@ Interface
 
 gyrfalcon-pucch has two clock domains. Everything but the APB registers runs on ``clk``
 (119.04 MHz in the base revision, 122.88 MHz after the timing ECO). The APB slave runs on
-``pclk`` (50 MHz), which is asynchronous to ``clk``. This page gives every port and register,
-the formats of the streams, and the outcome wherever two requests can meet on one address or
-resource. Numbers that verification needs are given here once.
+``pclk`` (50 MHz), which is asynchronous to ``clk``.
 
 Ports
 -----
@@ -147,9 +145,9 @@ A reset of ``clk`` alone (``rst_n``) does the following:
 
 A reset of ``pclk`` alone (``presetn``) returns every APB register to its reset value. When
 ``presetn`` is released the registers are copied to the core, which from then on runs on the
-reset values. A copy that was in flight when ``presetn`` was asserted completes or not; the
-core then holds either the old or the new set, never a mix, because the held copy that crosses
-is not reset by ``presetn``.
+reset values. A copy that was in flight when ``presetn`` was asserted may or may not complete.
+The core then holds either the old or the new set and never a mix, because ``presetn`` does not
+reset the held copy that crosses.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -176,11 +174,10 @@ and no result is pending, or accept that one subframe may use both values.
 
 Status counters cross back the same way, in a loop that never stops. A read can be up to 12
 ``pclk`` plus 9 ``clk`` cycles old. After ``presetn`` the counter registers read 0 until the
-first status copy arrives, at most 8 ``pclk`` plus 9 ``clk`` cycles later. In the design,
-after ``presetn`` alone ``CORE_LOADED`` reads 0 up to the second ``pclk`` cycle after the
-domain leaves reset and the counters read 0 up to the third, and after ``rst_n`` the first
-status copy is requested at the end of the core's second cycle. The testbench checks these
-cycles.
+first status copy arrives, at most 8 ``pclk`` plus 9 ``clk`` cycles later. After ``presetn``
+alone, ``CORE_LOADED`` reads 0 up to the second ``pclk`` cycle after the domain leaves reset,
+and the counters read 0 up to the third. After ``rst_n``, the first status copy is requested at
+the end of the core's second cycle. The testbench checks these cycles.
 
 RE stream
 ---------
