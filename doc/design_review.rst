@@ -119,7 +119,8 @@ table was written. Sign-off figures are those of run R31.
      - The central band takes the core height less 1,159 um and must keep at least 560 um.
        The outer rows lie flush with the core edges, with no halo there.
      - Floorplan script, CI floorplan check
-     - band 798.96 um; the floorplan check passes in CI and on R31's final and ECO databases (56.90%)
+     - passes in CI and on R31's final and ECO databases (band 798.96 um, utilization
+       56.90%)
    * - DR-12
      - The SRAM inputs need 0.72 to 0.90 ns of hold at the slow corner. With balanced clocks
        about 730 input pins need delay cells, and the read path keeps only 0.65 to 0.80 ns
@@ -130,8 +131,8 @@ table was written. Sign-off figures are those of run R31.
      - Clock report (``scripts/clock_report.tcl``) at the tree and on the extracted layout,
        hold-cell count of the tree stage, sign-off ``slack``
      - passes on R31: every SRAM clock pin 0.89 to 1.71 ns ahead of its input registers at
-       the slow corner once extracted, hold met at both corners, 258 hold cells at the tree
-       stage and 410 in the final netlist
+       the slow corner once extracted (R31's clock report excerpt in runs/), hold met at
+       both corners, 258 hold cells at the tree stage and 410 in the final netlist
    * - DR-13
      - Static IR drop grows with the clock. A base result between 2.906% and 3% fails at
        122.88 MHz, and the ECO may not touch the grid.
@@ -276,7 +277,7 @@ table was written. Sign-off figures are those of run R31.
        data inputs need 0.99 ns and a wrapper flop launches after 0.40 ns with its early
        derate, so with the 50 ps uncertainty the 576 data inputs of the single-port macros
        are 0.15 ns short and need delay cells. One tree level above the flops, where the
-       architecture hangs the SRAM clock pins, gives only 0.14 to 0.27 ns.
+       architecture connects the SRAM clock pins, gives only 0.14 to 0.27 ns.
      - minor
      - The clock tree script gives each SRAM clock pin a branch of its own, measures its
        advance, and aims at 0.7 ns at the slow corner (run R09). The input paths keep more

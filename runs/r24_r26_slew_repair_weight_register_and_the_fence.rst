@@ -297,8 +297,8 @@ What is left
   missing global route (RSZ-0074) and sizing has no larger cell. The ECO's round 2 repairs it,
   the post-route stage does not yet.
 - The flow's own report at 8.138 ns on the final database re-reads the constraints in a timed
-  session and is wrong there (above); the ECO stage's fresh session and sign-off agree.
-- Not run this session: power and IR of the base at 8.138 ns (``make signoff`` runs them), and
+  session and is wrong there (above). The ECO stage's fresh session and sign-off agree.
+- Not run in R26: power and IR of the base at 8.138 ns (``make signoff`` runs them), and
   ``make signoff`` from a clean checkout.
 
 R26p: the post-route stage with buffers behind unsized drivers
