@@ -1,5 +1,5 @@
 R27 and R28: clock sinks behind macros, load repair at SRAM outputs, and a deterministic fence
-=============================================================================================
+==============================================================================================
 
 R26 signed off OPEN on two classes. Its clock-pin slew reached 255.8 ps at the typical corner
 against 150 ps, and three pins broke a slew limit by less than 1%: two on the net of an
