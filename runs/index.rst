@@ -10,11 +10,10 @@ report with ideal clocks. "ECO stage's start" is the ECO stage's fresh session o
 database and its extraction, before any round, and it counts no endpoints. "ECO stage's
 extraction" is the same stage's figure on the extraction after its last round. ``final.rpt`` is
 the final stage's report. As runs R26 to R32 wrote it, it read the constraints again in the
-timed session and also
-counted the ``scan_en`` paths into the ``pclk`` registers of ``u_apb_regs``, which sign-off's
-``func`` mode holds at 0 (13 of R31's 16 endpoints). "Sign-off" is the ECO revision's
-sign-off run. Only figures of the same measure compare. TNS and endpoint counts that the run
-records do not give come from the runs' own stage logs.
+timed session and also counted the ``scan_en`` paths into the ``pclk`` registers of
+``u_apb_regs``, which sign-off's ``func`` mode holds at 0 (13 of R31's 16 endpoints).
+"Sign-off" is the ECO revision's sign-off run. Only figures of the same measure compare. TNS
+and endpoint counts that the run records do not give come from the runs' own stage logs.
 
 .. list-table::
    :header-rows: 1
