@@ -149,4 +149,13 @@ if {$share > $limit_percent} {
 if {$listed_share > $limit_percent} {
   conclude FAIL [format "the four counts add up to %.3f%%, over the limit of %s%%" $listed_share $limit_percent]
 }
+
+# Sign-off's goal divides by a count typed into the ECO configuration, which
+# must be this start's
+if {[info exists ::env(GOAL_COUNT)]} {
+  puts "eco-touched: the ECO configuration's goal divides by $::env(GOAL_COUNT)"
+  if {$::env(GOAL_COUNT) != $start_count} {
+    conclude FAIL "the ECO configuration's goal divides by $::env(GOAL_COUNT), but the start holds $start_count instances"
+  }
+}
 conclude PASS

@@ -166,6 +166,20 @@ command = "make check-floorplan"
 says = "FAIL orientation"
 needs = ["build/gyrfalcon_pucch/place/place.odb"]
 
+[[fault]]
+name = "eco_over_budget"
+build = "env FAULT_ODB=build/gyrfalcon_pucch/eco/eco.odb openroad -no_init -no_splash -exit tests/faults/move_cells.tcl"
+command = "make eco-touched"
+says = "is over the limit"
+needs = ["build/gyrfalcon_pucch/final/final.odb", "build/gyrfalcon_pucch/eco/eco.odb"]
+
+[[fault]]
+name = "grid_strap_cut"
+build = "env FAULT_ODB=build/gyrfalcon_pucch/eco/eco.odb openroad -no_init -no_splash -exit tests/faults/cut_strap.tcl"
+command = "make grid-compare"
+says = "grid differs from the start's"
+needs = ["build/gyrfalcon_pucch/final/final.odb", "build/gyrfalcon_pucch/eco/eco.odb"]
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
