@@ -110,7 +110,7 @@ table was written. Sign-off figures are those of run R31.
      - The wrapper asserts that the addresses differ and drives X onto the read data if they
        do not. The combiner as built has no forwarding path, because no read can reach a
        word whose write is still in its pipeline (see the soft combiner section).
-     - The assertion, in every run
+     - The wrapper's assertion in every run, and the decode queue check of ``make bench``
      - passes on RTL
    * - DR-11
      - Four 220 um rows, two 140 um channels and a 630 um band need 1,789 um, more than the
@@ -328,8 +328,12 @@ The following stay open:
   Sign-off's own proof attempts of these mutants leave empty logs and stay counted as
   survivors.
 - The collision check of the two-port macro (DR-10) relies on ``rm_decoder`` reading only
-  filled queue slots. With free decoder inputs the proofs make the wrapper's assertion fire, and
-  no testbench assertion states that a read enable needs a valid slot.
+  filled queue slots. The proofs found that with free decoder inputs the wrapper's assertion
+  fires. ``make bench`` binds a check into ``soft_combiner`` that counts the slots filled by
+  final repetitions and fails on ``dq_rd_en`` or ``dq_release`` with none complete, and on a
+  ``dq_valid`` that disagrees with the count. Sign-off builds the bench without it, because its
+  bench may not reach inside the design, so the sign-off runs and the netlist runs do not check
+  this.
 - R-10 can only be closed by the chip team's own analysis.
 
 Three former survivors fail the readback checks of ``reset_apb`` and ``reset_core``: the status

@@ -14,6 +14,10 @@ BENCH_TB     := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_RUNS    = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
+# Checks bound into the design are built here on RTL only. Sign-off builds the bench from
+# design.json alone, because it also runs it on flat netlists, where these modules are gone.
+BENCH_CHECKS := tb/decode_queue_check.sv
+
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_MODELS := \
@@ -33,10 +37,10 @@ BENCH_FLAGS := --binary --timing -j 4 --top-module gyrfalcon_pucch_tb \
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(wildcard tb/*.svh) design.json
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS) $(wildcard tb/*.svh) design.json
 	@mkdir -p $(BENCH_OBJ)
 	@echo "bench: building with Verilator, log in $(BENCH_DIR)/build.log"
-	@verilator $(BENCH_FLAGS) -Mdir $(BENCH_OBJ) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) \
+	@verilator $(BENCH_FLAGS) -Mdir $(BENCH_OBJ) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { grep -E '^%Error' $(BENCH_DIR)/build.log | head -20; exit 1; }
 
 # One run from $$args. It passes when it exits cleanly, its last line of its own is BENCH PASS

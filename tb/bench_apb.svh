@@ -7,6 +7,8 @@
   localparam logic [11:0] REG_STATUS        = 12'h010;
   localparam logic [11:0] REG_CNT_SUBFRAMES = 12'h020;
   localparam logic [11:0] REG_CNT_RESULTS   = 12'h024;
+  localparam logic [11:0] REG_ERR_DESC      = 12'h02c;
+  localparam logic [11:0] REG_ERR_INGEST    = 12'h030;
 
   localparam logic [31:0] ID_VALUE       = 32'h4750_0100;
   localparam logic [31:0] CTRL_RESET     = 32'h0000_0001;

@@ -266,6 +266,10 @@
 
     // the first status copy after rst_n, with the counts settled
     counters_after_core_reset();
+
+    // rst_n alone in each cycle of a copy, then traffic after one
+    core_resets_in_copies(1'b0);
+    traffic_after_reset_in_copy(part2);
   endtask
 
   // Hold rst_n alone until the status handshake is quiet, with the counts settled, and release it so
@@ -319,6 +323,258 @@
     wait_config_loaded();
   endtask
 
+  // Core resets in each cycle of a copy
+
+  logic [31:0] expect_ctrl       = CTRL_RESET;
+  logic [31:0] expect_cell_id    = '0;
+  logic [31:0] expect_dtx        = '0;
+  logic [15:0] held_desc         = '0;
+  logic [15:0] held_ingest       = '0;
+  longint      re_ready_cycles   = 0;
+  longint      job_ready_cycles  = 0;
+
+  // clk cycles from the end of a CELL_ID write to the start of the next copy, at most 10 pclk
+  // plus 8 clk cycles, and of one status round, at most 8 pclk plus 9 clk cycles
+  function automatic int config_copy_cycles();
+    return int'($ceil(10.0 * pclk_period_ns / clk_period_ns)) + 8;
+  endfunction
+
+  function automatic int status_copy_cycles();
+    return int'($ceil(8.0 * pclk_period_ns / clk_period_ns)) + 9;
+  endfunction
+
+  // The ports wait for the copy after rst_n. Allow for a presetn release before it, a copy still
+  // in flight and the copy itself, and for job_ready the 64-cycle sweep on top.
+  function automatic int ready_limit_cycles();
+    return int'($ceil(26.0 * pclk_period_ns / clk_period_ns)) + 2 * 12 + 4;
+  endfunction
+
+  // Offer two RE beats with re_tlast from the first cycle after rst_n. Ingest drops the first
+  // while it resynchronizes, which counts nothing, and discards the second as a short subframe.
+  task automatic offer_re_after_reset(input longint released);
+    bit accepted;
+
+    for (int beat = 0; beat < 2; beat++) begin
+      re_tdata  = {random_word(), random_word()};
+      re_tuser  = 4'(random_below(10));
+      re_tlast  = 1'b1;
+      re_tvalid = 1'b1;
+      do begin
+        accepted = re_tready === 1'b1;
+        @(posedge clk);
+        @(negedge clk);
+      end while (!accepted && cycle - released < ready_limit_cycles());
+      if (!accepted) begin
+        fail($sformatf("RE beat %0d after rst_n not taken within %0d cycles", beat, cycle - released));
+      end
+      if (beat == 0) begin
+        re_ready_cycles = cycle - released;
+      end
+    end
+    re_tvalid = 1'b0;
+    re_tlast  = 1'b0;
+  endtask
+
+  // offer a job, which comes before any subframe descriptor and is dropped
+  task automatic offer_job_after_reset(input longint released);
+    bit accepted;
+
+    job_data  = {2'd2, 6'(random_below(64)), 56'd0};
+    job_valid = 1'b1;
+    do begin
+      accepted = job_ready === 1'b1;
+      @(posedge clk);
+      @(negedge clk);
+    end while (!accepted && cycle - released < ready_limit_cycles() + 64);
+    if (!accepted) begin
+      fail($sformatf("job after rst_n not taken within %0d cycles", cycle - released));
+    end
+    job_ready_cycles = cycle - released;
+    job_valid = 1'b0;
+  endtask
+
+  // One APB access from the first cycle after the reset, of a kind chosen by the offset. A pair
+  // of counters must show the set from before the reset or a newer one, never the older after
+  // the newer.
+  task automatic access_after_reset(input int kind);
+    logic [31:0] desc;
+    logic [31:0] ingest;
+    logic [31:0] cell_id;
+
+    case (kind)
+      0: begin
+        apb_read(REG_ERR_DESC, desc);
+        apb_read(REG_ERR_INGEST, ingest);
+        if (desc[15:0] !== held_desc && desc[15:0] !== 16'd0) begin
+          fail($sformatf("ERR_DESC %0d in the first accesses after the reset, %0d or 0 expected", desc[15:0], held_desc));
+        end
+        if (ingest[15:0] !== held_ingest && ingest[15:0] !== 16'd0) begin
+          fail($sformatf("ERR_INGEST %0d in the first accesses after the reset, %0d or 0 expected",
+                         ingest[15:0], held_ingest));
+        end
+        if (held_desc != 16'd0 && held_ingest != 16'd0 && desc[15:0] === 16'd0 && ingest[15:0] === held_ingest) begin
+          fail($sformatf("ERR_DESC read 0, then ERR_INGEST read %0d from the status copy before", ingest[15:0]));
+        end
+      end
+      1: apb_check(REG_CELL_ID, expect_cell_id, CELL_ID_MASK);
+      default: begin
+        cell_id = random_below(504);
+        apb_write(REG_CELL_ID, cell_id);
+        expect_cell_id = cell_id;
+      end
+    endcase
+  endtask
+
+  // Assert rst_n, with presetn when both is set, at a random phase in the given clk cycle of a
+  // copy. A write of CELL_ID starts a configuration copy. An rst_n alone places a status copy,
+  // because the first status request after it rises at the end of the core's cycle 2, and
+  // offset 0 is that cycle.
+  task automatic core_reset_in_copy(input bit status_copy, input bit both, input int offset);
+    logic [31:0] values [7];
+    longint      released = 0;
+    bit          core_released = 1'b0;
+    string       reset_name = "rst_n alone";
+    string       copy_name = "configuration";
+
+    if (both) begin
+      reset_name = "rst_n and presetn";
+    end
+    if (status_copy) begin
+      copy_name = "status";
+    end
+
+    // start the copy
+    if (status_copy) begin
+      random_phase(clk_period_ns);
+      assert_core_reset();
+      repeat (5) @(posedge clk);
+      @(negedge clk);
+      release_core_reset();
+      repeat (3) @(posedge clk);
+    end else begin
+      expect_cell_id = random_below(504);
+      apb_write(REG_CELL_ID, expect_cell_id);
+      @(posedge clk);
+    end
+
+    // reset at the offset
+    repeat (offset) @(posedge clk);
+    random_phase(clk_period_ns);
+    assert_core_reset();
+    if (both) begin
+      assert_apb_reset();
+      expect_ctrl = CTRL_RESET;
+      expect_cell_id = '0;
+      expect_dtx = '0;
+      held_desc = '0;
+      held_ingest = '0;
+    end
+
+    // transfers from the first cycle after each release
+    fork
+      begin
+        release_core_reset();
+        released = cycle;
+        core_released = 1'b1;
+        fork
+          offer_re_after_reset(released);
+          offer_job_after_reset(released);
+        join
+      end
+      begin
+        if (both) begin
+          release_apb_reset();
+        end else begin
+          // Wait on a flag of its own. A wait on rst_n here made Verilator 5.046 miss the later
+          // falling edges of rst_n, so the design saw each reset only at the next clk edge.
+          wait (core_released);
+          clear_of_edge(pclk_edge_time, pclk_period_ns);
+        end
+        access_after_reset(offset % 3);
+      end
+    join
+
+    // the written set reaches the core, and the counts restart
+    wait_config_loaded();
+    check_config_registers(expect_ctrl, expect_cell_id, expect_dtx);
+    repeat (12) @(posedge pclk);
+    repeat (9) @(posedge clk);
+    read_counters(values);
+    foreach (values[i]) begin
+      logic [15:0] expected = (i == 3 || i == 4) ? 16'd1 : 16'd0;
+      if (values[i][15:0] !== expected) begin
+        fail($sformatf("%s is %0d after %s in clk cycle %0d of a %s copy, %0d expected", counter_names[i],
+                       values[i][15:0], reset_name, offset, copy_name, expected));
+      end
+    end
+    held_desc = values[3][15:0];
+    held_ingest = values[4][15:0];
+    note($sformatf("%s in clk cycle %0d of a %s copy: re_tready after %0d cycles, job_ready after %0d, CELL_ID %0d",
+                   reset_name, offset, copy_name, re_ready_cycles, job_ready_cycles, expect_cell_id));
+  endtask
+
+  // Step rst_n, alone or with presetn, through every clk cycle of a configuration copy and then
+  // of a status copy, starting from the loaded case's configuration.
+  task automatic core_resets_in_copies(input bit both);
+    logic [31:0] values [7];
+    string       reset_name = "rst_n alone";
+
+    if (both) begin
+      reset_name = "rst_n and presetn";
+    end
+    expect_ctrl = meta_value(5);
+    expect_cell_id = meta_value(3);
+    expect_dtx = meta_value(4);
+    apb_write(REG_CTRL, expect_ctrl);
+    apb_write(REG_CELL_ID, expect_cell_id);
+    apb_write(REG_DTX_THRESHOLD, expect_dtx);
+    wait_config_loaded();
+    repeat (12) @(posedge pclk);
+    repeat (9) @(posedge clk);
+    read_counters(values);
+    held_desc = values[3][15:0];
+    held_ingest = values[4][15:0];
+
+    // configuration copy
+    for (int offset = 0; offset <= config_copy_cycles(); offset++) begin
+      core_reset_in_copy(1'b0, both, offset);
+    end
+    note($sformatf("%s in each of %0d clk cycles of a configuration copy", reset_name, config_copy_cycles() + 1));
+
+    // status copy
+    for (int offset = 0; offset <= status_copy_cycles(); offset++) begin
+      core_reset_in_copy(1'b1, both, offset);
+    end
+    note($sformatf("%s in each of %0d clk cycles of a status copy", reset_name, status_copy_cycles() + 1));
+  endtask
+
+  // Write the case's CELL_ID, assert rst_n alone at a random cycle of that copy and offer the
+  // case from the first cycle after it with no further write. The results hold only if the core
+  // reloaded the written set, not the reset values.
+  task automatic traffic_after_reset_in_copy(input string dir);
+    int offset;
+
+    load_case(dir);
+    apb_write(REG_CTRL, meta_value(5));
+    apb_write(REG_DTX_THRESHOLD, meta_value(4));
+    apb_write(REG_CELL_ID, 32'h0aa);
+    wait_config_loaded();
+    apb_write(REG_CELL_ID, meta_value(3));
+    offset = random_below(config_copy_cycles() + 1);
+    @(posedge clk);
+    repeat (offset) @(posedge clk);
+    random_phase(clk_period_ns);
+    assert_core_reset();
+    start_scoring();
+    release_core_reset();
+    start_streams(1'b1);
+    note($sformatf("rst_n alone in clk cycle %0d of the copy of CELL_ID %0d, traffic offered in the first cycle",
+                   offset, meta_value(3)));
+    wait (streams_running == 0);
+    wait_for_results();
+    check_counters();
+  endtask
+
   task automatic run_reset_both();
     string part2 = {case_root, "/reset_both/part2"};
 
@@ -340,6 +596,9 @@
     for (int offset = 0; offset < 3; offset++) begin
       core_reset_within_apb_reset(offset);
     end
+
+    // both together in each cycle of a copy
+    core_resets_in_copies(1'b1);
   endtask
 
   // Assert rst_n while presetn is low, then release presetn alone. The synchronizer of
