@@ -35,15 +35,11 @@ lint:
 ci:
 	bash scripts/ci_checks.sh
 
-# whole sign-off from a clean build, base and ECO revision, then the project's
-# own checks on both final databases; every step runs, and the target fails
-# if any of them failed. The two sign-off runs go side by side with half the
-# threads each, since each spends most of its time in the single-threaded
-# layout checks; each writes its own folder and log. SIGNOFF_FLAGS passes
-# options to both runs: --record writes their figures to runs/signoff.csv,
-# and --release applies the release bars. signoff takes the two only in
-# runs of their own (R31's make signoff with both stopped on SIGNOFF ERROR),
-# so a release is one make signoff with --record, then one with --release.
+# Sign-off of both revisions from a clean build, then the project's own checks
+# on both final databases. Every step runs, and the target fails if one failed.
+# The two sign-off runs share the threads, because most of their time goes to
+# single-threaded layout checks. signoff takes --record and --release only in
+# separate runs, so a release is one make signoff with each.
 SIGNOFF_FLAGS ?=
 ECO_ODB_FILE := $(BUILD_DIR)/eco/eco.odb
 SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))

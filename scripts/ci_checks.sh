@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, flow through global placement, early sign-off, floorplan targets
+# CI checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp

@@ -149,7 +149,7 @@ proc clock_registers {} {
   return $found
 }
 
-# Number helpers
+# Coordinates and ranges
 proc microns_from {units origin} {
   microns [expr {$units - $origin}]
 }
