@@ -74,6 +74,10 @@ puts $handle "Post-route repair of $build_dir/route/route.odb at $::clk_period n
 close $handle
 set start_cells [cell_snapshot]
 extract_corners $out_dir start
+
+# Choose the port budgets' reference register on the extracted wires, as
+# sign-off does
+read_constraints_again
 lassign [pass_figures "extracted route"] figures misses
 set previous [concat [worst_figures $figures] [misses_total $misses]]
 
