@@ -12,7 +12,9 @@ extraction" is the same stage's figure on the extraction after its last round. `
 the final stage's report. As runs R26 to R32 wrote it, it read the constraints again in the
 timed session and also counted the ``scan_en`` paths into the ``pclk`` registers of
 ``u_apb_regs``, which sign-off's ``func`` mode holds at 0 (13 of R31's 16 endpoints).
-"Sign-off" is the ECO revision's sign-off run. Only figures of the same measure compare. TNS
+From R33 on, the ECO stage and ``final.rpt`` choose the port budgets' reference register on
+the extraction, as sign-off does, and give the same figures. "Sign-off" is the ECO revision's
+sign-off run. Only figures of the same measure compare. TNS
 and endpoint counts that the run records do not give come from the runs' own stage logs.
 
 .. list-table::
@@ -462,21 +464,43 @@ and endpoint counts that the run records do not give come from the runs' own sta
      - ``cbb2730``
      - ``signoff run --release`` on both configurations, R31's build (SIGNOFF PASS, 30 and 31 checks)
      - +0.205
-     -
-     - +0.075 (ECO)
-     - +0.075, 0, 0 (sign-off, ECO revision)
+     - 0.00
+     - +0.075, 0.00, 0 (sign-off, ECO revision)
+     - +0.033
      -
      - 0 (DRC and LVS clean)
      - 1.416
      - ``r31_release_excerpt.txt``
    * - R32
      - ``16a244e`` (``v1.0``)
-     - ``make signoff THREADS=8`` from a clean checkout: both revisions SIGNOFF PASS, own checks passed, databases bit for bit R31's
+     - ``make signoff THREADS=8`` from a clean checkout: both revisions SIGNOFF PASS, own checks passed, six of seven stage databases bit for bit R31's
      - +0.205
-     -
-     - +0.075 (ECO)
-     - +0.075, 0, 0 (sign-off, ECO revision)
+     - 0.00
+     - +0.075, 0.00, 0 (sign-off, ECO revision)
+     - +0.033
      - 0
      - 0 (DRC and LVS clean)
      - 1.416
      - ``r32_make_signoff_of_the_release.rst``
+   * - R33
+     - ``065a241``, R32's build to the post-route stage
+     - final and ECO again with the port budgets from sign-off's reference, ``make signoff`` with ``--record`` (SIGNOFF PASS, lock passed)
+     - +0.205
+     - 0.00
+     - -0.152, -1.85, 16 (ECO stage's start and ``final.rpt``); +0.075, 0.00, 0 (sign-off, ECO revision, 33 instances touched)
+     - +0.033
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1.416
+     - ``r33_r34_port_budgets_from_sign_off_reference.rst``
+   * - R34
+     - ``b376ff2`` post-route, ``85a2f13`` after; R32's build to the route
+     - post-route, final and ECO again, ``make signoff`` with ``--record`` (SIGNOFF PASS, lock passed)
+     - +0.204
+     - 0.00
+     - -0.150, -1.83, 16 (ECO stage's start and ``final.rpt``); +0.066, 0.00, 0 (sign-off, ECO revision, 8 instances touched)
+     - +0.040
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1.416
+     - ``r33_r34_port_budgets_from_sign_off_reference.rst``
