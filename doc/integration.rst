@@ -12,7 +12,7 @@ The outline was frozen at RTL freeze from the area of run R07. The core is 2,934
 west and east edges and 11.34 um at the north and south edges. The implementation section
 derives these sizes. Coordinates on this page are in um from the die's lower-left corner in R0.
 
-Positions, delays and lengths on this page are those of the hand-off database of run R31, as
+Positions, delays and lengths on this page are those of the hand-off database of run R34, as
 ``make integration-figures`` prints them. The ECO revision keeps the outline, pins, power grid
 and clock trees of the base.
 
@@ -21,9 +21,9 @@ Pins and edges
 
 Each signal pin is a Metal3 rectangle of 0.72 x 0.20 um at the die edge, on the west or east
 edge. The flow would put north and south pins on Metal2, but no pin is placed there. The pins
-lie within the central band less 40 um at each end, which in R31 is y = 631.26 to 1,349.46 on
+lie within the central band less 40 um at each end, which in R34 is y = 631.26 to 1,349.46 on
 both edges. Because the pin placer orders the pins of an edge by their connections, the
-interfaces interleave. The table gives the span of each group in R31. Take exact positions
+interfaces interleave. The table gives the span of each group in R34. Take exact positions
 from the LEF view.
 
 .. list-table::
@@ -33,7 +33,7 @@ from the LEF view.
    * - Pins
      - Edge
      - Count
-     - y in R31 (um)
+     - y in R34 (um)
      - Budget outside the block
    * - ``clk``, ``rst_n``
      - west
@@ -85,11 +85,12 @@ hold, and you should check your side with the slow and fast Liberty views. In th
 mode each data and scan port has 50% of the 40 ns shift period.
 
 The block was timed with an ``sg13g2_buf_2`` driving each input and 15 fF on each output. Each
-port has a buffer at the pin, and each output is driven from a flip-flop. On R31 the outputs
+port has a buffer at the pin, and each output is driven from a flip-flop. On R34 the outputs
 meet their budgets at all three corners, with a worst setup slack of 1.59 ns at the slow
-corner (``scan_out[0]``) and a worst hold slack of 0.06 ns at the fast corner
-(``res_tdata[5]``). These figures come from the flow's extraction, scaled by corner. On R31
-the flow's slack agrees with sign-off's within 0.030 ns (``make slack-agreement``).
+corner (``scan_out[0]``) and a worst hold slack of 0.078 ns at the fast corner
+(``res_tdata[10]``). These figures come from the flow's extraction, scaled by corner. On R34
+the flow's slack agrees with sign-off's to the picosecond on the worst 20 endpoints of each
+check, port endpoints included (``make slack-agreement``).
 
 Clocks
 ------
@@ -124,7 +125,7 @@ limit, or run such a divider only with the ECO revision.
 clocks must run whenever either domain is out of reset.
 
 Each clock has its own tree inside the block, driven from its pin. The insertion delay from
-the pin to the registers' clock pins on R31's extracted layout is given below, over the
+the pin to the registers' clock pins on R34's extracted layout is given below, over the
 11,134 ``clk`` and 200 ``pclk`` registers. These are late arrivals, with the 5% derate. The
 figures change with each run of the base revision.
 
@@ -138,22 +139,22 @@ figures change with each run of the base revision.
      - ``pclk`` mean (ns)
      - ``pclk`` range (ns)
    * - slow (1.08 V, 125 C)
-     - 3.268
-     - 2.623 to 4.204
-     - 0.721
-     - 0.708 to 0.733
+     - 3.264
+     - 2.618 to 4.204
+     - 0.720
+     - 0.707 to 0.733
    * - typical (1.20 V, 25 C)
-     - 2.092
-     - 1.687 to 2.710
+     - 2.090
+     - 1.684 to 2.708
      - 0.464
      - 0.453 to 0.473
    * - fast (1.32 V, -40 C)
-     - 1.425
-     - 1.149 to 1.862
+     - 1.423
+     - 1.146 to 1.861
      - 0.314
      - 0.304 to 0.324
 
-The port budgets count from the mean arrival without derate, which on R31 is 3.112 ns for
+The port budgets count from the mean arrival without derate, which on R34 is 3.109 ns for
 ``clk`` and 0.686 ns for ``pclk`` at the slow corner. They assume that your registers at the
 block's ports are clocked at that time. Your tree must therefore reach the block's clock pins
 earlier than those registers by about the mean insertion delay. The 196 ``clk`` registers on
@@ -213,12 +214,12 @@ own limit leaves after that share. The measured drop is far below it.
      - ``VSS``
      - Power
      - Block's share
-   * - R31 sign-off, 119.04 MHz
+   * - R34 sign-off, 119.04 MHz
      - 0.083% (0.995 mV)
      - 0.111% (1.33 mV)
      - 40.4 mW
      - 2.7%
-   * - ECO revision of R31 sign-off, 122.88 MHz
+   * - ECO revision of R34 sign-off, 122.88 MHz
      - 0.086% (1.03 mV)
      - 0.115% (1.38 mV)
      - 41.7 mW
@@ -232,7 +233,7 @@ north, and chain 7 holds the ``pclk`` flip-flops, so no chain crosses clocks. Ea
 at ``scan_in[i]`` on the west edge and ends at ``scan_out[i]`` on the east edge. To shift, set
 ``scan_mode`` and ``scan_en`` to 1 and run both clocks at 25 MHz.
 
-.. list-table:: Chain lengths in R31's final netlist
+.. list-table:: Chain lengths in R34's final netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -330,8 +331,9 @@ free. The LEF leaves out the shapes inside the block, which leaves your router n
 under TopMetal2 over it, and it carries no antenna data for the pins. Note that the Metal3
 obstruction covers the pins too, and each pin must be reached from outside the die edge.
 
-Both revisions are signed off on R31, the base at 119.04 MHz and the ECO revision at
-122.88 MHz. The views built from R31's databases are the hand-off views of release 1.0.
+Both revisions are signed off on R34, the base at 119.04 MHz and the ECO revision at
+122.88 MHz, and the views built from R34's databases are the hand-off views. Release 1.0
+holds the views built from R31's databases.
 
 What you must provide
 ---------------------
