@@ -89,8 +89,9 @@ port has a buffer at the pin, and each output is driven from a flip-flop. On R34
 meet their budgets at all three corners, with a worst setup slack of 1.59 ns at the slow
 corner (``scan_out[0]``) and a worst hold slack of 0.078 ns at the fast corner
 (``res_tdata[10]``). These figures come from the flow's extraction, scaled by corner. On R34
-the flow's slack agrees with sign-off's to the picosecond on the worst 20 endpoints of each
-check, port endpoints included (``make slack-agreement``).
+the flow's slack agrees with sign-off's to the picosecond in both revisions, on the worst 20
+endpoints of each check with port endpoints included (``make slack-agreement`` and
+``make eco-slack-agreement``).
 
 Clocks
 ------
