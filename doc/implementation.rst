@@ -231,7 +231,7 @@ starts instead at the westernmost flip-flop inside the band on the ungated tree,
 tree reaches the channels late (run R19). The constraints are read again once the tree is
 built, so that repair works against the built tree's mean. Setup is then repaired with a
 margin of 50 ps, and hold with a margin of 50 ps at the slow and fast corners. The stage
-reports the number of hold cells that it added (258 in run R31).
+reports the number of hold cells that it added (258 in run R34).
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -265,9 +265,9 @@ data inputs need 0.85 and 0.99 ns of hold. A wrapper flop (``sg13g2_sdfrbp_1``) 
 therefore need an advance of 0.50 ns and data inputs 0.65 ns before any delay cell is used. At
 the fast corner the need is 0.22 ns, which the same tree levels give because they scale with
 the corner. The target of 0.7 ns clears the data inputs of every macro without delay cells
-(entry R-14 of the design review), and in R31's final netlist no delay cell drives an SRAM
+(entry R-14 of the design review), and in R34's final netlist no delay cell drives an SRAM
 pin. The input paths keep more than 5 ns of setup slack with any advance up to 1.5 ns, so the
-larger advance costs nothing. On R31's extracted layout every SRAM clock pin is 0.89 to
+larger advance costs nothing. On R34's extracted layout every SRAM clock pin is 0.89 to
 1.71 ns ahead of its input registers at the slow corner.
 
 Power grid
@@ -327,7 +327,7 @@ ECO adds or enlarges. Sign-off measures the drop at the typical corner (1.2 V), 
 32.4 mV on ``VDD`` and on ``VSS`` each.
 
 The table estimates the drop at 100 mW, about 2.4 times the 41.7 mW that sign-off measures at
-122.88 MHz (run R31). The current is spread over the area outside the macros and halos of run
+122.88 MHz (run R34). The current is spread over the area outside the macros and halos of run
 R03 (3.34 mm2), with three times the mean density at the worst spot.
 
 .. list-table:: Drop on one rail at 100 mW (estimate)
@@ -351,7 +351,7 @@ R03 (3.34 mm2), with three times the mean density at the worst spot.
      - about 0.5 mV (0.04%)
 
 The grid is therefore far inside the budget. Sign-off measures 0.111% on ``VSS`` at
-119.04 MHz and 0.115% at 122.88 MHz (run R31). The
+119.04 MHz and 0.115% at 122.88 MHz (run R34). The
 sign-off analysis feeds each TopMetal1 strap only where the chip's TopMetal2 straps may
 cross it, every 200 um, starting 100 um from the die's south edge (290 points for each net).
 ``make power-sources`` writes those points from the power grid into
@@ -446,7 +446,8 @@ Nets that repair changes are estimated on their new global routes, and the rest 
 extracted parasitics. New and resized cells are legalized with every other cell and the clock
 tree locked. The changed nets are then routed again, globally and in detail, antennas are
 repaired, and the layout is extracted again. The pass repeats, at most three times, while it
-gains.
+gains. The constraints are read again after the first extraction, so that the port budgets
+count from the same reference register as in sign-off (run R34).
 
 Where ``repair_design`` stops on a net whose global route misses a pin (RSZ-0074), the pass
 goes on. The drivers of every net that is still over a slew limit are then sized up one step,
@@ -601,9 +602,16 @@ which covers a driver with no larger size where round 1's electrical repair stop
 missing global route (RSZ-0074). No round buffers for setup, because buffering lost 0.1 ns of
 setup in run R19.
 
-On R31, round 1 took setup at 8.138 ns from -0.058 to +0.061 ns. It added one instance and
-resized four, one of which also moved, so 5 of 70,628 instances (0.007%) were touched. Round 2
-found every limit met and did not run.
+On R34 the ECO stage started at 8.138 ns from a setup WNS of -0.150 ns (TNS -1.83 ns) at the
+slow corner and a hold WNS of 0.040 ns at the fast corner. Because the stage now counts the
+port budgets from sign-off's reference register, the 13 scan-enable ``SCE`` pins of
+``u_apb_regs``, which the flow times at the core clock and sign-off does not, are among the
+endpoints that it repairs. Round 1 added a buffer on a net over the fanout limit and sized up
+drivers on the 35 endpoints inside the setup margin, from those ``SCE`` pins (-0.150 ns) to
+the estimator's ``bank_rdata`` registers. It added no hold cell. In all it added one instance
+and resized seven, three of which legalization also moved, so 8 of 70,650 instances (0.011%)
+were touched. Once extracted, setup at 8.138 ns was +0.066 ns and hold +0.040 ns, the same
+figures as sign-off's. Round 2 found every limit met and did not run.
 
 An instance is any placed cell of the start database other than fill: standard cells, clock
 tree cells, hold cells, antenna diodes and the 13 SRAMs. An instance is touched when it is
@@ -625,7 +633,7 @@ the same in both databases. ``make eco-touched`` counts the touched instances, a
 of the four counts, which is how sign-off's goal counts. It fails when either exceeds 3% or an
 SRAM changed.
 
-.. list-table:: Checks of the ECO revision on R31
+.. list-table:: Checks of the ECO revision on R34
    :header-rows: 1
    :widths: 22 40 38
 
@@ -645,11 +653,12 @@ SRAM changed.
      - 0 supply shapes added or removed
    * - ``make eco-touched``
      - Touched instances of the start database
-     - 5 of 70,628 (0.007%), no SRAM changed
+     - 8 of 70,650 (0.011%), no SRAM changed
    * - ``goals``
      - Touched share by the sum of the four counts
-     - 0.0085%, limit 3%
+     - 0.0156%, limit 3%
 
-Sign-off's share is larger because it counts the moved cell twice. The items of ``equiv``,
-``frozen`` and ``goals`` are in ``runs/r31_eco_checks_excerpt.txt``, and the verdict lines of
-the whole run in ``runs/r31_signoff_excerpt.txt``.
+Sign-off's share is larger because it counts each of the three moved cells twice, once as
+resized and once as moved. The items of ``equiv``, ``frozen`` and ``goals``, with the output of
+``make eco-touched`` and ``make grid-compare``, are in R34's ECO checks excerpt in runs/, and
+the verdict lines of both sign-off runs are in R34's sign-off excerpt there.
