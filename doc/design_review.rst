@@ -10,7 +10,7 @@ sections and the RTL as they then stood.
 
 A case counts as covered only when the named run passes. "Passes on RTL" means that the named
 run passed in ``make bench``, with all twelve runs passing, on the RTL as it stood when this
-table was written. Sign-off figures are those of run R31.
+table was written. Sign-off figures are those of run R34.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ table was written. Sign-off figures are those of run R31.
      - The job descriptor carries the repetition index, checked against the table. After
        ``rst_n`` the table is cleared in 64 cycles with ``job_ready`` low.
      - ``repetitions``, ``errors``, ``reset_core``
-     - passes on RTL and on R31's synthesized and final netlists (sign-off ``gatesim``, 24 of
+     - passes on RTL and on R34's synthesized and final netlists (sign-off ``gatesim``, 24 of
        24 items)
    * - DR-7
      - Two copies of the configuration drift apart under one-domain resets. Writes before
@@ -86,7 +86,7 @@ table was written. Sign-off figures are those of run R31.
        copied to a ``clk`` shadow on every write and after every reset, from a held copy that
        ``presetn`` does not reset. The ports stay not ready until the first copy arrives.
      - ``apb``, ``reset_core``, ``reset_apb``, ``reset_both``
-     - passes on RTL and on R31's synthesized and final netlists (sign-off ``gatesim``, 24 of
+     - passes on RTL and on R34's synthesized and final netlists (sign-off ``gatesim``, 24 of
        24 items)
    * - DR-8
      - Payloads of 1 to 11 bits use one (32,O) code repeated to 48 bits, and 12 to 22 bits
@@ -119,8 +119,8 @@ table was written. Sign-off figures are those of run R31.
      - The central band takes the core height less 1,159 um and must keep at least 560 um.
        The outer rows lie flush with the core edges, with no halo there.
      - Floorplan script, CI floorplan check
-     - passes in CI and on R31's final and ECO databases (band 798.96 um, utilization
-       56.90%)
+     - passes in CI and on R34's final and ECO databases (band 798.96 um, utilization
+       56.90% and 56.91%)
    * - DR-12
      - The SRAM inputs need 0.72 to 0.90 ns of hold at the slow corner. With balanced clocks
        about 730 input pins need delay cells, and the read path keeps only 0.65 to 0.80 ns
@@ -130,9 +130,9 @@ table was written. Sign-off figures are those of run R31.
        0.7 ns at the slow corner.
      - Clock report (``scripts/clock_report.tcl``) at the tree and on the extracted layout,
        hold-cell count of the tree stage, sign-off ``slack``
-     - passes on R31: every SRAM clock pin 0.89 to 1.71 ns ahead of its input registers at
-       the slow corner once extracted (R31's clock report excerpt in runs/), hold met at
-       both corners, 258 hold cells at the tree stage and 410 in the final netlist
+     - passes on R34: every SRAM clock pin 0.89 to 1.71 ns ahead of its input registers at
+       the slow corner once extracted (R34's clock report excerpt in runs/), hold met at
+       both corners, 258 hold cells at the tree stage and 435 in the final netlist
    * - DR-13
      - Static IR drop grows with the clock. A base result between 2.906% and 3% fails at
        122.88 MHz, and the ECO may not touch the grid.
@@ -140,7 +140,7 @@ table was written. Sign-off figures are those of run R31.
      - A tighter base limit, now 2.7% (see R-6), and the drop at 122.88 MHz analysed from the
        first grid.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R31 (0.111% on ``VSS``) and on its ECO revision at 122.88 MHz (0.115%)
+     - passes on R34 (0.111% on ``VSS``) and on its ECO revision at 122.88 MHz (0.115%)
    * - DR-14
      - The output budget seemed to leave 0.2 ns after a 2.8 ns insertion delay. Port budgets
        count from the mean clock arrival, so insertion delay drops out, but port registers
@@ -150,8 +150,9 @@ table was written. Sign-off figures are those of run R31.
        500 ps of the mean arrival.
      - Sign-off ``clocks`` (port skew in both modes at every corner), and the clock report
        (``scripts/clock_report.tcl``) on the final layout in ``make signoff``
-     - passes on R31: the 196 ``clk`` port registers lie within 0.435 ns of the mean at the
-       slow corner by sign-off, and within 0.456 ns with late derate by the clock report
+     - passes on R34: the 196 ``clk`` port registers lie within 0.435 ns of the mean at the
+       slow corner by sign-off, and within 0.457 ns with late derate by the clock report, in
+       both revisions
    * - R-1
      - Despreading left out the format 3 symbol rotation (90 degrees times
        ``floor(n_cs_cell/64)``, 3GPP TS 36.211, 5.4.2A) and the slot 1 cover
@@ -202,7 +203,7 @@ table was written. Sign-off figures are those of run R31.
      - minor
      - The base is held to 2.7% at 119.04 MHz, which scales to 2.79% at 122.88 MHz.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R31: 0.111% at 119.04 MHz, and 0.115% on its ECO revision at 122.88 MHz
+     - passes on R34: 0.111% at 119.04 MHz, and 0.115% on its ECO revision at 122.88 MHz
    * - R-7
      - After ``rst_n`` the interface drops every descriptor other than a subframe descriptor
        until the first one arrives. That includes the rotation descriptor, which must come
@@ -253,7 +254,7 @@ table was written. Sign-off figures are those of run R31.
        straps cross it, every 200 um (``make power-sources``), so the segment between two
        feeds is part of the analysis.
      - IR analysis in ``make signoff``
-     - passes on R31: 0.111% on ``VSS`` with those feed points
+     - passes on R34: 0.111% on ``VSS`` with those feed points
    * - R-12
      - The base sign-off configuration takes the locked 3% IR limit as it is, so a base with
        2.95% passes sign-off and then fails at 122.88 MHz. The fix of R-6 is not enforced.
@@ -261,7 +262,7 @@ table was written. Sign-off figures are those of run R31.
      - The base configuration carries a goal of 2.7% on ``ir_drop_pct``, since the locked
        limit cannot be tightened in place.
      - ``goals`` in ``make signoff``
-     - passes on R31 (0.111% against 2.7%)
+     - passes on R34 (0.111% against 2.7%)
    * - R-13
      - At 56% utilization the west and east margins beside the macro columns fall below the
        20 um halo once the standard-cell area after repair is under about 0.66 mm2, and the
@@ -284,7 +285,7 @@ table was written. Sign-off figures are those of run R31.
        than 5 ns of setup slack with up to 1.5 ns.
      - Post-CTS hold timing and hold-cell count, ``cts/hang.rpt``, and the clock report on the
        extracted layout
-     - passes on R31: 258 hold cells at the tree stage, and on the extracted layout every
+     - passes on R34: 258 hold cells at the tree stage, and on the extracted layout every
        SRAM clock pin at least 0.89 ns ahead of its input registers at the slow corner
 
    * - R-15
@@ -297,7 +298,7 @@ table was written. Sign-off figures are those of run R31.
        test floorplan builds a complete grid. They reach only TopMetal1 and carry no cell
        current.
      - ``make pdn``, sign-off ``grid``
-     - passes on R31 (``grid``, 7 of 7 items)
+     - passes on R34 (``grid``, 7 of 7 items)
 
 Open items
 ----------
@@ -305,8 +306,8 @@ Open items
 The following stay open:
 
 - The post-route stage's reroute after an overflow and its placement estimate where global
-  routes miss pins have run on this design only (R30, R31). A second overflow in one pass, or an
-  overflow of the rip-up's own route at 8 gcells, still ends the pass.
+  routes miss pins have run on this design only (R30, R31, R34). A second overflow in one
+  pass, or an overflow of the rip-up's own route at 8 gcells, still ends the pass.
 - After an overflowing route, OpenROAD writes a later congestion report into a file of the
   working folder whose name is a few bytes of memory. The flow does not read these files.
 - Four mutants of sign-off's draw survive every run: ``dq_rd_valid``, ``running`` or
