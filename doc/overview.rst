@@ -11,9 +11,10 @@ and sets the cell over APB.
 
 The block is one flat hierarchy in IHP SG13G2 with 13 SRAM macros. Its planned size is about
 50,000 synthesized cells with three decoder mask engines (``MASK_ENGINES`` = 3), well above the
-requirements' estimate of about 31,000 cells. Run R31 synthesized 50,077 cells, or 46,993 with
-buffers and tie cells aside, and run R04 46,237 on the latter count. The ``cells`` limit of
-62,000 in the sign-off configuration is a ceiling at twice the estimate, not a planned size.
+requirements' estimate of about 31,000 cells. Sign-off counts 50,077 synthesized cells in run
+R34, or 46,993 with buffers and tie cells aside, and run R04 had 46,237 on the latter count.
+The ``cells`` limit of 62,000 in the sign-off configuration is a ceiling at twice the
+estimate, not a planned size.
 The design, its flow level and its sign-off configuration are all named ``gyrfalcon_pucch``.
 The base revision is closed at 119.04 MHz. The next stepping runs the same netlist at 122.88
 MHz, reached by timing ECO rounds on the routed base database.
