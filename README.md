@@ -57,8 +57,9 @@ Closed:
   run kills are proven equal to their modules in functional mode (`scan_mode` = `scan_en` = 0)
   by `make mutant-proofs`, which CI runs.
 - The flow from synthesis to GDS, with the post-route repair on extracted wires and the timing
-  ECO. Since R34 the post-route and ECO stages count the port budgets from a register clocked
-  within 2 ps of sign-off's reference, and the flow's slack equals sign-off's to the picosecond
+  ECO. Since R34 the post-route and ECO stages choose the port budgets' reference register on
+  the extraction, as sign-off does (within 2 ps of sign-off's on R32's final database), and
+  the flow's slack equals sign-off's to the picosecond
   on the worst 20 endpoints and the worst 20 port endpoints of every mode, corner and check
   (`make slack-agreement`, `make eco-slack-agreement`).
 - Sign-off of both revisions. `signoff` gives SIGNOFF PASS for `signoff/gyrfalcon_pucch.toml`
