@@ -504,3 +504,14 @@ and endpoint counts that the run records do not give come from the runs' own sta
      - 0 (DRC and LVS clean)
      - 1.416
      - ``r33_r34_port_budgets_from_sign_off_reference.rst``
+   * - R34 release
+     - ``67a0e2b``
+     - ``signoff run --release`` on both configurations, R34's build (SIGNOFF PASS, 31 and 32 checks, lock passed)
+     - +0.204
+     - 0.00
+     - +0.066, 0.00, 0 (sign-off, ECO revision)
+     - +0.040
+     -
+     - 0 (DRC and LVS clean)
+     - 1.416
+     - ``r34_release_excerpt.txt``

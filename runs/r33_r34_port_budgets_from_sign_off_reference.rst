@@ -172,3 +172,13 @@ and its ECO touches 8 instances where R33's touched 33 on R31's base, because R3
 already meets the output hold that R33's ECO had to repair. The ECO's setup slack is 9 ps
 lower than R31's. The ``scan_en`` paths to the ``SCE`` pins are now among the ECO's targets,
 since the flow times them at the core clock. R34's databases became the hand-off databases.
+
+Release runs
+------------
+
+After the make, both configurations ran ``signoff run --release`` on R34's build in the same
+clone, at commit ``67a0e2b``, which holds the record that the make wrote. The base gave
+SIGNOFF PASS with 31 checks and the ECO revision with 32, each with the lock, the record (19
+and 20 items within 2%) and the faults (3 of 3 and 5 of 5) among them
+(``r34_release_excerpt.txt``). The commits after ``67a0e2b`` change documents and run records
+only, so they are release 1.1.

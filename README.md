@@ -9,7 +9,10 @@ and configuration is over APB on its own clock. The base revision runs at 119.04
 timing ECO on the routed database raises it to 122.88 MHz.
 
 Both revisions are signed off on run R34, whose flow and sign-off configuration are those of
-commit `85a2f13`. Release 1.0 is commit `16a244e` (tag `v1.0`), signed off on run R31.
+commit `85a2f13`. Release 1.1 is the commit that adds R34's release runs (tag `v1.1`), where
+both revisions pass `signoff run --release` on R34's build. Those runs read commit `67a0e2b`,
+and the commits after it change documents and run records only. Release 1.0 is commit `16a244e`
+(tag `v1.0`), signed off on run R31.
 
 ![Routed block, run R34](runs/r34_final.png)
 
@@ -46,6 +49,8 @@ runs/r33_r34_port_budgets_from_sign_off_reference.rst the record of R33 and R34.
 | Slew, load and fanout limits | 1.0 ns (SDC), Liberty's | met in both revisions | R34 and its ECO, sign-off |
 | Sign-off, base | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, the lock among them (DRC 0, LVS clean). Frozen, rebuilt, levels and record not applicable. | R34, `--record` |
 | Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks (DRC 0, LVS clean, frozen logic, tree, pins, outline and top layers unchanged, 5 of 5 faults caught). Rebuilt, levels and record not applicable. | R34, `--record` |
+| Release, base | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 checks, the lock and the release bars among them (record 19 of 19 items within 2% of `runs/signoff.csv`, 3 of 3 faults caught). Frozen, rebuilt and levels not applicable. | R34, `--release` |
+| Release, ECO revision | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 32 checks (record 20 of 20 items, 5 of 5 faults caught). Rebuilt and levels not applicable. | R34, `--release` |
 | `make signoff` | passes | exit 0 on R34's build at commit `85a2f13`, both configurations SIGNOFF PASS with the lock compared and the project's own checks passed. Stages up to the detailed route came from R32's clean build (their inputs are unchanged). | R34 |
 
 ## What is closed and what is open
@@ -72,7 +77,6 @@ Closed:
 Open:
 
 - No sign-off item, pending row or project check stands open for either revision.
-- Release 1.0 stays at `16a244e` on R31's build. `signoff run --release` has not been run on R34's build at this commit.
 
 Known weaknesses, measured and not fixed:
 
