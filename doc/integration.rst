@@ -333,8 +333,8 @@ under TopMetal2 over it, and it carries no antenna data for the pins. Note that 
 obstruction covers the pins too, and each pin must be reached from outside the die edge.
 
 Both revisions are signed off on R34, the base at 119.04 MHz and the ECO revision at
-122.88 MHz, and the views built from R34's databases are the hand-off views. Release 1.0
-holds the views built from R31's databases.
+122.88 MHz, and the views built from R34's databases are the hand-off views of release 1.1.
+Release 1.0 holds the views built from R31's databases.
 
 What you must provide
 ---------------------
