@@ -9,10 +9,9 @@ and configuration is over APB on its own clock. The base revision runs at 119.04
 timing ECO on the routed database raises it to 122.88 MHz.
 
 Both revisions are signed off on run R34, whose flow and sign-off configuration are those of
-commit `85a2f13`. Release 1.1 is the commit that adds R34's release runs (tag `v1.1`), where
-both revisions pass `signoff run --release` on R34's build. Those runs read commit `67a0e2b`,
-and the commits after it change documents and run records only. Release 1.0 is commit `16a244e`
-(tag `v1.0`), signed off on run R31.
+commit `85a2f13`. In release 1.1 (tag `v1.1`) both revisions pass `signoff run --release` on
+R34's build. Those runs read commit `67a0e2b`, and the commits after it change documents and
+run records only. Release 1.0 is commit `16a244e` (tag `v1.0`), signed off on run R31.
 
 ![Routed block, run R34](runs/r34_final.png)
 
