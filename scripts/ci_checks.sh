@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 THREADS=${THREADS:-8}
+BACKGROUND_JOBS=${BACKGROUND_JOBS:-4}
 config=signoff/gyrfalcon_pucch.toml
 passed=0
 failed=0
@@ -22,15 +23,17 @@ step() {
   fi
 }
 
-# run the function checks and coverage on the RTL
-step function signoff run "$config" --only lock,design,bench,coverage,mutants --out build/ci/function
-
-# Prove the mutants that no run kills equal to the design, and see the
-# driver fail on a mutant that is not. The proofs take about as long as the
-# placement, so they run beside the flow steps and are reported after them.
+# Run the function checks and coverage on the RTL, and prove the mutants
+# that no run kills equal to the design. Both run beside the flow steps,
+# because the placement alone takes most of the time, and are reported after
+# them. The proofs also see their driver fail on a mutant that is not equal.
 mkdir -p build/ci
+function_log=build/ci/function.log
 proof_log=build/ci/mutant-proofs.log
-proof_start=$SECONDS
+background_start=$SECONDS
+echo "== function: signoff run --only lock,design,bench,coverage,mutants, beside the flow steps (log $function_log)"
+signoff run "$config" -j "$BACKGROUND_JOBS" --only lock,design,bench,coverage,mutants --out build/ci/function > "$function_log" 2>&1 &
+function_pid=$!
 echo "== mutant-proofs: make mutant-proofs, beside the flow steps (log $proof_log)"
 make mutant-proofs > "$proof_log" 2>&1 &
 proof_pid=$!
@@ -47,16 +50,21 @@ step early signoff run "$config" --early build/gyrfalcon_pucch/place/place.odb -
 # hold the placed design to the floorplan and scan targets
 step floorplan make check-floorplan
 
-# collect the proofs
-if wait "$proof_pid"; then
-  tail -n 20 "$proof_log"
-  echo "== mutant-proofs: passed in $((SECONDS - proof_start)) s"
-  passed=$((passed + 1))
-else
-  tail -n 20 "$proof_log"
-  echo "== mutant-proofs: FAILED in $((SECONDS - proof_start)) s"
-  failed=$((failed + 1))
-fi
+# collect the background steps
+collect() {
+  local name=$1 pid=$2 log=$3 lines=$4
+  if wait "$pid"; then
+    tail -n "$lines" "$log"
+    echo "== $name: passed, $((SECONDS - background_start)) s after the start"
+    passed=$((passed + 1))
+  else
+    tail -n "$lines" "$log"
+    echo "== $name: FAILED, $((SECONDS - background_start)) s after the start"
+    failed=$((failed + 1))
+  fi
+}
+collect function "$function_pid" "$function_log" 40
+collect mutant-proofs "$proof_pid" "$proof_log" 20
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
