@@ -689,14 +689,18 @@ class SelfTest:
         self.report("scrambled repetition sum, 8 subframes", not wrong,
                     "%d of 8 single subframes wrong" % sum(single_errors))
 
-    # run the committed case files again and compare
+    # Run the committed case files again and compare. The folders are those
+    # that the case generator writes, because tests/cases also holds the
+    # mutant patches of the equivalence proofs.
     def case_files(self, root):
-        folders = []
-        if os.path.isdir(root):
-            folders = sorted(os.path.join(root, name) for name in os.listdir(root))
+        import gen_cases
+        folders = [os.path.join(root, generator.__name__) for generator in gen_cases.GENERATORS]
         if not folders:
-            self.report("case files under tests/cases", False, "none found")
+            self.report("case files under tests/cases", False, "no case generators found")
         for folder in folders:
+            if not os.path.isdir(folder):
+                self.report("case %s" % os.path.relpath(folder, root), False, "folder missing")
+                continue
             parts = [folder] + sorted(os.path.join(folder, name) for name in os.listdir(folder)
                                       if name.startswith("part"))
             for part in parts:

@@ -38,6 +38,9 @@ echo "== mutant-proofs: make mutant-proofs, beside the flow steps (log $proof_lo
 make mutant-proofs > "$proof_log" 2>&1 &
 proof_pid=$!
 
+# the reference model's self-test and its replay of the committed cases
+step model make model-check
+
 # the flow's own report readers, on written report text
 step flow-tests make flow-tests
 
