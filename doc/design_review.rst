@@ -46,9 +46,10 @@ table was written. Sign-off figures are those of run R34.
        so over four repetitions the sums tend to zero.
      - serious
      - ``descrambler`` between the equalizer and the combiner, seeded from the cell ID, the
-       subframe number and the user's RNTI. The sequence is checked against values derived
-       from 3GPP TS 36.211, 7.2.
-     - ``payloads``, ``repetitions``, and the model's own Gold sequence check
+       subframe number and the user's RNTI. The model's self-test (``make model-check``, in
+       CI) checks its Gold sequence of 3GPP TS 36.211, 7.2 against first outputs published
+       for the same generator.
+     - ``payloads``, ``repetitions``, and the model's Gold sequence check
      - passes on RTL
    * - DR-4
      - Five users on one PRB differ only in their DMRS cyclic shift. A per-subcarrier average
@@ -110,7 +111,8 @@ table was written. Sign-off figures are those of run R34.
      - The wrapper asserts that the addresses differ and drives X onto the read data if they
        do not. The combiner as built has no forwarding path, because no read can reach a
        word whose write is still in its pipeline (see the soft combiner section).
-     - The wrapper's assertion in every run, and the decode queue check of ``make bench``
+     - The wrapper's assertion in every run on RTL, and the decode queue check of
+       ``make bench``
      - passes on RTL
    * - DR-11
      - Four 220 um rows, two 140 um channels and a 630 um band need 1,789 um, more than the
@@ -306,7 +308,7 @@ Open items
 The following stay open:
 
 - The post-route stage's reroute after an overflow and its placement estimate where global
-  routes miss pins have run on this design only (R30, R31, R34). A second overflow in one
+  routes miss pins have run on this design only (R30 to R32, R34). A second overflow in one
   pass, or an overflow of the rip-up's own route at 8 gcells, still ends the pass.
 - After an overflowing route, OpenROAD writes a later congestion report into a file of the
   working folder whose name is a few bytes of memory. The flow does not read these files.
@@ -330,7 +332,7 @@ The following stay open:
   survivors.
 - The collision check of the two-port macro (DR-10) relies on ``rm_decoder`` reading only
   filled queue slots. The proofs found that with free decoder inputs the wrapper's assertion
-  fires. ``make bench`` binds a check into ``soft_combiner`` that counts the slots filled by
+  fires. The assertion is in the wrapper's RTL, so the gate-level runs do not have it. ``make bench`` binds a check into ``soft_combiner`` that counts the slots filled by
   final repetitions and fails on ``dq_rd_en`` or ``dq_release`` with none complete, and on a
   ``dq_valid`` that disagrees with the count. Sign-off builds the bench without it, because its
   bench may not reach inside the design, so the sign-off runs and the netlist runs do not check

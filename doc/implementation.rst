@@ -560,6 +560,14 @@ Every exception is in ``constraints/func.sdc`` or ``constraints/shift.sdc`` with
      - Case analysis, 0 in ``func`` and 1 in ``shift``
      - Each mode times only its own paths
 
+The flow's sessions read ``func.sdc`` and then remove the case analysis of ``scan_mode`` and
+``scan_en`` (``read_constraints`` in ``flow/common.tcl``), with an input delay at the
+registers' mean ``clk`` arrival. Repair then also sees the scan paths and the enable and reset
+bypass trees, which is where shift hold is repaired. Note that the flow also times the
+``scan_en`` paths at the core clock, which neither mode does. At 8.138 ns the 13 ``SCE`` pins
+of ``u_apb_regs`` that ``scan_en`` reaches read -0.150 ns in the flow, and the ECO round
+resizes their drivers although sign-off does not need it.
+
 Scan
 ----
 

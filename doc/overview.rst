@@ -13,8 +13,9 @@ The block is one flat hierarchy in IHP SG13G2 with 13 SRAM macros. Its planned s
 50,000 synthesized cells with three decoder mask engines (``MASK_ENGINES`` = 3), well above the
 requirements' estimate of about 31,000 cells. Sign-off counts 50,077 synthesized cells in run
 R34, or 46,993 with buffers and tie cells aside, and run R04 had 46,237 on the latter count.
-The ``cells`` limit of 62,000 in the sign-off configuration is a ceiling at twice the
-estimate, not a planned size.
+The ``cells`` limit of 62,000 in the locked limits is twice that estimate. Sign-off's size
+check reads it as a planned count and allows 1.5 times it (93,000), so it bounds the block
+from above and is not the specification's planned size.
 The design, its flow level and its sign-off configuration are all named ``gyrfalcon_pucch``.
 The base revision is closed at 119.04 MHz. The next stepping runs the same netlist at 122.88
 MHz, reached by timing ECO rounds on the routed base database.
@@ -136,9 +137,11 @@ with long payloads it can set the pace, because pass 2 waits while the 16-slot d
 full. The limit is 119,040 cycles a subframe, one subframe of real time at the base clock, and
 it is kept unchanged at 122.88 MHz.
 
-The ``workload`` run of the testbench prints ``FIGURE subframe_cycles N``, the mean over at
-least eight back-to-back subframes of 30 final repetitions each, with payload sizes drawn from
-1 to 22 and ``res_tready`` held high. On the RTL it gives 19,143 cycles, 16% of the limit.
+The ``workload`` run of the testbench prints ``FIGURE subframe_cycles N``, the mean time
+between the ends of eight loaded subframes of 30 final repetitions each, with payload sizes
+drawn from 1 to 22 and ``res_tready`` held high. The loaded subframes come in two groups of
+four with an empty subframe between them, and the gap across the empty one is counted too,
+which can only raise the figure. On the RTL it gives 19,143 cycles, 16% of the limit.
 
 Latency is counted from the accepted ``re_tlast`` of a user's final repetition to the accepted
 ``res_tlast`` of its result. With one job a subframe and no back-pressure, the unit sections add

@@ -138,11 +138,12 @@ set forbidden_layer TopMetal2
 set layer_adjustment {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.0}
 set track_pitch {x 0.48 y 0.42}
 
-# Placement density. The placer's routability mode stops after its first
-# round because of the strip's fence (GPL-0053), so the density alone
-# decides how much room the list-read logic of hop_tracker gets. At 0.60 its
-# global route overflowed (run R13) or detoured a 320 um net to 0.5 pF (run
-# R16). A site of padding at legalization crashed the detailed placer in the
+# Placement density. Until the strip's cells were held outside the fence
+# for the timing-driven placement (run R26), the placer's routability mode
+# stopped after its first round (GPL-0053), and the density alone decided
+# how much room the list-read logic of hop_tracker got. At 0.60 its global
+# route overflowed (run R13) or detoured a 320 um net to 0.5 pF (run R16).
+# A site of padding at legalization crashed the detailed placer in the
 # fence (run R17).
 set place_density 0.52
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}

@@ -40,5 +40,5 @@ The tie cells are mostly the SRAM macros' test inputs, which the wrappers tie to
 
 The pass engines were then restructured for area with their arithmetic unchanged (run R04).
 The count is below the ``cells`` limit of 62,000 in signoff/gyrfalcon_pucch.limits.toml, which
-the size check allows to 1.5 times. That limit is a ceiling at twice the requirements' estimate,
-not a planned size.
+the size check allows to 1.5 times (93,000). That limit is twice the requirements' estimate,
+and the check reads it as a planned count, but it is not the specification's planned size.
