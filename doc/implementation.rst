@@ -670,3 +670,51 @@ Sign-off's share is larger because it counts each of the three moved cells twice
 resized and once as moved. The items of ``equiv``, ``frozen`` and ``goals``, with the output of
 ``make eco-touched`` and ``make grid-compare``, are in R34's ECO checks excerpt in runs/, and
 the verdict lines of both sign-off runs are in R34's sign-off excerpt there.
+
+What sign-off leaves out
+------------------------
+
+Sign-off prints a note wherever a check leaves something out or estimates it. R34's runs of
+both revisions give the notes below. The last column names the project's own check or test
+on the same point, where there is one.
+
+.. list-table:: Notes of R34's sign-off runs
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Check
+     - Note
+     - Own check or test
+   * - ``equiv``, ``rtl``
+     - Compared with ``scan_en`` = ``scan_mode`` = 0 only, and the eight ``scan_out`` ports
+       are not compared. In ``rtl``, 18 of 37,811 compare points (``dft_out_value`` bits)
+       rest on 20,000 random cycles instead of a proof.
+     - ``make scan-check`` shifts every chain on both final netlists
+   * - ``crossings``
+     - The ``shift`` mode is not searched, and ``rst_n`` is listed with its reason but not
+       verified. Gray coding, pulse widths and data stability are left to the testbench.
+     - The reset release is exercised by the reset runs of the testbench (``reset_core``,
+       ``reset_apb``, ``reset_both``), with no structural check
+   * - ``routing``
+     - The router's checker skips some LEF58_ENCLOSURE rules of the technology LEF.
+     - ``drc`` with the kit's deck, 0 errors
+   * - ``drc``, ``lvs``
+     - The three SRAM masters are black boxes, and density is not checked.
+     - Left to the chip (metal fill and density)
+   * - ``power``
+     - The activity comes from a run without cell delays, so glitch power is left out.
+     - Not covered
+   * - ``ir``
+     - Static, with ideal supplies at the 290 feed points of ``power.sources``.
+     - The feed points follow the chip's TopMetal2 crossings (``make power-sources``)
+   * - ``corners``
+     - The kit's extraction rules are nominal only. The slow and fast corners scale the
+       capacitance by 1.12 and 0.88.
+     - Not covered; the slow and fast views are estimates
+   * - ``coverage``
+     - 53 points in constant functions, or in code that constants switch off, are not
+       counted.
+     - Not covered
+   * - ``mutants``
+     - Four mutants survive every run.
+     - ``make mutant-proofs`` proves each equal in functional mode

@@ -351,3 +351,7 @@ What you must provide
   net, spaced to TM2.bR, and a supply drop to the crossings that fits your budget after the
   block's 2.79%.
 - No routing of your own on Metal1 to TopMetal1 over the block.
+- Metal fill over the block and the density check. The block's GDS has filler cells in its
+  rows but no metal fill, and the block's DRC leaves density out.
+- The SRAM macros' own layout is the kit's. The block's DRC and LVS treat the three SRAM
+  masters as black boxes.
