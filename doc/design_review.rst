@@ -134,7 +134,9 @@ table was written. Sign-off figures are those of run R34.
        hold-cell count of the tree stage, sign-off ``slack``
      - passes on R34: every SRAM clock pin 0.89 to 1.71 ns ahead of its input registers at
        the slow corner once extracted (R34's clock report excerpt in runs/), hold met at
-       both corners, 258 hold cells at the tree stage and 435 in the final netlist
+       both corners, 258 hold cells at the tree stage and 435 in the final netlist. 42 of
+       them drive SRAM data inputs of the three pins whose advance came out at 0.60 to
+       0.63 ns
    * - DR-13
      - Static IR drop grows with the clock. A base result between 2.906% and 3% fails at
        122.88 MHz, and the ECO may not touch the grid.
@@ -287,8 +289,10 @@ table was written. Sign-off figures are those of run R34.
        than 5 ns of setup slack with up to 1.5 ns.
      - Post-CTS hold timing and hold-cell count, ``cts/hang.rpt``, and the clock report on the
        extracted layout
-     - passes on R34: 258 hold cells at the tree stage, and on the extracted layout every
-       SRAM clock pin at least 0.89 ns ahead of its input registers at the slow corner
+     - passes on R34: 258 hold cells at the tree stage, of which 42 drive data inputs of the
+       three SRAM pins whose advance came out at 0.60 to 0.63 ns (of 576 data inputs that
+       balanced clocks would leave short), and on the extracted layout every SRAM clock pin
+       at least 0.89 ns ahead of its input registers at the slow corner
 
    * - R-15
      - The architecture's Metal5 straps over the cell area run parallel to the Metal1 rails. With the

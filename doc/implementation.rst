@@ -231,7 +231,8 @@ starts instead at the westernmost flip-flop inside the band on the ungated tree,
 tree reaches the channels late (run R19). The constraints are read again once the tree is
 built, so that repair works against the built tree's mean. Setup is then repaired with a
 margin of 50 ps, and hold with a margin of 50 ps at the slow and fast corners. The stage
-reports the number of hold cells that it added (258 in run R34).
+reports the number of hold cells that it added (258 in R34's build, whose tree stage is
+R32's).
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -251,8 +252,8 @@ run would cross a macro row therefore runs along x to the nearest clear column b
 macros, down or up there, and along x to the pin, with its repeaters on that path. A straight
 branch lost most of its advance once the router took it round the macro (run R17).
 
-The net is chosen so that the pin's clock arrives 0.7 ns ahead of the registers at the slow
-corner, within 0.1 ns (run R09). After each branch is built the advance is measured again, and
+The net is chosen so that the pin's clock arrives about 0.7 ns ahead of the registers at the
+slow corner (run R09). After each branch is built the advance is measured again, and
 a branch that misses is moved a level up or down, in two rounds at most. ``cts/hang.rpt`` lists
 the level, the buffers and the advance of every pin. The read-data registers of each wrapper
 are clocked through the wrapper's own clock gate, which can put them well ahead of the input
@@ -264,11 +265,17 @@ data inputs need 0.85 and 0.99 ns of hold. A wrapper flop (``sg13g2_sdfrbp_1``) 
 0.42 ns, or 0.40 ns with the 5% early derate, and the hold uncertainty is 50 ps. Address inputs
 therefore need an advance of 0.50 ns and data inputs 0.65 ns before any delay cell is used. At
 the fast corner the need is 0.22 ns, which the same tree levels give because they scale with
-the corner. The target of 0.7 ns clears the data inputs of every macro without delay cells
-(entry R-14 of the design review), and in R34's final netlist no delay cell drives an SRAM
-pin. The input paths keep more than 5 ns of setup slack with any advance up to 1.5 ns, so the
-larger advance costs nothing. On R34's extracted layout every SRAM clock pin is 0.89 to
-1.71 ns ahead of its input registers at the slow corner.
+the corner. The target of 0.7 ns is meant to clear the data inputs of every macro without
+delay cells (entry R-14 of the design review). The input paths keep more than 5 ns of setup
+slack with any advance up to 1.5 ns, so the larger advance costs nothing.
+
+At the tree stage of R34's build the advances are 0.601 to 1.215 ns. Three pins come out under
+the 0.65 ns that data inputs need (``u_est_bank1`` 0.601 ns, ``u_est_bank2`` 0.607 ns and RE
+bank 2 0.628 ns), and the stage's hold repair puts a delay cell on 42 of their data inputs (14,
+10 and 18 ``A_DIN`` pins). These 42 cells stay in the final netlists of both revisions. The
+soft-bit banks' ``A_CLK`` pins come out furthest ahead (up to 1.215 ns), because they are also
+aimed 0.3 ns ahead of their read-data registers. On R34's extracted layout every SRAM clock pin
+is 0.89 to 1.71 ns ahead of its input registers at the slow corner.
 
 Power grid
 ----------
