@@ -133,8 +133,8 @@ sections.
        three mask engines of the design (``MASK_ENGINES``)
 
 The passes of one subframe take about 19,000 cycles in series. Decoding overlaps them, and
-with long payloads it can set the pace, because pass 2 waits while the 16-slot decode queue is
-full. The limit is 119,040 cycles a subframe, one subframe of real time at the base clock, and
+with long payloads it can limit the rate, because pass 2 waits while the 16-slot decode queue
+is full. The limit is 119,040 cycles a subframe, one subframe of real time at the base clock, and
 it is kept unchanged at 122.88 MHz.
 
 The ``workload`` run of the testbench prints ``FIGURE subframe_cycles N``, the mean time

@@ -4,8 +4,7 @@ apb_regs
 ``apb_regs`` is the APB slave in the ``pclk`` domain. It holds the master copy of the
 configuration (``CTRL``, ``CELL_ID``, ``DTX_THRESHOLD``), copies it to the ``clk`` shadow
 ``cfg``, and brings the status counters of ``core_counters`` back for reading. The register map
-is given under Registers in the interface section. This section covers the timing of the slave
-and the two crossings.
+is given under Registers in the interface section.
 
 APB transfers
 ^^^^^^^^^^^^^
