@@ -8,10 +8,10 @@ run table in runs/), and every other figure is an estimate.
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``dd4cbf3`` on, together with the outline below. Every later
-RTL change needs a reason from a report, a review entry or a failing test, and is recorded in
-runs/. At the freeze the twelve testbench runs pass on the RTL, sign-off's coverage check
-measures 99.5% of lines and 98.7% of branches (R08's sign-off run), and its mutant check
+The RTL is frozen from commit ``dd4cbf3`` on, together with the outline below. Any later RTL
+change needs a reason from a report, a review entry or a failing test, and is recorded in runs/.
+At the freeze the twelve testbench runs pass on the RTL, the sign-off coverage check measures
+99.5% of lines and 98.7% of branches (sign-off run of R08), and the sign-off mutant check
 passes. ``make ci`` runs both.
 
 Synthesis
@@ -19,9 +19,9 @@ Synthesis
 
 Yosys reads the RTL with ``read_slang``, flattens it, maps adders to Kogge-Stone carry trees and
 maps for delay with ABC. Every register is kept through synthesis (the ``keep`` attribute on
-each flip-flop cell after ``proc``), so that equal registers are not merged and constant ones
-are not dropped. Sign-off compares the final netlist with the RTL register by register, and
-with merged registers 27 of them had no partner (run R08). Keeping them costs 38 flip-flops.
+each flip-flop cell after ``proc``) to avoid merging equal registers and dropping constant
+ones. Sign-off compares the final netlist with the RTL register by register, and with merged
+registers 27 of them had no partner (run R08). Keeping them costs 38 flip-flops.
 
 Floorplan
 ---------
@@ -30,7 +30,7 @@ Macros
 ~~~~~~
 
 The sizes are those of the kit's LEF views in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef``.
-Every macro has its signal pins on Metal2 along its bottom edge, its supply pins (``VDD!``,
+Each macro has its signal pins on Metal2 along its bottom edge, its supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) as vertical Metal4 stripes over its whole height, and obstructions
 on Metal1 to Metal4. Only Metal5 can be routed across a macro.
 
@@ -96,16 +96,17 @@ It still prints the core that the synthesized netlist would give (its cell area,
 swap and 7% for repair), as a check on later netlists. For the netlist of R08 that estimate
 is 51.9% utilization of the frozen core, because the tree and hold cells come later.
 
-The placed database therefore lies below 56%, and the CI checks hold it to at most 57%,
-the outline to ``core_outline`` and to 3:2 within 1%, the central band to at least 560 um and
-the halos free of cells. ``make signoff`` runs the same checks on the final database.
+The placed database therefore lies below 56%. The CI checks hold it to at most 57%, the
+outline to ``core_outline`` and to 3:2 within 1%, and the central band to at least 560 um. They
+also check that the halos are free of cells. ``make signoff`` runs the same checks on the final
+database.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The macros stand in four rows and three columns, with the columns in data-flow order from west
-to east. Every macro keeps a horizontal orientation, so its pin edge faces logic. The script
-finds each column's banks by instance name and puts bank ``b`` in row ``b``.
+to east. Each macro keeps a horizontal orientation, and its pin edge therefore faces logic.
+The script finds the banks of each column by instance name and puts bank ``b`` in row ``b``.
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +155,18 @@ the 512x64 macros are 28.43 um lower than the row pitch. The columns are 150 um 
 centred in the core. They take 2 x 784.48 + 685.49 + 2 x 150 = 2,554.45 um, and the rest of the
 width is shared equally between the west and east margins.
 
-The user table (``u_hop_tracker.u_user_table``) is placed in MX at the west end of the central
-band, above a 140 um strip that holds the wrapper of RE bank 2, so that its pins face the band.
-The table covers the strip on Metal1 to Metal4 from above and bank 2 from below, so a net in
-the strip can leave it only at its two ends. An exclusive region over the strip therefore
-admits only the cells of bank 2's wrapper, its read-data registers and the tie cells on its
-pins (424 cells), and the cells that repair or the tree builder later place in it join that
-group before each legalization. Without the region, run R07's placer filled the strip with
-job-list entries, and the global route detoured their clock nets by up to 4 mm. The group
-lists its cells by name, because the legalizer places a fence's cells in the group's order and
-an order by database handle changes from build to build (run R27).
+The user table (``u_hop_tracker.u_user_table``) is placed at the west end of the central band,
+above a 140 um strip that holds the wrapper of RE bank 2. It is placed in MX so that its pins
+face the band. The table covers the strip on Metal1 to Metal4 from above, and bank 2 covers it
+from below. A net in the strip can leave it only at its two ends. An exclusive region over the
+strip therefore admits only the cells of the bank 2 wrapper, its read-data registers and the
+tie cells on its pins (424 cells). The cells that repair or the tree builder later place in it
+join that group before each legalization. In run R07, without the region, the placer filled the
+strip with job-list entries, and the global route detoured their clock nets by up to 4 mm. The
+group lists its cells by name, because the legalizer places the cells of a fence in the order
+of the group, and an order by database handle changes from build to build (run R27).
 
-Every macro has a 20 um halo, in which the rows are cut. Row pieces narrower than 60 um, such
+Each macro has a 20 um halo, in which the rows are cut. Row pieces narrower than 60 um, such
 as those beside the outer columns, are removed, because no pair of TopMetal1 straps is sure to
 cross them. Beside the inner rows the column gaps carry soft blockages, so that only repair
 buffers are placed there and the gaps stay free for the traffic between the channels and the
@@ -175,15 +176,15 @@ Channels and gaps
 ~~~~~~~~~~~~~~~~~
 
 A channel holds the wrappers of its three outer banks and the adder slice of its soft-bit bank.
-A 512x64 wrapper has about 140 flip-flops (about 10,000 um2 as scan flops), so the cells fill
-about an eighth of the channel, and the rest is routing. Each outer 512x64 bank sends about 140
-signals (64 read data, 64 write data, 9 address and the controls) along the channel to a
-column gap. With horizontal tracks on Metal3 and Metal5 at 0.42 um, a 140 um channel has about
-660 tracks, so two banks' traffic uses under half of them. A 150 um gap has about 620 vertical
-tracks on Metal2 and Metal4 at 0.48 um, and carries the traffic of at most two outer banks
-past the inner row, plus the clock and power trunks. These figures are estimates. The global route of
-run R03 used 47% of Metal2 and 43% of Metal3 over the whole block with no overflow, but did not
-report the channels on their own.
+A 512x64 wrapper has about 140 flip-flops (about 10,000 um2 as scan flops). The cells
+therefore fill about an eighth of the channel, and the rest is routing. Each outer 512x64 bank
+sends about 140 signals (64 read data, 64 write data, 9 address and the controls) along the
+channel to a column gap. With horizontal tracks on Metal3 and Metal5 at 0.42 um, a 140 um
+channel has about 660 tracks, and the traffic of two banks uses under half of them. A 150 um
+gap has about 620 vertical tracks on Metal2 and Metal4 at 0.48 um, and carries the traffic of
+at most two outer banks past the inner row, plus the clock and power trunks. These figures are
+estimates. The global route of run R03 used 47% of Metal2 and 43% of Metal3 over the whole
+block with no overflow, but did not report the channels separately.
 
 Pins
 ~~~~
@@ -202,16 +203,16 @@ works from the placed sinks with a ``sg13g2_buf_16`` at the root, ``sg13g2_buf_8
 and sink buffers and repeaters at most 250 um apart. A tree of ``sg13g2_buf_16`` took 2.7% of
 the core and pushed utilization over 56% (run R19). Sinks are clustered by eight, because the
 kit's Liberty fanout limit of 8 applies to clock nets too. The builder still leaves up to 32
-loads on the roots of small and gated trees, so the script splits every tree net of more than
-eight loads into groups of eight, in order of x, each behind a ``sg13g2_buf_8`` at its centre.
-Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` on their
-test enable.
+loads on the roots of small and gated trees. The script therefore splits each tree net of more
+than eight loads into groups of eight, in order of x, each behind a ``sg13g2_buf_8`` at its
+centre. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en``
+on their test enable.
 
-The tree stage cuts every leaf whose registers span more than 300 um (half perimeter) into
+The tree stage cuts each leaf whose registers span more than 300 um (half perimeter) into
 groups about 150 um long, each behind a ``sg13g2_buf_8`` at its centre. The builder gives the
 gated job-list trees no sink clusters, and a wide leaf breaks the 150 ps clock-pin slew once
-extracted (173 ps in run R17). The builder's ``-sink_clustering_size`` does not change the
-split, because the fanout limit of 8 sets its stop.
+extracted (173 ps in run R17). The ``-sink_clustering_size`` option of the builder does not
+change the split, because the fanout limit of 8 sets its stop.
 
 Before the tree is legalized, the script moves every tree buffer in the strip under the user
 table that drives a load outside it to the nearest clear point beside the fence. Nets in the
@@ -229,36 +230,36 @@ budgets count from that mean. The first flip-flop of each scan chain is such a r
 ``scan_in`` port. A chain whose westernmost flip-flop lies in a channel or in the strip
 starts instead at the westernmost flip-flop inside the band on the ungated tree, because the
 tree reaches the channels late (run R19). The constraints are read again once the tree is
-built, so that repair works against the built tree's mean. Setup is then repaired with a
+built, so that repair works against the mean of the built tree. Setup is then repaired with a
 margin of 50 ps, and hold with a margin of 50 ps at the slow and fast corners. The stage
-reports the number of hold cells that it added (258 in R34's build, whose tree stage is
-R32's).
+reports the number of hold cells that it added (258 in the build of R34, whose tree stage is
+that of R32).
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
 The clock pin of every SRAM is driven from a point of the tree that is earlier than the
-registers that launch into the macro. The advance serves two purposes. It moves the SRAM's
-capture edge ahead of the launching registers, which clears the macro's long input hold, and
-it adds the same amount to the read path, which is the tightest path of the block.
+registers that launch into the macro. The advance serves two purposes. It moves the capture
+edge of the SRAM ahead of the launching registers, which clears the long input hold of the
+macro, and it adds the same amount to the read path, which is the tightest path of the block.
 
 The clock tree script takes the SRAM clock pins (``A_CLK``, and ``B_CLK`` of the two-port
-macros) off the tree builder's list and builds the tree. For each pin it then finds the
+macros) off the list of the tree builder and builds the tree. For each pin it then finds the
 registers that launch into that port and their mean arrival, lists the ungated tree nets above
-them, and builds a branch of its own from one of those nets to a ``sg13g2_buf_8`` just outside
-the macro's halo at the pin, with a repeater every 250 um. No vertical wire can cross an SRAM,
+them, and builds a separate branch from one of those nets to a ``sg13g2_buf_8`` at the pin, just
+outside the halo of the macro, with a repeater every 250 um. No vertical wire can cross an SRAM,
 because the macros block Metal1 to Metal4 and Metal5 runs horizontally. A branch whose straight
 run would cross a macro row therefore runs along x to the nearest clear column beside the
 macros, down or up there, and along x to the pin, with its repeaters on that path. A straight
 branch lost most of its advance once the router took it round the macro (run R17).
 
-The net is chosen so that the pin's clock arrives about 0.7 ns ahead of the registers at the
-slow corner (run R09). After each branch is built the advance is measured again, and
-a branch that misses is moved a level up or down, in two rounds at most. ``cts/hang.rpt`` lists
-the level, the buffers and the advance of every pin. The read-data registers of each wrapper
-are clocked through the wrapper's own clock gate, which can put them well ahead of the input
-registers (run R11). The pin is therefore also aimed at least 0.3 ns ahead of the read-data
-registers' mean arrival, which only widens the advance over the input registers.
+The net is chosen so that the clock of the pin arrives about 0.7 ns ahead of the registers at
+the slow corner (run R09). After each branch is built the advance is measured again, and a
+branch that misses is moved a level up or down, in two rounds at most. ``cts/hang.rpt`` lists
+the level, the buffers and the advance of each pin. The read-data registers of each wrapper
+are clocked through a dedicated clock gate in the wrapper, which can put them well ahead of the
+input registers (run R11). The pin is therefore also aimed at least 0.3 ns ahead of the mean
+arrival of the read-data registers, which only widens the advance over the input registers.
 
 The amount needed follows from the kit's slow-corner tables at 0.1 ns slews. The address and
 data inputs need 0.85 and 0.99 ns of hold. A wrapper flop (``sg13g2_sdfrbp_1``) launches after
@@ -266,16 +267,16 @@ data inputs need 0.85 and 0.99 ns of hold. A wrapper flop (``sg13g2_sdfrbp_1``) 
 therefore need an advance of 0.50 ns and data inputs 0.65 ns before any delay cell is used. At
 the fast corner the need is 0.22 ns, which the same tree levels give because they scale with
 the corner. The target of 0.7 ns is meant to clear the data inputs of every macro without
-delay cells (entry R-14 of the design review). The input paths keep more than 5 ns of setup
-slack with any advance up to 1.5 ns, so the larger advance costs nothing.
+delay cells (entry R-14 of the design review). The larger advance costs nothing, because the
+input paths keep more than 5 ns of setup slack with any advance up to 1.5 ns.
 
-At the tree stage of R34's build the advances are 0.601 to 1.215 ns. Three pins come out under
-the 0.65 ns that data inputs need (``u_est_bank1`` 0.601 ns, ``u_est_bank2`` 0.607 ns and RE
-bank 2 0.628 ns), and the stage's hold repair puts a delay cell on 42 of their data inputs (14,
-10 and 18 ``A_DIN`` pins). These 42 cells stay in the final netlists of both revisions. The
-soft-bit banks' ``A_CLK`` pins come out furthest ahead (up to 1.215 ns), because they are also
-aimed 0.3 ns ahead of their read-data registers. On R34's extracted layout every SRAM clock pin
-is 0.89 to 1.71 ns ahead of its input registers at the slow corner.
+At the tree stage of the R34 build the advances are 0.601 to 1.215 ns. Three pins come out
+under the 0.65 ns that data inputs need (``u_est_bank1`` 0.601 ns, ``u_est_bank2`` 0.607 ns and
+RE bank 2 0.628 ns), and the hold repair of the stage puts a delay cell on 42 of their data
+inputs (14, 10 and 18 ``A_DIN`` pins). These 42 cells stay in the final netlists of both
+revisions. The ``A_CLK`` pins of the soft-bit banks come out furthest ahead (up to 1.215 ns),
+because they are also aimed 0.3 ns ahead of their read-data registers. On the extracted layout
+of R34 every SRAM clock pin is 0.89 to 1.71 ns ahead of its input registers at the slow corner.
 
 Power grid
 ----------
@@ -312,15 +313,15 @@ Each pitch in the table is that of one net, and ``VDD`` and ``VSS`` alternate at
 The TopMetal1 straps alternate between ``VSS`` and ``VDD`` every 50.4 um, starting with
 ``VSS`` 25.2 um from the west edge of the core, and are the block's supply pins. Every Metal1
 rail is tied to each TopMetal1 strap of its net that it crosses, through a stack of 12 cuts on
-each of Via1 to Via4 and 5 cuts on TopVia1. Each macro's ``VDD!`` and ``VDDARRAY!`` stripes are
-both tied to ``VDD`` and its ``VSS!`` stripes to ``VSS``, through the Metal5 straps of the macro
-grid. Over a macro those straps take about a fifth of the Metal5 tracks, which leaves the rest for
-the signals that cross it.
+each of Via1 to Via4 and 5 cuts on TopVia1. The ``VDD!`` and ``VDDARRAY!`` stripes of each
+macro are both tied to ``VDD``, and its ``VSS!`` stripes to ``VSS``, through the Metal5 straps of
+the macro grid. Over a macro those straps take about a fifth of the Metal5 tracks, which leaves
+the rest for the signals that cross it.
 
 The Metal5 straps over the cell area alternate between the nets every 26.46 um (seven rows)
-and lie midway between two rails. Placed over a rail, a strap of the other net would cover that
-rail's via stacks, and pdngen then stops with PDN-0179 (entry R-15 of the design review). The
-straps run parallel to the rails and reach only the TopMetal1 straps, so they tie those
+and lie midway between two rails. Placed over a rail, a strap of the other net would cover the
+via stacks of that rail, and pdngen then stops with PDN-0179 (entry R-15 of the design review).
+The straps run parallel to the rails and reach only the TopMetal1 straps. They tie those
 together but carry no cell current. They take about 8% of the Metal5 tracks over the cell
 area.
 
@@ -328,10 +329,10 @@ IR budget
 ~~~~~~~~~
 
 The specification allows a static drop of 3% per rail. Because the ECO may not touch the grid,
-the base revision is held to 2.7% at 119.04 MHz. The dynamic share of the drop scales with the
-clock, so 2.7% becomes at most 2.79% at 122.88 MHz, which leaves 0.21% for the cells that the
-ECO adds or enlarges. Sign-off measures the drop at the typical corner (1.2 V), so 2.7% is
-32.4 mV on ``VDD`` and on ``VSS`` each.
+the base revision is held to 2.7% at 119.04 MHz. Because the dynamic share of the drop scales
+with the clock, 2.7% becomes at most 2.79% at 122.88 MHz, which leaves 0.21% for the cells that
+the ECO adds or enlarges. Sign-off measures the drop at the typical corner (1.2 V), where 2.7%
+is 32.4 mV on ``VDD`` and on ``VSS`` each.
 
 The table estimates the drop at 100 mW, about 2.4 times the 41.7 mW that sign-off measures at
 122.88 MHz (run R34). The current is spread over the area outside the macros and halos of run
@@ -358,12 +359,12 @@ R03 (3.34 mm2), with three times the mean density at the worst spot.
      - about 0.5 mV (0.04%)
 
 The grid is therefore far inside the budget. Sign-off measures 0.111% on ``VSS`` at
-119.04 MHz and 0.115% at 122.88 MHz (run R34). The
-sign-off analysis feeds each TopMetal1 strap only where the chip's TopMetal2 straps may
-cross it, every 200 um, starting 100 um from the die's south edge (290 points for each net).
-``make power-sources`` writes those points from the power grid into
-``signoff/gyrfalcon_pucch.sources.toml``, which the sign-off configuration includes, so the
-third row of the table is measured and not only estimated.
+119.04 MHz and 0.115% at 122.88 MHz (run R34). The sign-off analysis feeds each TopMetal1 strap
+only where the TopMetal2 straps of the chip may cross it, every 200 um, starting 100 um from the
+south edge of the die (290 points for each net). ``make power-sources`` writes those points
+from the power grid into ``signoff/gyrfalcon_pucch.sources.toml``, which the sign-off
+configuration includes. The third row of the table is therefore measured and not only
+estimated.
 
 Timing plan
 -----------
@@ -405,42 +406,42 @@ it uses the same locked limits.
 Wire model
 ~~~~~~~~~~
 
-Placement, the tree stage and the global route estimate wires from the platform's layer
-resistance and capacitance. Sign-off extracts with the kit's nominal rules and takes 1.12
+Placement, the tree stage and the global route estimate wires from the layer resistance and
+capacitance of the platform. Sign-off extracts with the kit's nominal rules and takes 1.12
 times their capacitance at the slow corner and 0.88 times at the fast corner, and counts 20 ohm
 for each cut of Via1 to Via4, ten times the platform's figure. The flow gives each corner the
 same scaling and cut resistances (``corner_wire_models`` in ``flow/common.tcl``). With the
 platform's model alone, run R08 met -0.490 ns on global-route wires and missed by 1.812 ns
 once extracted.
 
-Clock nets are routed on Metal4 and Metal5 only, and the tree is built with the mean of those
-layers' resistance and capacitance (0.66 ohm/um and 0.126 fF/um) in place of the platform's
-clock model of 2.49 ohm/um. With the platform's model, run R11's tree was balanced to 0.63 ns
-of skew and spread to 1.67 ns on its global route, where the clock nets ran partly on the upper
-layers. Run R17 built its tree to 0.52 ns and kept 0.84 ns once extracted.
+Clock nets are routed on Metal4 and Metal5 only, and the tree is built with the mean
+resistance and capacitance of those layers (0.66 ohm/um and 0.126 fF/um) in place of the
+platform clock model of 2.49 ohm/um. With the platform model, the tree of run R11 was balanced
+to 0.63 ns of skew and spread to 1.67 ns on its global route, where the clock nets ran partly
+on the upper layers. Run R17 built its tree to 0.52 ns and kept 0.84 ns once extracted.
 
 When rebuffering stops with RSZ-0074, which happens where a global route reaches fewer pins
 than its net has, repair goes on by resizing alone. The global-route stage runs in two
-sessions, because ``remove_buffers`` crashes in the router's net callback (run R21). The second
-session removes every chained ``rebuffer`` cell, routes from scratch and repairs with slew and
-load 30% under the limits, because setup repair with buffering leaves long chains of small
-``rebuffer`` cells (run R19). The other stages keep slew and load 20% under the limits and put
-a buffer at least every 600 um, and setup on global-route wires is repaired with a margin of
+sessions, because ``remove_buffers`` crashes in the net callback of the router (run R21). The
+second session removes every chained ``rebuffer`` cell, routes from scratch and repairs with
+slew and load 30% under the limits, because setup repair with buffering leaves long chains of
+small ``rebuffer`` cells (run R19). The other stages keep slew and load 20% under the limits and
+put a buffer at least every 600 um. Setup on global-route wires is repaired with a margin of
 0.2 ns, because extraction reads long nets well above the global-route estimate (run R11).
-The incremental route after the second session's repair can take a changed net the long way
-round. The stage therefore times the rerouted design, and while a slew or load limit is broken
-or setup is missed, at most twice, repairs slew and load again with the same margin, sizes for
-setup, repairs hold and routes the changed nets again.
+The incremental route after the repair in the second session can take a changed net the long
+way round. The stage therefore times the rerouted design. While a slew or load limit is broken
+or setup is missed, it repairs slew and load again with the same margin, sizes for setup,
+repairs hold and routes the changed nets again, at most twice.
 
 The placement density is 0.52, because at 0.60 the global route overflowed in the list read
-(runs R13 to R16). The placer counts the column gaps' soft blockages into the strip's fence and
-stops its routability mode after one round (GPL-0053). The timing-driven global placement
-therefore runs without the fence. The strip's cells are held in place, the strip is blocked for
-every other cell, and the fence is restored before legalization (run R26).
+(runs R13 to R16). The placer counts the soft blockages of the column gaps into the fence of
+the strip and stops its routability mode after one round (GPL-0053). The timing-driven global
+placement therefore runs without the fence. The cells of the strip are held in place, and the
+strip is blocked for all other cells. The fence is restored before legalization (run R26).
 
-Every net has a slew limit of 1.0 ns in both modes (``set_max_transition``), so that repair
-sees long nets behind small drivers from placement on. Liberty allows up to 2.5 ns, and R17's
-worst setup path had an ``a221oi_1`` on 0.101 pF with a 2.0 ns edge.
+Every net has a slew limit of 1.0 ns in both modes (``set_max_transition``), which lets repair
+see long nets behind small drivers from placement on. Liberty allows up to 2.5 ns, and the
+worst setup path of R17 had an ``a221oi_1`` on 0.101 pF with a 2.0 ns edge.
 
 Post-route repair
 ~~~~~~~~~~~~~~~~~
@@ -450,45 +451,45 @@ setup and 0.28 ns of hold between the two. The post-route stage (``flow/postrout
 therefore extracts the routed database as the final stage does and repairs slew, load and
 fanout, then setup with a margin of 50 ps, then hold with a margin of 50 ps at both corners.
 Nets that repair changes are estimated on their new global routes, and the rest keep their
-extracted parasitics. New and resized cells are legalized with every other cell and the clock
+extracted parasitics. New and resized cells are legalized with all other cells and the clock
 tree locked. The changed nets are then routed again, globally and in detail, antennas are
 repaired, and the layout is extracted again. The pass repeats, at most three times, while it
-gains. The constraints are read again after the first extraction, so that the port budgets
+gains. The constraints are read again after the first extraction to make the port budgets
 count from the same reference register as in sign-off (run R34).
 
 Where ``repair_design`` stops on a net whose global route misses a pin (RSZ-0074), the pass
-goes on. The drivers of every net that is still over a slew limit are then sized up one step,
+goes on. The drivers of each net that is still over a slew limit are then sized up one step,
 or two where the slew is more than a third over the limit. A net whose driver has no larger
 size, or whose driver is an SRAM output over the macro's load limit, gets a ``sg13g2_buf_4``
 beside the driver, or just outside the macro's halo at its pin. These steps aim 2% under each
-slew and load limit (``limit_misses``), because the flow's extraction and sign-off's can
-differ by a fraction of a picosecond. ``make flow-tests`` runs the reader of the timer's slew
-and load reports on written report text, with a line that it cannot read among it.
+slew and load limit (``limit_misses``), because the extraction of the flow and that of
+sign-off can differ by a fraction of a picosecond. ``make flow-tests`` runs the reader of the
+slew and load reports of the timer on written report text that includes an unreadable line.
 
-The extraction runs in a session of its own on a copy of the database, because extraction
+The extraction runs in a separate session on a copy of the database, because extraction
 rewrites the wires that it reads. The incremental global route runs with a smaller reserve
-(0.1 on Metal2, 0.05 on Metal3), because the base route's guides already hold every other
-net's pin access. Where the incremental route overflows (GRT-0116), the nets without wires are
-routed in a plain global route, which writes a congestion report. If that route overflows too,
-the stage removes the wires of every signal net whose guides come within 2, then 4, then 8
-gcells of an overflowed gcell, and routes them again. Clock nets keep their wires. Once a route
-is clean, the stage clears the congestion marks on the other guides, because the detailed
-router refuses marked guides (DRT-0352). Where the global routes miss pins (EST-0026), the
-changed nets are estimated on their placement, because repair stops on incomplete routes
-(RSZ-0074, EST-0104). ``make flow-tests`` runs the congestion report reader on written
-reports, with an entry without its box among them. The ECO rounds use the same steps.
+(0.1 on Metal2, 0.05 on Metal3), because the guides of the base route already hold the pin
+access of all other nets. Where the incremental route overflows (GRT-0116), the nets without
+wires are routed in a plain global route, which writes a congestion report. If that route
+overflows too, the stage removes the wires of every signal net whose guides come within 2, then
+4, then 8 gcells of an overflowed gcell, and routes them again. Clock nets keep their wires.
+Once a route is clean, the stage clears the congestion marks on the other guides, because the
+detailed router refuses marked guides (DRT-0352). Where the global routes miss pins
+(EST-0026), the changed nets are estimated on their placement, because repair stops on
+incomplete routes (RSZ-0074, EST-0104). ``make flow-tests`` runs the congestion report reader
+on written reports, which include an entry without its box. The ECO rounds use the same steps.
 
 SRAM read paths
 ~~~~~~~~~~~~~~~
 
-Every SRAM's read data is registered in its wrapper, in flip-flops at the macro's pin edge,
-before any multiplexer or arithmetic. After each global placement the placement script moves
-every read-data register to its output pin, just outside the halo, because the placer leaves
-it partway to its loads (up to 0.5 pF behind a pin whose limit is 64 fF in run R08). Moving
-the input registers and tie cells as well (run R10) crowded the channels and nearly doubled
-the global route's wire. The path is therefore the macro's clock-to-output, a short
-wire and the capture flop's setup. The table uses the kit's slow tables at a clock slew of
-0.1 ns and a 10 fF load.
+The read data of every SRAM is registered in its wrapper, in flip-flops at the pin edge of the
+macro, before any multiplexer or arithmetic. After each global placement the placement script
+moves every read-data register to its output pin, just outside the halo, because the placer
+leaves it partway to its loads (up to 0.5 pF behind a pin whose limit is 64 fF in run R08).
+Moving the input registers and tie cells as well (run R10) crowded the channels and nearly
+doubled the wire of the global route. The path is therefore the clock-to-output of the macro, a
+short wire and the setup of the capture flop. The table uses the kit's slow tables at a clock
+slew of 0.1 ns and a 10 fF load.
 
 .. list-table:: Read path at the slow corner, 8.138 ns (estimate)
    :header-rows: 1
@@ -519,24 +520,23 @@ wire and the capture flop's setup. The table uses the kit's slow tables at a clo
      - 1.29
      - 2.76
 
-At 8.4005 ns every margin is 0.26 ns larger. After placement in run R03, with ideal clocks,
+At 8.4005 ns each margin is 0.26 ns larger. After placement in run R03, with ideal clocks,
 the worst two-port read path kept 0.20 ns at 8.138 ns and the worst RE buffer read path
 0.24 ns, against the 0.59 and 0.73 ns that the table leaves for wire and clock variation.
 Wire, load and setup therefore take about 0.4 to 0.5 ns more than this budget assumes, and the
 clock advance is needed to close these paths at the ECO clock. The two-port macro is the
-tightest, and its read
-data feeds the combiner's adder slice one cycle later, from the registered read data to the
-write port. That second path starts late, behind the wrapper's clock gate, but ends on the data
-input of a macro whose hold and setup tables allow data up to 0.77 ns after the clock edge, so
-it keeps several nanoseconds of slack.
+tightest, and its read data feeds the adder slice of the combiner one cycle later, from the
+registered read data to the write port. That second path starts late, behind the clock gate of
+the wrapper. It keeps several nanoseconds of slack, because it ends on the data input of a
+macro whose hold and setup tables allow data up to 0.77 ns after the clock edge.
 
 Other budgets
 ~~~~~~~~~~~~~
 
 The following rules hold in the RTL from the start:
 
-- SRAM inputs are registered in the wrapper, except the soft-bit write port, which the
-  combiner's adder slice drives directly from its place at the bank's pins.
+- SRAM inputs are registered in the wrapper, except the soft-bit write port, which the adder
+  slice of the combiner drives directly from its place at the pins of the bank.
 - A path between a channel and the central band has a register at each end.
 - One multiplier, or one adder of more than 20 bits with its multiplexer, per pipeline stage.
 - The decoder's compare tree has a register after every second level.
@@ -567,9 +567,9 @@ Every exception is in ``constraints/func.sdc`` or ``constraints/shift.sdc`` with
      - Case analysis, 0 in ``func`` and 1 in ``shift``
      - Each mode times only its own paths
 
-The flow's sessions read ``func.sdc`` and then remove the case analysis of ``scan_mode`` and
-``scan_en`` (``read_constraints`` in ``flow/common.tcl``), with an input delay at the
-registers' mean ``clk`` arrival. Repair then also sees the scan paths and the enable and reset
+The sessions of the flow read ``func.sdc`` and then remove the case analysis of ``scan_mode``
+and ``scan_en`` (``read_constraints`` in ``flow/common.tcl``), with an input delay at the mean
+``clk`` arrival of the registers. Repair then also sees the scan paths and the enable and reset
 bypass trees, which is where shift hold is repaired. Note that the flow also times the
 ``scan_en`` paths at the core clock, which neither mode does. At 8.138 ns the 13 ``SCE`` pins
 of ``u_apb_regs`` that ``scan_en`` reaches read -0.150 ns in the flow, and the ECO round
@@ -582,17 +582,18 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp`` or ``sg13g2_sdfrbpq``). T
 script swaps them in ahead of the power grid, and the placement script stitches the chains
 after a first spread of the cells. Each flip-flop is assigned to a chain by the clock port that
 its clock pin traces back to. The ``clk`` flip-flops are cut into seven bands of equal count
-from south to north, chains 0 to 6, and the ``pclk`` flip-flops form chain 7, so no chain
-crosses a clock. Each chain runs from west to east, from ``scan_in`` to a buffer that drives
-``scan_out``. Flip-flops behind one clock gate (nets of at most 200 flip-flops) are sorted by
-their group's centre, so that they follow each other on a chain. Gated branches of the tree
-can differ by more than a branch's own skew, and a chain that changes branch at every
-flip-flop needs a hold delay at every change (run R05). The second stage of every synchronizer
-is stitched right behind its first stage, so a first stage never ends a chain. Each chain ends
-on a flip-flop with a reset, so that ``scan_out`` is known once the reset has acted, and the
-nearest such flip-flop from the chain's end moves there (run R11). In shift mode ``scan_mode``
-and ``scan_en`` are 1, the reset synchronizers are bypassed, and every clock gate is open
-through its test enable. Each chain then shifts on its own clock at 25 MHz.
+from south to north (chains 0 to 6), and the ``pclk`` flip-flops form chain 7. As a result, no
+chain crosses a clock. Each chain runs from west to east, from ``scan_in`` to a buffer that
+drives ``scan_out``. Flip-flops behind one clock gate (nets of at most 200 flip-flops) are
+sorted by the centre of their group, so that they follow each other on a chain. Gated branches
+of the tree can differ by more than the skew within one branch, and a chain that changes branch
+at each flip-flop needs a hold delay at each change (run R05). The second stage of each
+synchronizer is stitched right behind its first stage, and a first stage therefore cannot end
+a chain. Each chain ends on a flip-flop with a reset, so that ``scan_out`` is known once the
+reset has acted. The flip-flop with a reset that is nearest to the end of the chain is moved
+there (run R11). In shift mode ``scan_mode`` and ``scan_en`` are 1, the reset synchronizers are
+bypassed, and every clock gate is open through its test enable. Each chain then shifts on its
+clock at 25 MHz.
 
 The BIST ports of the macros are tied off. The memories have no test access at the block's
 boundary.
@@ -600,53 +601,54 @@ boundary.
 Timing ECO
 ----------
 
-The ECO revision runs ``clk`` at 122.88 MHz (8.138 ns). It starts from the base revision's
-final database and its extracted parasitics, and keeps the RTL, the outline, the pins, the
+The ECO revision runs ``clk`` at 122.88 MHz (8.138 ns). It starts from the final database of
+the base revision and its extracted parasitics, and keeps the RTL, the outline, the pins, the
 macros, the power grid and the clock tree as the base built them. Each round is a script under
 ``eco/`` (``eco/round1.tcl`` and so on). ``make eco`` applies the rounds in order to a copy of
-the base's routed database, and ``flow/eco.tcl`` reads the start, applies the rounds and
+the routed database of the base, and ``flow/eco.tcl`` reads the start, applies the rounds and
 extracts the result.
 
-A round opens on the extracted wires and makes its own repairs. It then legalizes the new and
+A round opens on the extracted wires and makes its repairs. It then legalizes the new and
 resized cells with the clock tree locked, routes the changed nets incrementally, repairs
 antennas and saves ``roundN.odb``. A round is skipped when timing and the electrical limits are
 already met or the budget is spent. Round 1 repairs the slew and load that the extraction
 shows, sizes cells up on the failing paths to the 0.05 ns setup margin and repairs hold at both
 corners. Round 2 puts a ``sg13g2_buf_4`` beside each driver that still breaks the slew limit,
-which covers a driver with no larger size where round 1's electrical repair stopped on a
+which covers a driver with no larger size where the electrical repair of round 1 stopped on a
 missing global route (RSZ-0074). No round buffers for setup, because buffering lost 0.1 ns of
 setup in run R19.
 
 On R34 the ECO stage started at 8.138 ns from a setup WNS of -0.150 ns (TNS -1.83 ns) at the
 slow corner and a hold WNS of 0.040 ns at the fast corner. Because the stage now counts the
-port budgets from sign-off's reference register, the 13 scan-enable ``SCE`` pins of
+port budgets from the sign-off reference register, the 13 scan-enable ``SCE`` pins of
 ``u_apb_regs``, which the flow times at the core clock and sign-off does not, are among the
 endpoints that it repairs. Round 1 added a buffer on a net over the fanout limit and sized up
 drivers on the 35 endpoints inside the setup margin, from those ``SCE`` pins (-0.150 ns) to
-the estimator's ``bank_rdata`` registers. It added no hold cell. In all it added one instance
-and resized seven, three of which legalization also moved, so 8 of 70,650 instances (0.011%)
-were touched. Once extracted, setup at 8.138 ns was +0.066 ns and hold +0.040 ns, the same
-figures as sign-off's. Round 2 found every limit met and did not run.
+the ``bank_rdata`` registers of the estimator. It added no hold cell. In all it added one
+instance and resized seven, and legalization also moved three of the resized ones. That
+touched 8 of 70,650 instances (0.011%). Once extracted, setup at 8.138 ns was +0.066 ns and
+hold +0.040 ns, the same figures as those of sign-off. Round 2 found all limits met and did not
+run.
 
 An instance is any placed cell of the start database other than fill: standard cells, clock
 tree cells, hold cells, antenna diodes and the 13 SRAMs. An instance is touched when it is
 added, removed, resized (its master changes) or moved (its origin or orientation changes), and
-a cell that is both resized and moved counts once. At most 3% of the start's instances may be
-touched over all rounds, and no SRAM may change at all.
+a cell that is both resized and moved counts once. At most 3% of the instances of the start
+database may be touched over all rounds, and no SRAM may change at all.
 
 Checks of the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision has its own sign-off configuration (``signoff/gyrfalcon_pucch_eco.toml``) with
-the base's limits, a clock of 8.138 ns and a frozen table. Its ``equiv`` check compares the ECO
-netlist with the synthesized netlist (``synth.v``) in functional mode (``scan_en`` =
-``scan_mode`` = 0), so the eight ``scan_out`` ports are not compared. Its ``frozen`` check
-compares the ECO database with the base's final database (``final.odb``). No key of the frozen
-table covers the grid below TopMetal1 without also freezing the ECO's own routing there, so
-``make grid-compare`` checks that every ``VDD`` and ``VSS`` shape from Metal1 to TopMetal1 is
-the same in both databases. ``make eco-touched`` counts the touched instances, and also the sum
-of the four counts, which is how sign-off's goal counts. It fails when either exceeds 3% or an
-SRAM changed.
+The ECO revision has a separate sign-off configuration (``signoff/gyrfalcon_pucch_eco.toml``)
+with the limits of the base, a clock of 8.138 ns and a frozen table. Its ``equiv`` check compares
+the ECO netlist with the synthesized netlist (``synth.v``) in functional mode (``scan_en`` =
+``scan_mode`` = 0). The eight ``scan_out`` ports are therefore not compared. Its ``frozen``
+check compares the ECO database with the final database of the base (``final.odb``). No key of
+the frozen table covers the grid below TopMetal1 without also freezing the ECO routing there.
+``make grid-compare`` therefore checks that every ``VDD`` and ``VSS`` shape from Metal1 to
+TopMetal1 is the same in both databases. ``make eco-touched`` counts the touched instances, and
+also the sum of the four counts, which is how the sign-off goal counts. It fails when either
+exceeds 3% or an SRAM changed.
 
 .. list-table:: Checks of the ECO revision on R34
    :header-rows: 1
@@ -673,17 +675,18 @@ SRAM changed.
      - Touched share by the sum of the four counts
      - 0.0156%, limit 3%
 
-Sign-off's share is larger because it counts each of the three moved cells twice, once as
-resized and once as moved. The items of ``equiv``, ``frozen`` and ``goals``, with the output of
-``make eco-touched`` and ``make grid-compare``, are in R34's ECO checks excerpt in runs/, and
-the verdict lines of both sign-off runs are in R34's sign-off excerpt there.
+The share that sign-off reports is larger, because it counts each of the three moved cells
+twice, once as resized and once as moved. The items of ``equiv``, ``frozen`` and ``goals``,
+with the output of ``make eco-touched`` and ``make grid-compare``, are in the ECO checks excerpt
+of R34 in runs/. The verdict lines of both sign-off runs are in the sign-off excerpt of R34
+there.
 
 What sign-off leaves out
 ------------------------
 
-Sign-off prints a note wherever a check leaves something out or estimates it. R34's runs of
-both revisions give the notes below. The last column names the project's own check or test
-on the same point, where there is one.
+Sign-off prints a note wherever a check leaves something out or estimates it. The runs of R34
+on both revisions give the notes below. The last column names the project's check or test on
+the same point, where there is one.
 
 .. list-table:: Notes of R34's sign-off runs
    :header-rows: 1
@@ -709,7 +712,7 @@ on the same point, where there is one.
      - The three SRAM masters are black boxes, and density is not checked.
      - Left to the chip (metal fill and density)
    * - ``power``
-     - The activity comes from a run without cell delays, so glitch power is left out.
+     - Because the activity comes from a run without cell delays, glitch power is left out.
      - Not covered
    * - ``ir``
      - Static, with ideal supplies at the 290 feed points of ``power.sources``.
@@ -717,7 +720,7 @@ on the same point, where there is one.
    * - ``corners``
      - The kit's extraction rules are nominal only. The slow and fast corners scale the
        capacitance by 1.12 and 0.88.
-     - Not covered; the slow and fast views are estimates
+     - Not covered. The slow and fast views are estimates.
    * - ``coverage``
      - 53 points in constant functions, or in code that constants switch off, are not
        counted.
