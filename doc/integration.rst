@@ -322,7 +322,8 @@ scaled, the spread of the kit's own minimum and maximum rule sets. Treat them, a
 fast Liberty views timed on them, as estimates. Sign-off scales its own extraction in the same
 way. Each Liberty view is written in an OpenROAD session of its own, with only its corner's
 libraries and parasitics loaded, because with several corners loaded the fast view takes the
-slow clock-to-output.
+slow clock-to-output. In R34's views the clock-to-output of ``res_tvalid`` at the smallest
+load of its table is 4.02 ns in the slow view, 2.53 ns in the typical and 1.69 ns in the fast.
 
 The LEF is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. It gives the
 die outline, each signal pin as its Metal3 rectangle, and ``VDD`` and ``VSS`` as their
