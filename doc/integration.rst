@@ -169,8 +169,8 @@ Resets
 inside the block through a two-flop synchronizer of its own domain, so you need not
 synchronize them. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` for at least
 4 ``pclk`` cycles, with the clock running. The interface section gives what each reset does on
-its own. After ``rst_n`` the block needs its first configuration copy and a 64-cycle table sweep
-before ``re_tready`` and ``job_ready`` rise.
+its own. After ``rst_n`` the block needs its first configuration copy before ``re_tready`` and
+``job_ready`` rise, and ``job_ready`` also waits for a 64-cycle table sweep.
 
 In functional use you must tie ``scan_mode`` and ``scan_en`` to 0. With ``scan_mode`` at 1 the
 reset synchronizers are bypassed and ``rst_n`` and ``presetn`` drive the flip-flops' clears

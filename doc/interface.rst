@@ -8,8 +8,8 @@ gyrfalcon-pucch has two clock domains. Everything but the APB registers runs on 
 Ports
 -----
 
-Every output is driven straight from a flip-flop. The scan ports are tied off in the RTL and
-rewired by scan insertion.
+Every output is driven straight from a flip-flop and, except ``scan_out``, is 0 while its
+domain is in reset. The scan ports are tied off in the RTL and rewired by scan insertion.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,9 @@ Clocks and resets
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its
 own domain. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` low for at least
 4 ``pclk`` cycles, with the clock running. Both clocks must run whenever either domain is out
-of reset, because the configuration copy needs both.
+of reset, because the configuration copy needs both. ``pclk`` must not be faster than ``clk``,
+because after ``rst_n`` the configuration handshake relies on one ``pclk`` cycle plus one idle
+cycle lasting longer than two ``clk`` cycles.
 
 A reset of ``clk`` alone (``rst_n``) does the following:
 
@@ -135,10 +137,13 @@ A reset of ``clk`` alone (``rst_n``) does the following:
   result FIFO are empty.
 - ``re_tready`` and ``job_ready`` stay low until the first configuration copy after the
   release has arrived. ``job_ready`` also stays low during the 64-cycle sweep that marks every
-  user idle.
+  user idle. ``re_tready`` rises at most 5 ``pclk`` plus 8 ``clk`` cycles after the release, or
+  after the release of ``presetn`` if that comes later. ``job_ready`` rises in the same cycle,
+  unless the sweep is still running, which ends at most 67 ``clk`` cycles after the release.
 - Ingest drops RE beats up to and including the next ``re_tlast``, because it cannot know where
-  it is in a subframe. Until the first valid subframe descriptor, the tracker drops user
-  setups and jobs, and each counts one in ``ERR_DESC``. Rotation descriptors are kept.
+  it is in a subframe. These beats count nothing in ``ERR_INGEST``. Until the first valid
+  subframe descriptor, the tracker drops user setups and jobs, and each counts one in
+  ``ERR_DESC``. Rotation descriptors are kept.
 - A result whose header has left but whose payload has not is lost. The next header again has
   bit 31 set, so a consumer can find it.
 - The ``clk`` counters restart from 0.
@@ -167,17 +172,22 @@ plus 4 ``clk`` cycles after the write, and otherwise at most 9 ``pclk`` plus 12 
 after it. ``STATUS.COPY_BUSY`` is 1 while a copy is due or in flight. Once it reads 0, the core
 holds the last value written.
 
-The core takes ``CELL_ID`` at the start of each pass-2 job and ``CTRL`` and
-``DTX_THRESHOLD`` at the start of each decode. Which job or decode is the first to use a new
-value is not defined, so change the configuration only while no subframe is being processed
-and no result is pending, or accept that one subframe may use both values.
+The core takes ``CELL_ID`` at the start of each pass-2 job, and ``CTRL`` and
+``DTX_THRESHOLD`` in the last cycle of each decode, when the DTX decision is made. A decode
+that is already running therefore uses a value that arrives before it ends. Which job or
+decode is the first to use a new value is not defined, so change the configuration only while
+no subframe is being processed and no result is pending, or accept that one subframe may use
+both values.
 
 Status counters cross back the same way, in a loop that never stops. A read can be up to 12
-``pclk`` plus 9 ``clk`` cycles old. After ``presetn`` the counter registers read 0 until the
-first status copy arrives, at most 8 ``pclk`` plus 9 ``clk`` cycles later. After ``presetn``
-alone, ``CORE_LOADED`` reads 0 up to the second ``pclk`` cycle after the domain leaves reset,
-and the counters read 0 up to the third. After ``rst_n``, the first status copy is requested at
-the end of the core's second cycle. The testbench checks these cycles.
+``pclk`` plus 9 ``clk`` cycles old. The seven counters cross together in one copy, taken in a
+single ``clk`` cycle, so every counter read between two status copies comes from the same set
+and a later read never shows an older set than an earlier one. After ``presetn`` the counter
+registers read 0 until the first status copy arrives, at most 8 ``pclk`` plus 9 ``clk`` cycles
+later. After ``presetn`` alone, ``CORE_LOADED`` reads 0 up to the second ``pclk`` cycle after
+the domain leaves reset, and the counters read 0 up to the third. After ``rst_n``, the first
+status copy is requested at the end of the core's second cycle. The testbench checks these
+cycles.
 
 RE stream
 ---------
@@ -309,7 +319,8 @@ rotation is 0.
    * - 18
      - Hop position, 0 or 1
    * - 17
-     - First subframe of a hop window
+     - First subframe of a hop window. Repetition 0 always starts a window, whatever this bit
+       says.
 
 A subframe's job list is complete when its job count of job descriptors has arrived, so a
 subframe descriptor with a count of 0 closes its list at once. Jobs are run in the order in which
@@ -322,7 +333,8 @@ they arrived.
      - Outcome
    * - Subframe descriptor with a subframe number of 10 to 15 or a job count of 31
      - It closes an open list as any subframe descriptor does, and is then dropped.
-       ``ERR_DESC`` counts one. Jobs that follow are dropped as jobs beyond the count.
+       ``ERR_DESC`` counts one. Jobs that follow are dropped as jobs beyond the count. If it
+       closes a list that is short of its count, ``ERR_DESC`` counts two in all.
    * - User setup with a payload size of 0 or 23 to 31
      - Dropped, ``ERR_DESC`` counts one.
    * - User setup for a user in the middle of a transmission
@@ -353,6 +365,21 @@ they arrived.
      - Dropped, ``ERR_DESC`` counts one.
    * - Subframe descriptor while the previous list is still short of its count
      - The previous list closes with the jobs it has, ``ERR_DESC`` counts one.
+   * - Rotation descriptor with a subframe number of 10 to 15
+     - Stored as any rotation descriptor, and ``ERR_DESC`` counts nothing. It never matches a
+       subframe descriptor that opens a list.
+   * - A second job for a user in the same subframe, with the next repetition index
+     - Both are taken, although the host must not send them. Pass 1 folds the subframe's DMRS
+       into the user's estimate once for each job, the window count advances twice (which can
+       count in ``ERR_HOP``), and pass 2 adds the subframe's soft bits to the accumulator
+       twice. If the first job is the user's final repetition, the second is dropped as a job
+       for an idle user.
+
+A job that fits several rows gets the outcome of the first case that applies, in this order:
+no open list (beyond the count or before any subframe descriptor), a field out of range, an
+idle user, and a repetition index other than the expected one. A job with PRB 6 and too high an
+index therefore leaves its user's state unchanged. Each dropped job counts one in
+``ERR_DESC``, however many faults it has.
 
 A dropped job still counts toward its subframe's job count, so its list still closes. The
 tracker takes a descriptor every 2 cycles at most, and a job every 5.
@@ -364,7 +391,8 @@ Filled buffer halves and complete job lists are each taken in order of arrival. 
 half and the oldest list carry the same subframe number, the subframe is processed and both are
 then released. When they differ, the older of the two is released unprocessed and ``ERR_PAIR``
 counts one. The older is the half if ``(list - half) mod 10`` is 1 to 5, and the list otherwise. A
-list with no job releases its half without either pass.
+matching list in which no job was taken (a job count of 0, or every job dropped) releases its
+half without either pass and counts in ``CNT_SUBFRAMES``.
 
 Processing
 ~~~~~~~~~~
@@ -419,8 +447,11 @@ Registers
 
 The APB slave has zero wait states. ``apb_pslverr`` is set for a write to a read-only or
 unmapped address, which then has no effect, and for a read of an unmapped address, which returns
-0. Counters are 16 bits, stop at 65,535, and are cleared by ``rst_n`` only. Their values cross
-from ``clk`` as described under Configuration copy above.
+0. Bits that the table does not list are reserved and read as 0. A write to a read-write
+register ignores its reserved bits and gives no ``apb_pslverr``. During a write,
+``apb_prdata`` carries the value that the addressed register held before the write (0 for an
+unmapped address). Counters are 16 bits, stop at 65,535, and are cleared by ``rst_n`` only.
+Their values cross from ``clk`` as described under Configuration copy above.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +476,9 @@ from ``clk`` as described under Configuration copy above.
      - ``CELL_ID``
      - RW
      - 0
-     - Bits 8:0: physical cell ID, 0 to 503, for the scrambling sequence.
+     - Bits 8:0: physical cell ID, 0 to 503, for the scrambling sequence. Values 504 to 511
+       are accepted without ``apb_pslverr``, read back as written and used by the descrambler
+       as they are.
    * - 0x00C
      - ``DTX_THRESHOLD``
      - RW
@@ -454,15 +487,16 @@ from ``clk`` as described under Configuration copy above.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0
-     - Bit 0 ``COPY_BUSY``: a configuration copy is due or in flight. It rises in the first
-       cycle after ``presetn``, because a copy is then due. Bit 1 ``CORE_LOADED``: the core's
-       shadow holds a copy.
+     - 0x0000_0001
+     - Bit 0 ``COPY_BUSY``: a configuration copy is due or in flight. It is 1 during
+       ``presetn``, because a copy is then due, and stays 1 until the first copy after the
+       reset has completed. Bit 1 ``CORE_LOADED``: the core's shadow holds a copy.
    * - 0x020
      - ``CNT_SUBFRAMES``
      - RO
      - 0
-     - Subframes processed (both passes run, or released with an empty list).
+     - Subframes processed (both passes run, or released with a list in which no job was
+       taken).
    * - 0x024
      - ``CNT_RESULTS``
      - RO
