@@ -6,9 +6,10 @@ after the first fixes. The table below holds each case on which it failed, worke
 with the change that now stands in the design and the testbench run or sign-off step that
 covers it.
 
-Entries DR-1 to DR-14 come from the first review, R-1 to R-6 from the second, and R-7 onward
+Entries DR-1 to DR-14 come from the first review, R-1 to R-6 from the second, and R-7 to R-15
 from the writing of the specification, against the interface, the unit sections and the RTL as
-they then stood. A case counts as covered only when the named run passes. "Passes on RTL" means
+they then stood. R-16 was found after release 1.1, by a model of the status handshake, and
+confirmed on the RTL by the check that now covers it. A case counts as covered only when the named run passes. "Passes on RTL" means
 that the named run passed in ``make bench`` on the RTL as it stood when this table was written,
 with all twelve runs passing. Sign-off figures are those of run R34.
 
@@ -307,6 +308,19 @@ with all twelve runs passing. Sign-off figures are those of run R34.
        current.
      - ``make pdn``, sign-off ``grid``
      - passes on R34 (``grid``, 7 of 7 items)
+   * - R-16
+     - With ``rst_n`` at the former minimum of 4 ``clk`` cycles, the status sender can leave
+       reset while the receiver still acknowledges the request that the reset cleared (up to
+       3 ``pclk`` cycles). It takes the stale acknowledge for the answer, the handshake runs
+       out of step until the next ``rst_n``, and the receiver can load ``held`` less than one
+       ``clk`` period after it was written (6.97 ns in ``reset_core``).
+     - serious
+     - The minimum length of ``rst_n`` is 4 ``pclk`` cycles, which lets the acknowledge fall
+       before the sender leaves reset. The RTL is unchanged.
+     - Status copy check bound into ``status_receiver`` in ``make bench``, all runs with
+       ``rst_n`` at the new minimum, and ``tests/faults/short_core_reset.patch`` (sign-off
+       ``faults``)
+     - passes on RTL. At 4 ``clk`` cycles the check fails in ``reset_core``.
 
 Open items
 ----------

@@ -167,8 +167,10 @@ Resets
 
 ``rst_n`` and ``presetn`` are active low and may be asserted asynchronously. Each is released
 inside the block through a two-flop synchronizer of its own domain, so you need not
-synchronize them. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` for at least
-4 ``pclk`` cycles, with the clock running. The interface section gives what each reset does on
+synchronize them. Hold ``rst_n`` low for at least 4 ``pclk`` cycles (and so at least 4 ``clk``
+cycles) and ``presetn`` for at least 4 ``pclk`` cycles, with both clocks running. A shorter
+``rst_n`` can put the status copy out of step until the next ``rst_n`` (see the interface
+section). The interface section gives what each reset does on
 its own. After ``rst_n`` the block needs its first configuration copy before ``re_tready`` and
 ``job_ready`` rise, and ``job_ready`` also waits for a 64-cycle table sweep.
 
@@ -345,7 +347,7 @@ What you must provide
 - Clock trees that reach the block's ``clk`` and ``pclk`` pins ahead of your port registers by
   the block's mean insertion delay, or chip timing with the Liberty views that shows the port
   budgets met.
-- Both resets, each held for at least 4 cycles of its clock with the clock running.
+- Both resets held for at least 4 ``pclk`` cycles, with both clocks running.
 - ``scan_mode`` and ``scan_en`` tied to 0 in functional use, and a tester path to the eight
   chains.
 - TopMetal2 straps for ``VDD`` and ``VSS`` crossing the block at most 200 um apart for each

@@ -124,8 +124,13 @@ Clocks and resets
 -----------------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its
-own domain. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` low for at least
-4 ``pclk`` cycles, with the clock running. Both clocks must run whenever either domain is out
+own domain. Hold ``rst_n`` low for at least 4 cycles of each clock, which is 4 ``pclk`` cycles
+because ``pclk`` is not faster than ``clk``, and ``presetn`` low for at least 4 ``pclk``
+cycles, with the clocks running. ``rst_n`` must cover 4 ``pclk`` cycles because the status
+receiver in the ``pclk`` domain keeps its acknowledge of the request that ``rst_n`` cleared for
+up to 3 ``pclk`` cycles. A status sender released earlier can take that acknowledge for the
+answer to its new request, and the two sides of the status copy then run out of step until
+the next ``rst_n``. Both clocks must run whenever either domain is out
 of reset, because the configuration copy needs both. ``pclk`` must not be faster than ``clk``,
 because after ``rst_n`` the configuration handshake relies on one ``pclk`` cycle plus one idle
 cycle lasting longer than two ``clk`` cycles.

@@ -160,6 +160,12 @@ command = "make xcheck"
 says = "res_tvalid is x"
 
 [[fault]]
+name = "short_core_reset"
+patch = "tests/faults/short_core_reset.patch"
+command = "make bench-reset_core"
+says = "status copy: load"
+
+[[fault]]
 name = "macro_orientation"
 build = "openroad -no_init -no_splash -exit tests/faults/flip_macro.tcl"
 command = "make check-floorplan"

@@ -16,7 +16,7 @@ BENCH_RUNS    = python3 -c 'import json; print("\n".join(json.load(open("design.
 
 # Checks bound into the design are built here on RTL only. Sign-off builds the bench from
 # design.json alone, because it also runs it on flat netlists, where these modules are gone.
-BENCH_CHECKS := tb/decode_queue_check.sv
+BENCH_CHECKS := tb/decode_queue_check.sv tb/status_copy_check.sv
 
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

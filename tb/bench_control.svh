@@ -22,6 +22,9 @@
   realtime clk_edge_time     = 0.0;
   realtime pclk_edge_time    = 0.0;
 
+  // closing lines of the checks that make bench binds into the design
+  string check_summaries [string];
+
   function automatic int unsigned plusarg_seed();
     int unsigned value;
     if ($value$plusargs("seed=%d", value)) return value;
@@ -55,6 +58,9 @@
 
   task automatic finish_run();
     run_done = 1'b1;
+    foreach (check_summaries[name]) begin
+      note(check_summaries[name]);
+    end
     $display("%s test %s seed %0d: %0d errors", stamp(), test_name, seed, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -122,9 +128,16 @@
     end
   endtask
 
+  // Hold rst_n for at least 4 cycles of each clock. The status receiver keeps its acknowledge
+  // through rst_n for up to 3 pclk cycles, and a sender that restarts before it falls takes it
+  // for the answer to its new request.
+  function automatic real core_reset_minimum_ns();
+    return 4.0 * (pclk_period_ns > clk_period_ns ? pclk_period_ns : clk_period_ns);
+  endfunction
+
   // release at the minimum length from the assertion, or after the given length
   task automatic release_core_reset(input real length_ns = 0.0);
-    realtime remaining = core_reset_start + (length_ns > 0.0 ? length_ns : 4.0 * clk_period_ns) - $realtime;
+    realtime remaining = core_reset_start + (length_ns > 0.0 ? length_ns : core_reset_minimum_ns()) - $realtime;
     if (remaining > 0.0) begin
       #(remaining);
     end

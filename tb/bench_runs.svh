@@ -447,7 +447,7 @@
     if (status_copy) begin
       random_phase(clk_period_ns);
       assert_core_reset();
-      repeat (5) @(posedge clk);
+      #(core_reset_minimum_ns());
       @(negedge clk);
       release_core_reset();
       repeat (3) @(posedge clk);

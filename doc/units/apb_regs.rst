@@ -115,8 +115,19 @@ the handshake. After ``rst_n`` alone the configuration receiver, just out of res
 load on the previous request for up to two ``clk`` cycles while the sender already reads its
 acknowledge as low. ``held`` then changes at least two ``pclk`` cycles after the request fell.
 In the other direction the status receiver can still load on a request that ``rst_n`` has
-cleared for up to two ``pclk`` cycles, and the status sender changes its ``held`` no earlier
-than 7 ``clk`` cycles after ``rst_n`` is asserted, given the minimum reset length.
+cleared for up to two ``pclk`` cycles, and its acknowledge falls up to 3 ``pclk`` cycles after
+the request. ``rst_n`` must therefore last at least 4 ``pclk`` cycles. The sender then leaves
+reset after the acknowledge has fallen, and changes ``held`` after the last load on the old
+request.
+
+With ``rst_n`` held for only 4 ``clk`` cycles, the sender can start while the old acknowledge
+is still high, take it for the answer and drop its request after one cycle. The receiver may
+still catch that request, and the two sides then run out of step until the next ``rst_n``,
+with ``held`` written in the receiver's load cycle. In the ``reset_core`` run such a load came
+6.97 ns after the write, under the one ``clk`` period to which the SDC bounds the ``held``
+paths, which can capture a mix of old and new bits in silicon. The status copy check that
+``make bench`` binds into the receiver fails on this, and passes with the 4 ``pclk`` minimum
+(``tests/faults/short_core_reset.patch`` restores the shorter reset).
 
 Status copy
 ^^^^^^^^^^^

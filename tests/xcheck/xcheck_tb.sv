@@ -141,13 +141,15 @@ module xcheck_tb;
     end
 
     // Let the unknown start state settle with both resets high, then hold
-    // each reset low for its minimum length
+    // each reset low for its minimum length. rst_n needs RESET_CYCLES cycles
+    // of both clocks, and pclk is the slower.
     repeat (3) @(posedge clk);
     fork
       begin
         @(negedge clk);
         rst_n = 1'b0;
-        repeat (RESET_CYCLES) @(negedge clk);
+        repeat (RESET_CYCLES) @(negedge pclk);
+        @(negedge clk);
         rst_n = 1'b1;
       end
       begin
@@ -158,7 +160,7 @@ module xcheck_tb;
       end
     join
     watching = 1'b1;
-    $display("xcheck: resets held %0d cycles and released at %.1f ns", RESET_CYCLES, $realtime);
+    $display("xcheck: resets held %0d pclk cycles and released at %.1f ns", RESET_CYCLES, $realtime);
 
     // idle inputs until the configuration copy has opened the input ports
     ready_cycle = -1;
