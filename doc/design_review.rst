@@ -359,6 +359,8 @@ The following stay open:
   bench may not reach inside the design. The sign-off runs and the netlist runs therefore do not
   check this.
 - Only an analysis by the chip team can close R-10.
+- The status copy check of R-16 also runs in ``make bench`` only, for the same reason as the
+  decode queue check. Sign-off's ``faults`` check runs it on the shorter reset.
 
 Three former survivors fail the readback checks of ``reset_apb`` and ``reset_core``: the status
 copy started one ``clk`` cycle earlier, the copy landed one ``pclk`` cycle later, and
