@@ -12,6 +12,12 @@ Both revisions are signed off on run R34, whose flow and sign-off configuration 
 commit `85a2f13`. Release 1.1 (tag `v1.1`) is R34's build, on which both revisions pass
 `signoff run --release`. Release 1.0 (tag `v1.0`, commit `16a244e`) was signed off on run R31.
 
+After release 1.1 the specified minimum length of `rst_n` was raised from 4 `clk` cycles to
+4 `pclk` cycles (entry R-16 of the design review). At 4 `clk` cycles the status copy from the
+core to the APB registers can run out of step, which a check that `make bench` binds into the
+design now shows. The RTL and the layout are unchanged, and the testbench resets at the new
+minimum.
+
 ![Routed block, run R34](runs/r34_final.png)
 
 The SRAM columns hold the RE buffer, the estimates and the soft bits, from west to east, in
@@ -96,8 +102,9 @@ Known weaknesses, measured and not fixed:
   overflow in one pass ends the pass and keeps the database of the pass before it.
 - After an incremental global route overflows, OpenROAD writes a congestion report into a
   file of the working folder whose name is a few bytes of memory. The flow does not read it.
-- The decode queue check of the soft-bit combiner (DR-10) runs in `make bench` only, because
-  sign-off's bench may not reach inside the design.
+- The decode queue check of the soft-bit combiner (DR-10) and the status copy check (R-16)
+  run in `make bench` only, because sign-off's bench may not reach inside the design.
+  Sign-off's `faults` check runs the status copy check once, on the shorter reset.
 
 The specification's planned size is about 50,000 synthesized cells with three decoder mask
 engines (sign-off counts 50,077, or 46,993 without buffers and tie cells), against the
