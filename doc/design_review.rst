@@ -9,7 +9,8 @@ covers it.
 Entries DR-1 to DR-14 come from the first review, R-1 to R-6 from the second, and R-7 to R-15
 from the writing of the specification, against the interface, the unit sections and the RTL as
 they then stood. R-16 was found after release 1.1, by a model of the status handshake, and
-confirmed on the RTL by the check that now covers it. A case counts as covered only when the named run passes. "Passes on RTL" means
+confirmed on the RTL by the check that now covers it. R-17 was found by a testbench check of
+the interface's figures. A case counts as covered only when the named run passes. "Passes on RTL" means
 that the named run passed in ``make bench`` on the RTL as it stood when this table was written,
 with all twelve runs passing. Sign-off figures are those of run R34.
 
@@ -321,6 +322,18 @@ with all twelve runs passing. Sign-off figures are those of run R34.
        ``rst_n`` at the new minimum, and ``tests/faults/short_core_reset.patch`` (sign-off
        ``faults``)
      - passes on RTL. At 4 ``clk`` cycles the check fails in ``reset_core``.
+
+   * - R-17
+     - The interface gave "a job every 5" cycles, while the hop tracker section and the RTL
+       drop a job with no open list in 2 cycles. A testbench check written from the interface
+       sentence failed in ``errors`` and ``descriptors``, on jobs that follow a subframe
+       descriptor that opens no list.
+     - minor
+     - The interface now gives the cycles of each descriptor kind, as the hop tracker section
+       does.
+     - Descriptor timing check of the testbench (``job_ready`` high again exactly 2 or 5
+       cycles after the handshake), every run
+     - passes on RTL
 
 Open items
 ----------

@@ -387,7 +387,10 @@ index therefore leaves its user's state unchanged. Each dropped job counts one i
 ``ERR_DESC``, however many faults it has.
 
 A dropped job still counts toward its subframe's job count, so its list still closes. The
-tracker takes a descriptor every 2 cycles at most, and a job every 5.
+tracker takes a descriptor every 2 cycles at most. After a user setup, a rotation descriptor or
+a job with no open list, ``job_ready`` is high again 2 cycles after the handshake. After a job
+of an open list it is high again after 5 cycles, and after a subframe descriptor after 3 cycles
+at the earliest.
 
 Pairing halves and lists
 ~~~~~~~~~~~~~~~~~~~~~~~~

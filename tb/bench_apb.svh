@@ -15,6 +15,9 @@
   localparam logic [31:0] CTRL_MASK      = 32'h0000_0001;
   localparam logic [31:0] CELL_ID_MASK   = 32'h0000_01ff;
   localparam logic [31:0] DTX_MASK       = 32'h0000_ffff;
+  localparam logic [31:0] STATUS_MASK    = 32'h0000_0003;
+  localparam logic [31:0] STATUS_RESET   = 32'h0000_0001;
+  localparam logic [31:0] COUNTER_MASK   = 32'h0000_ffff;
   localparam int          STATUS_BUSY    = 0;
   localparam int          STATUS_LOADED  = 1;
 
@@ -24,17 +27,18 @@
   string counter_names [7] = '{"CNT_SUBFRAMES", "CNT_RESULTS", "CNT_DTX", "ERR_DESC",
                                "ERR_INGEST", "ERR_PAIR", "ERR_HOP"};
 
-  // zero wait states and known outputs out of reset, never ready in reset, reported once a reset
+  // zero wait states and known outputs out of reset, every output 0 in reset, reported once a reset
   bit apb_rule_seen = 1'b0;
 
   always @(posedge pclk) begin
-    if (!presetn) begin
+    if (!presetn && apb_release_edges != 0) begin
       apb_rule_seen = 1'b0;
     end
     if (apb_armed && !run_done) begin
       if (!presetn || apb_release_edges <= 2) begin
-        if (apb_pready !== 1'b0 && !apb_rule_seen) begin
-          fail("apb_pready high while the pclk domain is in reset");
+        if ({apb_pready, apb_pslverr, apb_prdata} !== '0 && !apb_rule_seen) begin
+          fail($sformatf("APB output active while the pclk domain is in reset: pready %b pslverr %b prdata %h",
+                         apb_pready, apb_pslverr, apb_prdata));
           apb_rule_seen = 1'b1;
         end
       end else begin
@@ -58,6 +62,7 @@
   logic [31:0] apb_request_wdata = '0;
   logic [31:0] apb_reply_rdata = '0;
   logic        apb_reply_slverr = 1'b0;
+  realtime     apb_reply_edge = 0.0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr);
@@ -95,6 +100,7 @@
         ready            = apb_pready === 1'b1;
         apb_reply_rdata  = apb_prdata;
         apb_reply_slverr = apb_pslverr;
+        apb_reply_edge   = pclk_edge_time;
         wait_states++;
         @(posedge pclk);
         @(negedge pclk);
@@ -120,12 +126,50 @@
     end
   endtask
 
+  // Write and compare the read data of the write with the value that it replaces, which is what
+  // the slave registered at the end of the setup phase.
+  task automatic apb_overwrite(input logic [11:0] address, input logic [31:0] data,
+                               input logic [31:0] previous, input logic [31:0] mask = '1,
+                               input bit expect_error = 1'b0);
+    logic [31:0] replaced;
+    logic        slverr;
+    apb_access(1'b1, address, data, replaced, slverr);
+    if (slverr !== expect_error) begin
+      fail($sformatf("APB write %08h to %03h: pslverr %b, expected %b", data, address, slverr, expect_error));
+    end
+    if ((replaced & mask) !== (previous & mask)) begin
+      fail($sformatf("APB write %08h to %03h: prdata %08h, expected the previous value %08h under mask %08h",
+                     data, address, replaced, previous, mask));
+    end
+  endtask
+
+  // bits that the register table lists, none for an unmapped address
+  function automatic logic [31:0] listed_bits(input logic [11:0] address);
+    logic [11:0] word = {address[11:2], 2'b00};
+    if (word == REG_ID)            return '1;
+    if (word == REG_CTRL)          return CTRL_MASK;
+    if (word == REG_CELL_ID)       return CELL_ID_MASK;
+    if (word == REG_DTX_THRESHOLD) return DTX_MASK;
+    if (word == REG_STATUS)        return STATUS_MASK;
+    if (word >= REG_CNT_SUBFRAMES && word <= 12'h038) return COUNTER_MASK;
+    return '0;
+  endfunction
+
+  // every read of a mapped register shows its reserved bits as 0, reported once a register
+  bit reserved_rule_seen [16];
+
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data,
                           input bit expect_error = 1'b0);
-    logic slverr;
+    logic        slverr;
+    logic [31:0] reserved;
     apb_access(1'b0, address, 32'd0, data, slverr);
     if (slverr !== expect_error) begin
       fail($sformatf("APB read of %03h: pslverr %b, expected %b", address, slverr, expect_error));
+    end
+    reserved = data & ~listed_bits(address);
+    if (listed_bits(address) != '0 && reserved !== '0 && !reserved_rule_seen[address[5:2]]) begin
+      fail($sformatf("APB read of %03h: %08h, reserved bits %08h set", address, data, reserved));
+      reserved_rule_seen[address[5:2]] = 1'b1;
     end
   endtask
 
@@ -158,6 +202,41 @@
       repeat (4) @(posedge pclk);
     end
     fail($sformatf("STATUS %08h: the core never reported a loaded configuration", status));
+  endtask
+
+  // Write a configuration register and poll STATUS until COPY_BUSY reads 0. The flag falls with
+  // the synchronized acknowledge. Each phase crosses in at most 3 cycles of the receiving clock,
+  // one of them for resolution, and the first three take a cycle more to answer, so a round takes
+  // 7 pclk plus 8 clk cycles. An idle handshake starts 1 pclk after the write. A write during a
+  // copy waits for the next start, at most 9 pclk plus 8 clk cycles after the start in flight,
+  // which can fall in the write's last cycle, and then for its own round. STATUS is registered at
+  // the end of the setup phase, so the first read registered after the bound must show 0.
+  task automatic timed_copy_write(input logic [11:0] address, input logic [31:0] data, input bit in_flight);
+    real         bound_ns = in_flight ? 16.0 * (pclk_period_ns + clk_period_ns)
+                                      : 8.0 * (pclk_period_ns + clk_period_ns);
+    string       write_kind = in_flight ? "during a copy in flight" : "with no copy in flight";
+    realtime     written;
+    logic [31:0] status;
+
+    apb_write(address, data);
+    written = pclk_edge_time;
+    for (int poll = 0; poll < 64; poll++) begin
+      apb_read(REG_STATUS, status);
+      if (poll == 0 && status[STATUS_BUSY] !== 1'b1) begin
+        fail($sformatf("STATUS %08h in the read after a write of %03h %s, COPY_BUSY expected",
+                       status, address, write_kind));
+      end
+      if (status[STATUS_BUSY] === 1'b0) begin
+        note($sformatf("COPY_BUSY read 0 %0.1f ns after a write %s, bound %0.1f ns",
+                       apb_reply_edge - written, write_kind, bound_ns));
+        return;
+      end
+      if (apb_reply_edge - written > bound_ns + 0.01) begin
+        fail($sformatf("STATUS %08h registered %0.1f ns after a write of %03h %s, COPY_BUSY 0 due by %0.1f ns",
+                       status, apb_reply_edge - written, address, write_kind, bound_ns));
+        return;
+      end
+    end
   endtask
 
   task automatic configure_from_case();

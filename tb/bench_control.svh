@@ -188,28 +188,40 @@
     end
   end
 
-  // Check the reset behaviour of the core ports, once a reset for each rule. The domain leaves
-  // reset two edges after rst_n rises, and the user table sweep then keeps job_ready low for 64
-  // cycles.
+  // Check the reset behaviour of the core ports, once a reset for each rule. Every output is 0
+  // until the domain leaves reset two edges after rst_n rises, and the user table sweep then
+  // keeps job_ready low for 64 cycles.
   bit core_rule_seen = 1'b0;
   bit sweep_rule_seen = 1'b0;
+  bit core_reset_ended = 1'b0;
+
+  // Check res_tdata and res_tlast in reset from the second reset on. From a random start state a
+  // flip-flop with a gated clock can keep its start value through the first in simulation, as
+  // power_up describes.
+  function automatic bit core_outputs_clear();
+    if ({re_tready, job_ready, res_tvalid} !== '0) return 1'b0;
+    return !core_reset_ended || {res_tlast, res_tdata} === '0;
+  endfunction
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && core_release_edges != 0) begin
       core_rule_seen = 1'b0;
       sweep_rule_seen = 1'b0;
     end
     if (core_armed && !run_done) begin
       if (!rst_n || core_release_edges <= 2) begin
-        if ((re_tready !== 1'b0 || job_ready !== 1'b0 || res_tvalid !== 1'b0) && !core_rule_seen) begin
-          fail($sformatf("core port active in reset: re_tready %b job_ready %b res_tvalid %b",
-                         re_tready, job_ready, res_tvalid));
+        if (!core_outputs_clear() && !core_rule_seen) begin
+          fail($sformatf("core output active in reset: re_tready %b job_ready %b res_tvalid %b res_tlast %b res_tdata %h",
+                         re_tready, job_ready, res_tvalid, res_tlast, res_tdata));
           core_rule_seen = 1'b1;
         end
       end else if ($isunknown({re_tready, job_ready, res_tvalid, res_tlast, res_tdata}) && !core_rule_seen) begin
         fail($sformatf("unknown core output: re_tready %b job_ready %b res_tvalid %b res_tlast %b res_tdata %h",
                        re_tready, job_ready, res_tvalid, res_tlast, res_tdata));
         core_rule_seen = 1'b1;
+      end
+      if (rst_n && core_release_edges > 2) begin
+        core_reset_ended = 1'b1;
       end
       if (rst_n && core_release_edges <= 65 && job_ready !== 1'b0 && !sweep_rule_seen) begin
         fail($sformatf("job_ready high %0d cycles after rst_n, during the user table sweep",

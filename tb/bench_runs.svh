@@ -761,12 +761,17 @@
     logic [11:0] unmapped [8] = '{12'h014, 12'h018, 12'h01c, 12'h03c, 12'h040, 12'h100, 12'h800, 12'hffc};
     logic [11:0] read_only [9] = '{REG_ID, REG_STATUS, 12'h020, 12'h024, 12'h028, 12'h02c, 12'h030,
                                    12'h034, 12'h038};
+    logic [11:0] read_write [3] = '{REG_CTRL, REG_CELL_ID, REG_DTX_THRESHOLD};
     logic [31:0] cell_id;
+    logic [31:0] kept;
+    logic [31:0] previous_value;
+    logic [31:0] previous_mask;
 
     cycle_limit = 600_000;
     power_up();
 
-    // reset values
+    // read the reset values, STATUS first while the copy after presetn is still due
+    apb_check(REG_STATUS, STATUS_RESET);
     apb_check(REG_ID, ID_VALUE);
     check_config_registers(CTRL_RESET, 32'd0, 32'd0);
     wait_config_loaded();
@@ -792,9 +797,46 @@
     apb_check(REG_ID | 12'h003, ID_VALUE);
     note("read-write registers and address aliases checked");
 
-    // read-only registers keep their values
+    // write all ones, then restore, with the replaced value on apb_prdata
+    foreach (read_write[i]) begin
+      apb_read(read_write[i], kept);
+      apb_overwrite(read_write[i], 32'hffff_ffff, kept);
+      apb_check(read_write[i], listed_bits(read_write[i]));
+      apb_overwrite(read_write[i], kept, listed_bits(read_write[i]));
+      apb_check(read_write[i], kept);
+    end
+    note("reserved bits of the read-write registers ignored on writes");
+
+    // read every register with the read-write ones at all ones
+    foreach (read_write[i]) begin
+      apb_write(read_write[i], 32'hffff_ffff);
+    end
     foreach (read_only[i]) begin
-      apb_write(read_only[i], 32'h0000_5a5a, 1'b1);
+      apb_read(read_only[i], kept);
+    end
+    foreach (read_write[i]) begin
+      apb_read(read_write[i], kept);
+    end
+
+    // restore the configuration
+    apb_write(REG_CTRL, 32'd1);
+    apb_write(REG_CELL_ID, 32'haa);
+    apb_write(REG_DTX_THRESHOLD, 32'h5a3c);
+    note("reserved bits of every register read as 0");
+
+    // read-only registers keep their values and show them during the write
+    foreach (read_only[i]) begin
+      previous_value = 32'd0;
+      previous_mask = '1;
+      if (read_only[i] == REG_ID) begin
+        previous_value = ID_VALUE;
+      end
+      if (read_only[i] == REG_STATUS) begin
+        // a copy of the writes above may still be in flight
+        previous_value = 32'h0000_0002;
+        previous_mask = ~32'h0000_0001;
+      end
+      apb_overwrite(read_only[i], 32'h0000_5a5a, previous_value, previous_mask, 1'b1);
     end
     apb_check(REG_ID, ID_VALUE);
     read_counters(values);
@@ -807,7 +849,7 @@
     // unmapped addresses answer with pslverr, read 0 and change nothing
     foreach (unmapped[i]) begin
       apb_check(unmapped[i], 32'd0, '1, 1'b1);
-      apb_write(unmapped[i], 32'hffff_ffff, 1'b1);
+      apb_overwrite(unmapped[i], 32'hffff_ffff, 32'd0, '1, 1'b1);
     end
     check_config_registers(32'd1, 32'haa, 32'h5a3c);
 
@@ -820,6 +862,16 @@
     apb_check(REG_STATUS, 32'h0000_0001, 32'h0000_0001);
     wait_config_loaded();
     note("read-only and unmapped addresses checked");
+
+    // time COPY_BUSY after a single write and after a back-to-back pair
+    repeat (4) @(posedge pclk);
+    timed_copy_write(REG_CELL_ID, 32'haa, 1'b0);
+    wait_config_loaded();
+    repeat (4) @(posedge pclk);
+    apb_write(REG_CELL_ID, 32'h155);
+    timed_copy_write(REG_CELL_ID, 32'haa, 1'b1);
+    wait_config_loaded();
+    check_config_registers(32'd1, 32'haa, 32'h5a3c);
 
     // write the case while a copy of other values is in flight
     load_case({case_root, "/apb"});
