@@ -341,7 +341,7 @@ Open items
 The following stay open:
 
 - The reroute of the post-route stage after an overflow, and its placement estimate where
-  global routes miss pins, have run on this design only (R30 to R32, R34). A second overflow in
+  global routes miss pins, have run on this design only (R30 to R32, R34, R35). A second overflow in
   one pass, or an overflow of the rip-up route itself at 8 gcells, still ends the pass.
 - After an overflowing route, OpenROAD writes a later congestion report into a file of the
   working folder whose name is a few bytes of memory. The flow does not read these files.

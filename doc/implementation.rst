@@ -232,8 +232,7 @@ starts instead at the westernmost flip-flop inside the band on the ungated tree,
 tree reaches the channels late (run R19). The constraints are read again once the tree is
 built, so that repair works against the mean of the built tree. Setup is then repaired with a
 margin of 50 ps, and hold with a margin of 50 ps at the slow and fast corners. The stage
-reports the number of hold cells that it added (258 in the build of R34, whose tree stage is
-that of R32).
+reports the number of hold cells that it added (258 in run R35, and in the build of R34).
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
