@@ -16,7 +16,8 @@ After release 1.1 the specified minimum length of `rst_n` was raised from 4 `clk
 4 `pclk` cycles (entry R-16 of the design review). At 4 `clk` cycles the status copy from the
 core to the APB registers can run out of step, which a check that `make bench` binds into the
 design now shows. The RTL and the layout are unchanged, and the testbench resets at the new
-minimum.
+minimum. The new minimum applies to release 1.1 as well, whose integration notes still give
+4 `clk` cycles.
 
 ![Routed block, run R34](runs/r34_final.png)
 
