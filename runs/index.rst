@@ -515,3 +515,25 @@ and endpoint counts that the run records do not give come from the runs' own sta
      - 0 (DRC and LVS clean)
      - 1.416
      - ``r34_release_excerpt.txt``
+   * - R35
+     - ``fa3fa3d``, clean checkout
+     - every stage from an empty build, ``make signoff`` (SIGNOFF PASS, lock passed), every database the same as R34's
+     - +0.204
+     - 0.00
+     - -0.150, -1.83, 16 (ECO stage's start and ``final.rpt``); +0.066, 0.00, 0 (sign-off, ECO revision, 8 instances touched)
+     - +0.040
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1.416
+     - ``r35_clean_rebuild_and_the_status_copy.rst``
+   * - R34 build at ``e71926e``
+     - ``e71926e``
+     - sign-off's function checks only (bench, coverage, gatesim, mutants, faults), both configurations, after the testbench's reset change
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r35_clean_rebuild_and_the_status_copy.rst``
