@@ -337,7 +337,9 @@ obstruction covers the pins too, and each pin must be reached from outside the d
 
 Both revisions are signed off on R34, the base at 119.04 MHz and the ECO revision at
 122.88 MHz, and the views built from R34's databases are the hand-off views of release 1.1.
-Release 1.0 holds the views built from R31's databases.
+R35 rebuilt them from a clean checkout with the same content (the SPEF and GDS differ only in
+their dates), and release 1.2 holds them. Release 1.0 holds the views built from R31's
+databases.
 
 What you must provide
 ---------------------

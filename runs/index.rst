@@ -537,3 +537,14 @@ and endpoint counts that the run records do not give come from the runs' own sta
      -
      -
      - ``r35_clean_rebuild_and_the_status_copy.rst``
+   * - R35 release
+     - ``291dfcd``
+     - ``signoff run --release`` on both configurations, R35's build (SIGNOFF PASS, 31 and 32 checks, lock passed, faults 4 of 4 and 6 of 6)
+     - +0.204
+     - 0.00
+     - +0.066, 0.00, 0 (sign-off, ECO revision)
+     - +0.040
+     -
+     - 0 (DRC and LVS clean)
+     - 1.416
+     - ``r35_release_excerpt.txt``

@@ -135,3 +135,13 @@ The same four mutants survive as before. The throughput and latency figures are 
 (19,143 and 1,369 cycles). The layout checks, timing and the release bars were not run at
 ``e71926e``. ``make ci`` passed in a clean clone of ``e71926e`` (7 of 7 steps, 795 s at 4
 threads).
+
+Release runs
+------------
+
+Both configurations then ran ``signoff run --release`` on R35's build at commit ``291dfcd``,
+which holds this record's first version and the testbench and fault changes. The base gave
+SIGNOFF PASS with 31 checks and the ECO revision with 32, each with the lock, the record (19
+and 20 items within 2% of R34's figures in ``runs/signoff.csv``) and the faults (4 of 4 and 6
+of 6, the short reset among them) (``r35_release_excerpt.txt``). The commits after
+``291dfcd`` change documents and run records only, and make release 1.2.

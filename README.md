@@ -11,16 +11,18 @@ ECO on the routed database raises it to 122.88 MHz.
 Both revisions are signed off on run R34, whose flow and sign-off configuration are those of
 commit `85a2f13`. Run R35 rebuilt every stage from a clean checkout of commit `fa3fa3d`, whose
 flow differs from R34's only in a comment, and `make signoff` passed. Every database and view
-came out the same as R34's, and so did every sign-off figure. Release 1.1 (tag `v1.1`) is
-R34's build, on which both revisions pass `signoff run --release`. Release 1.0 (tag `v1.0`,
-commit `16a244e`) was signed off on run R31.
+came out the same as R34's, and so did every sign-off figure. Release 1.2 (tag `v1.2`) is
+R35's build, on which both revisions pass `signoff run --release` at commit `291dfcd`. It has
+the layout and views of release 1.1 (R34), with the corrected reset minimum below, the
+stronger testbench and the documents that go with them. Release 1.0 (tag `v1.0`, commit
+`16a244e`) was signed off on run R31.
 
 After release 1.1 the specified minimum length of `rst_n` was raised from 4 `clk` cycles to
 4 `pclk` cycles (entry R-16 of the design review). At 4 `clk` cycles the status copy from the
 core to the APB registers can run out of step, which a check that `make bench` binds into the
 design now shows. The RTL and the layout are unchanged, and the testbench resets at the new
 minimum. The new minimum applies to release 1.1 as well, whose integration notes still give
-4 `clk` cycles. Sign-off's function checks (bench, coverage, gate-level runs, mutants and
+4 `clk` cycles, so use the notes of release 1.2. Sign-off's function checks (bench, coverage, gate-level runs, mutants and
 faults) passed at commit `e71926e` on R34's build, with 4 and 6 faults caught. runs/ has the
 record of R35 and of these checks.
 
@@ -56,7 +58,8 @@ All figures are from run R34 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at
 | Slew, load and fanout | 1.0 ns (SDC) and Liberty's limits | met in both revisions | R34 sign-off |
 | Sign-off, base | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, lock compared, DRC 0, LVS clean | R34 `--record` |
 | Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, frozen logic, tree, pins and top layers unchanged | R34 `--record` |
-| Release, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, record 19 and 20 items within 2%, faults 3 of 3 and 5 of 5 | R34 `--release` at `67a0e2b` |
+| Release 1.2, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, record 19 and 20 items within 2%, faults 4 of 4 and 6 of 6 | R35 `--release` at `291dfcd` |
+| Release 1.1, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, faults 3 of 3 and 5 of 5 | R34 `--release` at `67a0e2b` |
 | `make signoff` | passes | exit 0, both configurations SIGNOFF PASS (31 and 32 checks, lock and record compared) and the project's own checks passed | R34, and R35 from a clean checkout |
 
 ## What is closed and what is open
