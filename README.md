@@ -22,9 +22,8 @@ After release 1.1 the specified minimum length of `rst_n` was raised from 4 `clk
 core to the APB registers can run out of step, which a check that `make bench` binds into the
 design now shows. The RTL and the layout are unchanged, and the testbench resets at the new
 minimum. The new minimum applies to release 1.1 as well, whose integration notes still give
-4 `clk` cycles, so use the notes of release 1.2. Sign-off's function checks (bench, coverage, gate-level runs, mutants and
-faults) passed at commit `e71926e` on R34's build, with 4 and 6 faults caught. runs/ has the
-record of R35 and of these checks.
+4 `clk` cycles, so use the notes of release 1.2. runs/ has the record of R35 and of the
+testbench's new checks.
 
 ![Routed block, run R34](runs/r34_final.png)
 
