@@ -59,7 +59,7 @@ All figures are from run R34 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at
 | Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, frozen logic, tree, pins and top layers unchanged | R34 `--record` |
 | Release 1.2, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, record 19 and 20 items within 2%, faults 4 of 4 and 6 of 6 | R35 `--release` at `291dfcd` |
 | Release 1.1, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, faults 3 of 3 and 5 of 5 | R34 `--release` at `67a0e2b` |
-| `make signoff` | passes | exit 0, both configurations SIGNOFF PASS (31 and 32 checks, lock and record compared) and the project's own checks passed | R34, and R35 from a clean checkout |
+| `make signoff` | passes | exit 0, both configurations SIGNOFF PASS and the project's own checks passed (in R35 31 and 32 checks, lock and record compared) | R34, and R35 from a clean checkout |
 
 ## What is closed and what is open
 
@@ -94,6 +94,9 @@ LEF58_ENCLOSURE rules, glitch power is not counted, and the slow and fast extrac
 the nominal capacitance by 1.12 and 0.88. doc/implementation.rst lists every note.
 
 Known weaknesses, measured and not fixed:
+
+- The status sender does not wait for the receiver's acknowledge to fall after `rst_n`. The
+  RTL is frozen, so the chip must hold `rst_n` for 4 `pclk` cycles (R-16).
 
 - The flow times the `scan_en` paths at the core clock, and sign-off does not. At 8.138 ns
   the 13 `SCE` pins of `u_apb_regs` read -0.150 ns in the flow, and the ECO round resizes
