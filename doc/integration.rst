@@ -332,8 +332,17 @@ die outline, each signal pin as its Metal3 rectangle, and ``VDD`` and ``VSS`` as
 TopMetal1 straps. Each layer that holds a shape of the block gets one obstruction over the
 whole die: Metal1 to Metal5, Via1 to Via4, TopVia1 and TopMetal1. TopVia2 and TopMetal2 stay
 free. The LEF leaves out the shapes inside the block, which leaves your router no free track
-under TopMetal2 over it, and it carries no antenna data for the pins. Note that the Metal3
-obstruction covers the pins too, and each pin must be reached from outside the die edge.
+under TopMetal2 over it. Note that the Metal3 obstruction covers the pins too, and each pin
+must be reached from outside the die edge.
+
+Every input pin that reaches a cell has a diode (``sg13g2_antennanp``, 2.0154 um2) on its net
+inside the block, beside the load nearest the pin, so your wire to an input pin needs no diode
+of its own. In the LEF, each signal pin carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``,
+the sums over the cells on its net inside the block (an input's diode included). The LEF has
+no ``ANTENNAPARTIALMETALAREA``, so the block's own wire behind a pin is not in your antenna
+check. The 18 input pins that reach no cell (``apb_paddr[1:0]`` and ``apb_pwdata[31:16]``)
+carry no area and have no diode. Your gates that the output pins drive are protected only by
+your own antenna check, with the outputs' diffusion areas from the LEF.
 
 Both revisions are signed off on R34, the base at 119.04 MHz and the ECO revision at
 122.88 MHz, and the views built from R34's databases are the hand-off views of release 1.1.

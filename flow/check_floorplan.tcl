@@ -281,6 +281,42 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Diodes on the input ports, from global route on
+set undiodes 0
+set guarded 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set gates 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      incr diodes
+    } elseif {[$iterm isInputSignal]} {
+      incr gates
+    }
+  }
+  if {$gates == 0} {
+    continue
+  }
+  if {$diodes > 0} {
+    incr guarded
+  } else {
+    if {$undiodes < 5} {
+      puts "check: input port [$bterm getName] has no diode on its net"
+    }
+    incr undiodes
+  }
+}
+if {[info exists routed]} {
+  verdict input_diodes [expr {$undiodes == 0}] "$guarded input ports with a diode, $undiodes without"
+} else {
+  puts "check: SKIP input_diodes: not routed, the diodes come at global route"
+  incr skipped
+}
+
 if {![info exists def_file] || [file exists $def_file]} {
   verdict signal_wires [expr {$high_signals == 0}] "$high_signals signal shapes above $top_signal_layer"
 }

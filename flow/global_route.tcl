@@ -67,6 +67,47 @@ proc reroute_repair {label} {
 }
 
 if {!$chain_session} {
+  # Put a diode on every input port net that reaches a gate, beside the
+  # sink nearest the pin. The chip's wire to a pin is outside this block's
+  # antenna check, and the abstract cannot tell the chip's router about
+  # the gates behind the pin.
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set port_diodes 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [$iterm getInst]
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set name port_diode_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set diode [odb::dbInst_create $block $diode_master [string trimright $name _]]
+    lassign [$nearest getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr port_diodes
+  }
+  puts "grt: $port_diodes port diodes"
+  global_connect
+  legalize
+
   # Route, and stop on any overflow
   pin_access
   lassign [route_and_count -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt -verbose] overflow failed

@@ -166,6 +166,13 @@ command = "make bench-reset_core"
 says = "status copy: load"
 
 [[fault]]
+name = "port_diode_removed"
+build = "env FAULT_ODB=build/gyrfalcon_pucch/eco/eco.odb openroad -no_init -no_splash -exit tests/faults/remove_port_diode.tcl"
+command = "env CHECK_ODB=build/gyrfalcon_pucch/eco/eco.odb make check-floorplan"
+says = "FAIL input_diodes"
+needs = ["build/gyrfalcon_pucch/eco/eco.odb", "build/gyrfalcon_pucch/eco/eco.def"]
+
+[[fault]]
 name = "macro_orientation"
 build = "openroad -no_init -no_splash -exit tests/faults/flip_macro.tcl"
 command = "make check-floorplan"
