@@ -194,6 +194,14 @@ The result stream, APB, ``pclk``, ``presetn`` and scan output pins (126) are on 
 All are on Metal3, within the central band less 40 um at each end. At the minimum band of
 560 um that is a pitch of at least 3.2 um on the west edge.
 
+Each input pin whose net reaches a cell has a diode (``sg13g2_antennanp``) beside the load
+nearest the pin. The diodes are placed at the start of global routing, from run R36 on. The
+block's own antenna check covers the wires inside the block but not the chip's wire to a pin,
+and the abstract that OpenROAD writes has no antenna data. ``make views`` therefore adds to
+each signal pin of the LEF the gate area and the diffusion area of the cells on its net, from
+the cell library's LEF. The floorplan check fails a routed database that has an input pin
+without a diode, and a placed one skips the item.
+
 Clock plan
 ----------
 
@@ -727,3 +735,37 @@ the same point, where there is one.
    * - ``mutants``
      - Four mutants survive every run.
      - ``make mutant-proofs`` proves each equal in functional mode
+
+Antennas beyond sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's antenna check runs the router's checker on the database, which takes each SRAM
+pin's gate area from the SRAM's LEF. The LEF gives no area for the macro's own wire behind a
+pin. ``make antenna-probe`` runs the kit's antenna deck on the GDS with a diode counted only
+where it joins the gate at the layer being checked, because the kit's deck counts a driver
+that only a higher metal joins. The probe lists every gate shape at or over the ratio of 200
+and fails where one is over 220. It is not part of ``make signoff``.
+
+On R35's GDS the kit's own deck reports nothing, and the probe finds 48 gate shapes (24
+gates) at or over 200. Four of them are in standard cells, at 201.1 at most. The other 44 lie
+inside SRAMs, behind input pins of RE banks 0 and 3, estimate banks 0 and 3 and soft-bit bank
+0, and the macro's own wire makes the difference from the router's check.
+
+.. list-table:: Probe on R35's GDS, gates inside SRAMs
+   :header-rows: 1
+
+   * - Pins
+     - Probe (worst)
+     - Router's check on the same net
+   * - Data inputs (``A_DIN``)
+     - 204.0
+     - 193.8, so the macro adds about 10
+   * - Address inputs (``A_ADDR``, ``B_ADDR``)
+     - 238.7 at ``A_ADDR[6]`` of estimate bank 3, 229.3 at the same pin of estimate bank 0
+     - 182.9 at estimate bank 3, so the macro adds about 55
+   * - Clock inputs of estimate banks 0 and 3 (``A_CLK``)
+     - 220.0
+     - 23.0 on Metal2, so the macro adds about 196
+   * - Tied BIST address inputs (``A_BIST_ADDR[5]``)
+     - 213.2
+     - 22.0 on Metal2, and counted as protected by the tie cell's output diffusion

@@ -113,3 +113,23 @@ integration-figures:
 flow-tests:
 	$(CHECK_OPENROAD) tests/flow/slew_misses.tcl
 	$(CHECK_OPENROAD) tests/flow/congestion_boxes.tcl
+
+# The kit's antenna deck with a diode counted only where it joins the gate at
+# the layer being checked. Sign-off's deck and the kit's own count a driver
+# that only a higher metal joins. The deck is written to the build folder.
+ANTENNA_GDS ?= $(BUILD_DIR)/final/final.gds
+ANTENNA_DEF ?= $(BUILD_DIR)/final/final.def
+ANTENNA_DIR ?= build/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-probe
+antenna-probe:
+	@mkdir -p $(ANTENNA_DIR)
+	@echo "probe: writing the strict deck"
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@grep -q '"d" => diode' $(ANTENNA_DIR)/strict.drc || { echo "probe: the kit's deck no longer has the expected lines"; exit 2; }
+	@echo "probe: running it on $(ANTENNA_GDS)"
+	@klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(DESIGN) \
+	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/klayout.log 2>&1 || { echo "probe: klayout failed, see $(ANTENNA_DIR)/klayout.log"; exit 2; }
+	@$(PYTHON_EXE) scripts/antenna_probe.py $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_GDS) $(ANTENNA_DEF) 200 220
