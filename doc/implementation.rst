@@ -464,6 +464,12 @@ repaired, and the layout is extracted again. The pass repeats, at most three tim
 gains. The constraints are read again after the first extraction to make the port budgets
 count from the same reference register as in sign-off (run R34).
 
+Before the first extraction, the stage gives a diode to every SRAM input whose ratio in the
+router's antenna check is over 65% of its limit, from run R36 on. The diode is placed in front
+of the pin, outside the macro's halo, and the changed nets are routed again. The margin covers
+the macro's own wire behind the pin, which the SRAM LEFs leave out (see `Antennas beyond
+sign-off`_).
+
 Where ``repair_design`` stops on a net whose global route misses a pin (RSZ-0074), the pass
 goes on. The drivers of each net that is still over a slew limit are then sized up one step,
 or two where the slew is more than a third over the limit. A net whose driver has no larger

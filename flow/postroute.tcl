@@ -72,6 +72,111 @@ proc misses_total {misses} {
 set handle [open $round_report w]
 puts $handle "Post-route repair of $build_dir/route/route.odb at $::clk_period ns"
 close $handle
+
+# Worst antenna ratio of the router's check at each SRAM pin of a net, as a
+# share of its limit
+proc sram_pin_shares {net_name} {
+  utl::redirectStringBegin
+  check_antennas -net $net_name -verbose
+  set log [utl::redirectStringEnd]
+  set shares {}
+  set pin ""
+  set cumulative ""
+  foreach line [split $log \n] {
+    if {[regexp {^\s+Pin:\s+(\S+) \((\S+)\)} $line -> pin master]} {
+      set pin [expr {[string match RM_* $master] ? [string map {\\ {}} $pin] : ""}]
+    } elseif {$pin ne "" && [regexp {Cumulative area ratio:\s+([\d.]+)} $line -> cumulative]} {
+    } elseif {$pin ne "" && $cumulative ne "" && [regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> required]} {
+      if {$required > 0 && (![dict exists $shares $pin] || [dict get $shares $pin] < $cumulative / $required)} {
+        dict set shares $pin [expr {$cumulative / $required}]
+      }
+      set cumulative ""
+    }
+  }
+  return $shares
+}
+
+# Give a diode to each SRAM input whose ratio in the router's check is over
+# 65% of its limit, in front of the pin and outside the halo. The SRAM LEFs
+# leave out the macro's own wire behind a pin. In R35's GDS the kit's deck,
+# with a diode counted only where it joins the gate (make antenna-probe),
+# read up to 238.7 against 200 at the address pins, where the router's
+# check read 182.9. With diodes at the 135 pins over 65%, the worst was 201.2.
+set sram_share_limit 0.65
+set sram_pins {}
+set checked 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr checked
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set shares [sram_pin_shares [$net getName]]
+    if {[dict exists $shares $pin] && [dict get $shares $pin] > $sram_share_limit} {
+      lappend sram_pins $iterm
+    }
+  }
+}
+set line "SRAM pin diodes: [llength $sram_pins] of $checked SRAM inputs over [expr {round(100 * $sram_share_limit)}]% of the antenna limit"
+puts "postroute: $line"
+if {[llength $sram_pins]} {
+  remove_fillers
+  global_route -start_incremental
+  set diode_cells [cell_snapshot]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set halo [dbu $macro_halo]
+  set index 0
+  foreach iterm $sram_pins {
+    set box [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax])} {
+      set y [expr {[$box yMin] - $halo - [dbu 4.0]}]
+    } else {
+      set y [expr {[$box yMax] + $halo + [dbu 1.0]}]
+    }
+    set diode [odb::dbInst_create $block $diode_master sram_diode_[incr index]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+  }
+  global_connect
+  legalize_changed $diode_cells
+  set nets [changed_nets $diode_cells [cell_snapshot]]
+  destroy_wires $nets
+  if {[catch {reroute_globally $out_dir/sram_diodes_congestion.rpt} message]} {
+    write_db $out_dir/sram_diodes_failed.odb
+    error "postroute: routing the SRAM pin diodes failed: $message"
+  }
+  set drc_file $out_dir/sram_diodes_drc.rpt
+  route_round $drc_file
+  set antenna_violations [repair_antennas_routed $drc_file $out_dir/sram_diodes_antennas.rpt]
+  set violations [router_violations $drc_file]
+  if {$violations > 0 || $antenna_violations > 0} {
+    write_db $out_dir/sram_diodes_failed.odb
+    error "postroute: the SRAM pin diodes left $violations router and $antenna_violations antenna violations"
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+
+  # Read the ratios again
+  set worst 0.0
+  foreach iterm $sram_pins {
+    dict for {pin share} [sram_pin_shares [[$iterm getNet] getName]] {
+      set worst [expr {max($worst, $share)}]
+    }
+  }
+  append line [format ", worst share at those pins after the diodes %.0f%%" [expr {100 * $worst}]]
+  puts "postroute: $line"
+}
+set handle [open $round_report a]
+puts $handle $line
+close $handle
 set start_cells [cell_snapshot]
 extract_corners $out_dir start
 
