@@ -304,7 +304,7 @@ foreach bterm [$block getBTerms] {
   if {$diodes > 0} {
     incr guarded
   } else {
-    if {$undiodes < 5} {
+    if {$undiodes < 5 && [info exists routed]} {
       puts "check: input port [$bterm getName] has no diode on its net"
     }
     incr undiodes
