@@ -465,10 +465,11 @@ gains. The constraints are read again after the first extraction to make the por
 count from the same reference register as in sign-off (run R34).
 
 Before the first extraction, the stage gives a diode to every SRAM input whose ratio in the
-router's antenna check is over 65% of its limit, from run R36 on. The diode is placed in front
-of the pin, outside the macro's halo, and the changed nets are routed again. The margin covers
-the macro's own wire behind the pin, which the SRAM LEFs leave out (see `Antennas beyond
-sign-off`_).
+router's antenna check leaves less room than the macro's own wire behind the pin takes, from
+run R36 on. The SRAM LEFs leave that wire out (see `Antennas beyond sign-off`_). A data input
+gets a diode over 90% of the limit and any other input over 65%, because the macro adds about
+5% of the limit behind a data input and 28% behind an address input. The diode is placed in
+front of the pin, outside the macro's halo, and the changed nets are routed again.
 
 Where ``repair_design`` stops on a net whose global route misses a pin (RSZ-0074), the pass
 goes on. The drivers of each net that is still over a slew limit are then sized up one step,

@@ -96,13 +96,15 @@ proc sram_pin_shares {net_name} {
   return $shares
 }
 
-# Give a diode to each SRAM input whose ratio in the router's check is over
-# 65% of its limit, in front of the pin and outside the halo. The SRAM LEFs
-# leave out the macro's own wire behind a pin. In R35's GDS the kit's deck,
-# with a diode counted only where it joins the gate (make antenna-probe),
-# read up to 238.7 against 200 at the address pins, where the router's
-# check read 182.9. With diodes at the 135 pins over 65%, the worst was 201.2.
-set sram_share_limit 0.65
+# Give a diode to each SRAM input whose ratio in the router's check leaves
+# less room than the macro's own wire behind the pin takes, which the SRAM
+# LEFs leave out. In R35's GDS the kit's deck, with a diode counted only
+# where it joins the gate (make antenna-probe), read about 10 more than the
+# router's check behind data inputs and 56 more behind address inputs, up
+# to 238.7 against the limit of 200. Data inputs therefore get a diode over
+# 90% of the limit and the other inputs over 65%. The diode stands in front
+# of the pin, outside the halo.
+set sram_share_limits {*DIN* 0.90 * 0.65}
 set sram_pins {}
 set checked 0
 foreach inst [$block getInsts] {
@@ -115,14 +117,19 @@ foreach inst [$block getInsts] {
       continue
     }
     incr checked
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set name [[$iterm getMTerm] getName]
+    foreach {pattern share_limit} $sram_share_limits {
+      if {[string match $pattern $name]} {
+        break
+      }
+    }
     set shares [sram_pin_shares [$net getName]]
-    if {[dict exists $shares $pin] && [dict get $shares $pin] > $sram_share_limit} {
+    if {[dict exists $shares [$inst getName]/$name] && [dict get $shares [$inst getName]/$name] > $share_limit} {
       lappend sram_pins $iterm
     }
   }
 }
-set line "SRAM pin diodes: [llength $sram_pins] of $checked SRAM inputs over [expr {round(100 * $sram_share_limit)}]% of the antenna limit"
+set line "SRAM pin diodes: [llength $sram_pins] of $checked SRAM inputs over their share of the antenna limit"
 puts "postroute: $line"
 if {[llength $sram_pins]} {
   remove_fillers
