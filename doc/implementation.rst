@@ -698,11 +698,11 @@ there.
 What sign-off leaves out
 ------------------------
 
-Sign-off prints a note wherever a check leaves something out or estimates it. The runs of R34
-on both revisions give the notes below. The last column names the project's check or test on
-the same point, where there is one.
+Sign-off prints a note wherever a check leaves something out or estimates it. The runs of R36
+on both revisions give the notes below, the same as R34's. The last column names the
+project's check or test on the same point, where there is one.
 
-.. list-table:: Notes of R34's sign-off runs
+.. list-table:: Notes of R36's sign-off runs
    :header-rows: 1
    :widths: 16 52 32
 
@@ -776,3 +776,6 @@ inside SRAMs, behind input pins of RE banks 0 and 3, estimate banks 0 and 3 and 
    * - Tied BIST address inputs (``A_BIST_ADDR[5]``)
      - 213.2
      - 22.0 on Metal2, and counted as protected by the tie cell's output diffusion
+
+On R36's GDS, with the post-route stage's SRAM pin diodes, the probe finds four gate shapes
+(two gates) at or over 200, both in standard cells (200.4 at most), and none inside the SRAMs.

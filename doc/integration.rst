@@ -12,7 +12,7 @@ The outline was frozen at RTL freeze from the area of run R07. The core is 2,934
 west and east edges and 11.34 um at the north and south edges. The implementation section
 derives these sizes. Coordinates on this page are in um from the die's lower-left corner in R0.
 
-Positions, delays and lengths on this page are those of the hand-off database of run R34, as
+Positions, delays and lengths on this page are those of the hand-off database of run R36, as
 ``make integration-figures`` prints them. The ECO revision keeps the outline, pins, power grid
 and clock trees of the base.
 
@@ -21,9 +21,9 @@ Pins and edges
 
 Each signal pin is a Metal3 rectangle of 0.72 x 0.20 um at the die edge, on the west or east
 edge. The flow would put north and south pins on Metal2, but no pin is placed there. The pins
-lie within the central band less 40 um at each end, which in R34 is y = 631.26 to 1,349.46 on
+lie within the central band less 40 um at each end, which in R36 is y = 631.26 to 1,349.46 on
 both edges. Because the pin placer orders the pins of an edge by their connections, the
-interfaces interleave. The table gives the span of each group in R34. Take exact positions
+interfaces interleave. The table gives the span of each group in R36. Take exact positions
 from the LEF view.
 
 .. list-table::
@@ -33,7 +33,7 @@ from the LEF view.
    * - Pins
      - Edge
      - Count
-     - y in R34 (um)
+     - y in R36 (um)
      - Budget outside the block
    * - ``clk``, ``rst_n``
      - west
@@ -85,10 +85,10 @@ hold, and you should check your side with the slow and fast Liberty views. In th
 mode each data and scan port has 50% of the 40 ns shift period.
 
 The block was timed with an ``sg13g2_buf_2`` driving each input and 15 fF on each output. Each
-port has a buffer at the pin, and each output is driven from a flip-flop. On R34 the outputs
-meet their budgets at all three corners, with a worst setup slack of 1.59 ns at the slow
-corner (``scan_out[0]``) and a worst hold slack of 0.078 ns at the fast corner
-(``res_tdata[10]``). These figures come from the flow's extraction, scaled by corner. On R34
+port has a buffer at the pin, and each output is driven from a flip-flop. On R36 the outputs
+meet their budgets at all three corners, with a worst setup slack of 1.67 ns at the slow
+corner (``scan_out[0]``) and a worst hold slack of 0.086 ns at the fast corner
+(``res_tdata[20]``). These figures come from the flow's extraction, scaled by corner. On R36
 the flow's slack agrees with sign-off's to the picosecond in both revisions, on the worst 20
 endpoints of each check with port endpoints included (``make slack-agreement`` and
 ``make eco-slack-agreement``).
@@ -126,7 +126,7 @@ limit, or run such a divider only with the ECO revision.
 clocks must run whenever either domain is out of reset.
 
 Each clock has its own tree inside the block, driven from its pin. The insertion delay from
-the pin to the registers' clock pins on R34's extracted layout is given below, over the
+the pin to the registers' clock pins on R36's extracted layout is given below, over the
 11,134 ``clk`` and 200 ``pclk`` registers. These are late arrivals, with the 5% derate. The
 figures change with each run of the base revision.
 
@@ -140,23 +140,23 @@ figures change with each run of the base revision.
      - ``pclk`` mean (ns)
      - ``pclk`` range (ns)
    * - slow (1.08 V, 125 C)
-     - 3.264
-     - 2.618 to 4.204
-     - 0.720
-     - 0.707 to 0.733
+     - 3.294
+     - 2.692 to 4.171
+     - 0.731
+     - 0.717 to 0.746
    * - typical (1.20 V, 25 C)
-     - 2.090
-     - 1.684 to 2.708
-     - 0.464
-     - 0.453 to 0.473
+     - 2.109
+     - 1.734 to 2.677
+     - 0.468
+     - 0.459 to 0.479
    * - fast (1.32 V, -40 C)
-     - 1.423
-     - 1.146 to 1.861
-     - 0.314
-     - 0.304 to 0.324
+     - 1.437
+     - 1.181 to 1.828
+     - 0.315
+     - 0.306 to 0.327
 
-The port budgets count from the mean arrival without derate, which on R34 is 3.109 ns for
-``clk`` and 0.686 ns for ``pclk`` at the slow corner. They assume that your registers at the
+The port budgets count from the mean arrival without derate, which on R36 is 3.137 ns for
+``clk`` and 0.696 ns for ``pclk`` at the slow corner. They assume that your registers at the
 block's ports are clocked at that time. Your tree must therefore reach the block's clock pins
 earlier than those registers by about the mean insertion delay. The 196 ``clk`` registers on
 port paths lie within 0.44 ns of the mean at the slow corner (the limit is 0.5 ns). The Liberty views
@@ -217,14 +217,14 @@ own limit leaves after that share. The measured drop is far below it.
      - ``VSS``
      - Power
      - Block's share
-   * - R34 sign-off, 119.04 MHz
-     - 0.083% (0.995 mV)
-     - 0.111% (1.33 mV)
-     - 40.4 mW
-     - 2.7%
-   * - ECO revision of R34 sign-off, 122.88 MHz
+   * - R36 sign-off, 119.04 MHz
      - 0.086% (1.03 mV)
-     - 0.115% (1.38 mV)
+     - 0.111% (1.33 mV)
+     - 40.5 mW
+     - 2.7%
+   * - ECO revision of R36 sign-off, 122.88 MHz
+     - 0.089% (1.07 mV)
+     - 0.115% (1.37 mV)
      - 41.7 mW
      - 2.79%
 
@@ -236,7 +236,7 @@ north, and chain 7 holds the ``pclk`` flip-flops, so no chain crosses clocks. Ea
 at ``scan_in[i]`` on the west edge and ends at ``scan_out[i]`` on the east edge. To shift, set
 ``scan_mode`` and ``scan_en`` to 1 and run both clocks at 25 MHz.
 
-.. list-table:: Chain lengths in R34's final netlist
+.. list-table:: Chain lengths in R36's final netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -324,8 +324,8 @@ scaled, the spread of the kit's own minimum and maximum rule sets. Treat them, a
 fast Liberty views timed on them, as estimates. Sign-off scales its own extraction in the same
 way. Each Liberty view is written in an OpenROAD session of its own, with only its corner's
 libraries and parasitics loaded, because with several corners loaded the fast view takes the
-slow clock-to-output. In R34's views the clock-to-output of ``res_tvalid`` at the smallest
-load of its table is 4.02 ns in the slow view, 2.53 ns in the typical and 1.69 ns in the fast.
+slow clock-to-output. In R36's views the clock-to-output of ``res_tvalid`` at the smallest
+load of its table is 4.05 ns in the slow view, 2.54 ns in the typical and 1.71 ns in the fast.
 
 The LEF is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. It gives the
 die outline, each signal pin as its Metal3 rectangle, and ``VDD`` and ``VSS`` as their
@@ -344,11 +344,10 @@ check. The 18 input pins that reach no cell (``apb_paddr[1:0]`` and ``apb_pwdata
 carry no area and have no diode. Your gates that the output pins drive are protected only by
 your own antenna check, with the outputs' diffusion areas from the LEF.
 
-Both revisions are signed off on R34, the base at 119.04 MHz and the ECO revision at
-122.88 MHz, and the views built from R34's databases are the hand-off views of release 1.1.
-R35 rebuilt them from a clean checkout with the same content (the SPEF and GDS differ only in
-their dates), and release 1.2 holds them. Release 1.0 holds the views built from R31's
-databases.
+Both revisions are signed off on R36, the base at 119.04 MHz and the ECO revision at
+122.88 MHz, and the views built from R36's databases are the hand-off views of release 1.3.
+Releases 1.1 and 1.2 (R34's views, which R35 rebuilt the same) and 1.0 (R31's) have no
+diodes on the input ports and no antenna data in the LEF.
 
 What you must provide
 ---------------------
@@ -365,6 +364,8 @@ What you must provide
   net, spaced to TM2.bR, and a supply drop to the crossings that fits your budget after the
   block's 2.79%.
 - No routing of your own on Metal1 to TopMetal1 over the block.
+- An antenna check of your nets that join the block's pins, with the areas in the LEF, and
+  diodes at your gates that the block's outputs drive where that check asks for them.
 - Metal fill over the block and the density check. The block's GDS has filler cells in its
   rows but no metal fill, and the block's DRC leaves density out.
 - The SRAM macros' own layout is the kit's. The block's DRC and LVS treat the three SRAM

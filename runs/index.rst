@@ -548,3 +548,36 @@ and endpoint counts that the run records do not give come from the runs' own sta
      - 0 (DRC and LVS clean)
      - 1.416
      - ``r35_release_excerpt.txt``
+   * - R36, first post-route
+     - ``61549cd``; R35's build to the tree
+     - global route to the ECO stage with port diodes and 147 SRAM pin diodes, stopped before sign-off (57.00% utilization, ECO revision 57.0009%)
+     - +0.157
+     - 0.00
+     - -0.106, -1.27, 15 (``final.rpt``); +0.065, 0.00, 0 (ECO stage's extraction, 8 instances touched)
+     - +0.041
+     - 0
+     - 0 (router)
+     - 1.421
+     - ``r36_port_and_sram_pin_diodes.rst``
+   * - R36
+     - ``9ad7b4b``; R35's build to the tree
+     - global route to sign-off with port diodes and 46 SRAM pin diodes, ``make signoff`` with ``--record`` (base SIGNOFF PASS; ECO revision SIGNOFF FAIL on one faults item, the goal's instance count of R34)
+     - +0.205
+     - 0.00
+     - -0.100, -1.27, 15 (``final.rpt``); +0.078, 0.00, 0 (sign-off, ECO revision, 7 instances touched)
+     - +0.037
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1.421
+     - ``r36_port_and_sram_pin_diodes.rst``
+   * - R36 release
+     - ``4afaa76``
+     - ``signoff run --release`` on both configurations, R36's build (SIGNOFF PASS, 31 and 32 checks, lock passed, faults 5 of 5 and 7 of 7)
+     - +0.205
+     - 0.00
+     - +0.078, 0.00, 0 (sign-off, ECO revision)
+     - +0.037
+     -
+     - 0 (DRC and LVS clean)
+     - 1.421
+     - ``r36_release_excerpt.txt``
