@@ -8,24 +8,22 @@ to 22 bits. Results leave on a second AXI4-Stream. Jobs arrive as 64-bit descrip
 configuration is over APB on its own clock. The base revision runs at 119.04 MHz, and a timing
 ECO on the routed database raises it to 122.88 MHz.
 
-Both revisions are signed off on run R34, whose flow and sign-off configuration are those of
-commit `85a2f13`. Run R35 rebuilt every stage from a clean checkout of commit `fa3fa3d`, whose
-flow differs from R34's only in a comment, and `make signoff` passed. Every database and view
-came out the same as R34's, and so did every sign-off figure. Release 1.2 (tag `v1.2`) is
-R35's build, on which both revisions pass `signoff run --release` at commit `291dfcd`. It has
-the layout and views of release 1.1 (R34), with the corrected reset minimum below, the
-stronger testbench and the documents that go with them. Release 1.0 (tag `v1.0`, commit
-`16a244e`) was signed off on run R31.
+Both revisions are signed off on run R36, whose flow is that of commit `9ad7b4b` and whose
+sign-off configuration is that of commit `4afaa76`. R36 puts a diode on every input port net that reaches a gate, because the
+chip's wire to a pin lies outside the block's own antenna check, and the LEF view now gives
+each pin's antenna areas. It also puts a diode in front of each SRAM input whose antenna ratio
+leaves too little room for the macro's own wire behind the pin, which the SRAM LEFs leave out.
+R36 took R35's databases up to the clock tree, whose inputs are unchanged, and rebuilt every
+later stage. Release 1.3 (tag `v1.3`) is R36's build, on which both revisions pass
+`signoff run --release` at commit `4afaa76`.
 
-After release 1.1 the specified minimum length of `rst_n` was raised from 4 `clk` cycles to
-4 `pclk` cycles (entry R-16 of the design review). At 4 `clk` cycles the status copy from the
-core to the APB registers can run out of step, which a check that `make bench` binds into the
-design now shows. The RTL and the layout are unchanged, and the testbench resets at the new
-minimum. The new minimum applies to release 1.1 as well, whose integration notes still give
-4 `clk` cycles, so use the notes of release 1.2. runs/ has the record of R35 and of the
-testbench's new checks.
+Releases 1.2 (tag `v1.2`, R35's build), 1.1 (tag `v1.1`, R34) and 1.0 (tag `v1.0`, R31) have
+no port diodes. The specified minimum length of `rst_n` is 4 `pclk` cycles in every release
+(entry R-16 of the design review). At 4 `clk` cycles the status copy from the core to the APB
+registers can run out of step, which a check that `make bench` binds into the design shows.
+The integration notes of release 1.1 and earlier still give 4 `clk` cycles.
 
-![Routed block, run R34](runs/r34_final.png)
+![Routed block, run R36](runs/r36_final.png)
 
 The SRAM columns hold the RE buffer, the estimates and the soft bits, from west to east, in
 four rows. The logic is placed in the central band, and the wrappers of the outer banks sit in
@@ -34,32 +32,35 @@ the strip that holds the wrapper of RE bank 2.
 
 ## Targets and results
 
-All figures are from run R34 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit
-`85a2f13`) unless the last column says otherwise. runs/index.rst has the table of runs.
+All figures are from run R36 (`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
+with the flow of commit `9ad7b4b`, and `signoff run --release` at commit `4afaa76`) unless the
+last column says otherwise. runs/index.rst has the table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.204 ns, hold WNS +0.040 ns, both modes and corners | R34 sign-off |
-| Base at the ECO clock | 122.88 MHz (8.138 ns), before the ECO | setup WNS -0.150 ns, TNS -1.83 ns, 16 failing endpoints, hold met. 13 of the endpoints are `scan_en` paths that sign-off does not time at this clock. | R34, final stage's report |
-| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.066 ns, hold WNS +0.040 ns, both modes and corners | R34 ECO sign-off |
-| ECO disturbance | at most 3% of instances | 8 of 70,650 (0.011%): 1 added, 7 resized, 3 of those also moved. Sign-off reads 0.016%, because it counts a cell both resized and moved twice. | R34 ECO |
+| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.205 ns, hold WNS +0.037 ns, both modes and corners | R36 sign-off |
+| Base at the ECO clock | 122.88 MHz (8.138 ns), before the ECO | setup WNS -0.100 ns, TNS -1.27 ns, 15 failing endpoints, hold met. The worst paths start at `scan_mode` and `scan_en`, which sign-off's `func` mode holds at 0. | R36, final stage's report |
+| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.078 ns, hold WNS +0.040 ns, both modes and corners | R36 ECO sign-off |
+| ECO disturbance | at most 3% of instances | 7 of 71,062 (0.010%): 1 added, 6 resized, 3 of those also moved. Sign-off reads 0.014%, because it counts a cell both resized and moved twice. | R36 ECO |
 | Outline | 3:2 at 56% of the area after repair | core 2,934.72 x 1,958.04 um, die 2,954.88 x 1,980.72 um (5,852,790 um2), frozen | R07 area |
-| Utilization | 56% | 56.90% after routing (the floorplan check allows 57%) | R34 |
-| Standard cells | about 31,000 (estimate) | 70,637 placed cells, with tree, repair, hold and antenna cells | R34 |
+| Utilization | 56% | 56.99% after routing, 56.99% after the ECO (the floorplan check allows 57%) | R36 |
+| Standard cells | about 31,000 (estimate) | 71,049 placed cells, with tree, repair, hold and antenna cells | R36 |
+| Antenna diodes on input ports | | 179 of the 179 input ports that reach a gate | R36 floorplan check |
+| Antenna ratio with diodes counted where they join | 200 (`make antenna-probe` fails over 220) | 200.4 at most, at two standard-cell gates, none inside the SRAMs (R35: 238.7) | R36 `make antenna-probe` |
 | Subframe throughput | at most 119,040 cycles | 19,143 cycles (`bench_subframe_cycles`) | `make bench` |
 | Result latency | at most 4,500 cycles | 1,369 cycles (`bench_result_latency_cycles`) | `make bench` |
-| Static IR drop, base | 3% (block held to 2.7%) | 0.083% on `VDD`, 0.111% on `VSS` | R34 sign-off |
-| Static IR drop at 8.138 ns | 3% | 0.086% on `VDD`, 0.115% on `VSS` | R34 ECO sign-off |
-| Power | | 40.4 mW at 8.4005 ns, 41.7 mW at 8.138 ns (workload, typical corner) | R34 sign-off |
-| Clock-pin slew, typical corner | 150 ps | 127.4 ps, worst of 11,334 register clock pins | R34 sign-off |
-| SRAM clock advance | 0.65 ns for the SRAM input hold | 0.891 ns or more at the slow corner, every SRAM clock pin | R34 clock report |
-| Port registers from the mean arrival | 0.5 ns | 0.435 ns (`clk`), 0.012 ns (`pclk`) | R34 sign-off |
-| Slew, load and fanout | 1.0 ns (SDC) and Liberty's limits | met in both revisions | R34 sign-off |
-| Sign-off, base | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, lock compared, DRC 0, LVS clean | R34 `--record` |
-| Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, frozen logic, tree, pins and top layers unchanged | R34 `--record` |
+| Static IR drop, base | 3% (block held to 2.7%) | 0.086% on `VDD`, 0.111% on `VSS` | R36 sign-off |
+| Static IR drop at 8.138 ns | 3% | 0.089% on `VDD`, 0.115% on `VSS` | R36 ECO sign-off |
+| Power | | 40.5 mW at 8.4005 ns, 41.7 mW at 8.138 ns (workload, typical corner) | R36 sign-off |
+| Clock-pin slew, typical corner | 150 ps | 132.0 ps, worst of 11,334 register clock pins | R36 sign-off |
+| SRAM clock advance | 0.65 ns for the SRAM input hold | 0.854 ns or more at the slow corner, every SRAM clock pin | R36 clock report |
+| Port registers from the mean arrival | 0.5 ns | 0.432 ns (`clk`), 0.013 ns (`pclk`) | R36 sign-off |
+| Slew, load and fanout | 1.0 ns (SDC) and Liberty's limits | met in both revisions | R36 sign-off |
+| Sign-off, base | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, lock compared, DRC 0, LVS clean, faults 5 of 5 | R36 `--record` |
+| Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**, 32 checks, frozen logic, tree, pins and top layers unchanged. The `--record` run before it failed one faults item, because the touched-share goal still divided by R34's 70,650 instances (corrected in `4afaa76`). | R36 `--release` |
+| Release 1.3, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, lock compared, record 19 and 20 items within 2%, faults 5 of 5 and 7 of 7 | R36 `--release` at `4afaa76` |
 | Release 1.2, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, record 19 and 20 items within 2%, faults 4 of 4 and 6 of 6 | R35 `--release` at `291dfcd` |
-| Release 1.1, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, faults 3 of 3 and 5 of 5 | R34 `--release` at `67a0e2b` |
-| `make signoff` | passes | exit 0, both configurations SIGNOFF PASS and the project's own checks passed (in R35 31 and 32 checks, lock and record compared) | R34, and R35 from a clean checkout |
+| `make signoff` | passes | R36's `--record` run ended with status 2, because the ECO configuration failed one faults item on the goal's instance count (corrected in `4afaa76`). Every project check passed. R35 from a clean checkout: exit 0, both configurations SIGNOFF PASS. | R36 `--record`, R35 |
 
 ## What is closed and what is open
 
@@ -77,6 +78,10 @@ Closed:
   `make eco-slack-agreement`).
 - Sign-off of both revisions, with the locked limits compared. There is no signoff/pending
   file, because nothing is pending.
+- Antenna protection at the pins. Every input port that reaches a gate has a diode, the LEF
+  gives each pin's gate and diffusion area, and the floorplan check fails a routed database
+  with an input port without a diode. SRAM inputs whose ratio leaves too little room for the
+  macro's own wire get a diode in the post-route stage.
 - The project's own checks of `make signoff` on both final databases: the slack agreement,
   the scan shift simulation, the four-state reset check, the floorplan check, the clock
   report, the ECO's disturbance and grid checks, and the base's power and IR at 8.138 ns.
@@ -84,6 +89,9 @@ Closed:
 Open:
 
 - No sign-off item, pending row or project check is open for either revision.
+- No `make signoff` from a clean checkout of release 1.3's commit has run yet. R36 took
+  R35's databases up to the clock tree, whose inputs the diodes leave unchanged, and R35
+  showed that a clean checkout rebuilds every database of R34 bit for bit.
 - Entry R-10 of the design review stays open for the chip. The base clock comes from a
   fractional divider, and every `clk` cycle, not only the mean, must be at least 8.4005 ns
   less the jitter share of the setup uncertainty (see the integration notes).
@@ -98,15 +106,22 @@ Known weaknesses, measured and not fixed:
 - The status sender does not wait for the receiver's acknowledge to fall after `rst_n`. The
   RTL is frozen, so the chip must hold `rst_n` for 4 `pclk` cycles (R-16).
 
-- The flow times the `scan_en` paths at the core clock, and sign-off does not. At 8.138 ns
-  the 13 `SCE` pins of `u_apb_regs` read -0.150 ns in the flow, and the ECO round resizes
-  their drivers although neither mode needs it.
-- The clock-pin slew reaches 157 ps at the slow corner, above the 150 ps that sign-off and
-  the clock report hold at the typical corner (127.4 ps there). The SDC sets no clock-path
-  slew limit, so no limit applies at the slow corner.
-- The flow's timer counts an antenna diode as a fanout load, and sign-off does not. The
-  post-route stage therefore ends with one net at 9 against 8 (`fanout34287`), which sign-off
-  reads as 8, and the ECO round buffers it.
+- The flow times the `scan_mode` and `scan_en` paths at the core clock, and sign-off does
+  not. At 8.138 ns they are the worst paths in the flow (-0.100 ns in R36), and the ECO round
+  sizes their drivers although neither mode needs it.
+- The clock-pin slew reaches 192 ps at the slow corner in R36 (157 ps in R34), above the
+  150 ps that sign-off and the clock report hold at the typical corner (132.0 ps there). The
+  SDC sets no clock-path slew limit, so no limit applies at the slow corner.
+- The flow's timer counts an antenna diode as a fanout load, and sign-off does not. In R34
+  the post-route stage ended with one net at 9 against 8 (`fanout34287`), which the ECO round
+  buffered. R36's post-route stage ended with no fanout miss.
+- Utilization is 56.99% after the ECO, 552 um2 under the floorplan check's 57%. A later ECO
+  that adds more than about a hundred cells fails that check. R36's first post-route, with
+  three times as many SRAM pin diodes, reached 57.0009% after the ECO.
+- `make antenna-probe` reads two standard-cell gates at 200.3 and 200.4 against the ratio of
+  200, within its tolerance of 220. The probe is not part of `make signoff`. The LEF gives no
+  partial metal area, so the block's own wire behind a pin stays outside the chip's antenna
+  check.
 - The user table still sits on RE bank 2's pin face, above the strip. Moving it needs a new
   floorplan review.
 - The post-route stage's rip-up after an overflow has run on this design only. A second
@@ -145,6 +160,7 @@ result is rebuilt from the committed files.
 | `make eco-touched`, `make grid-compare` | The ECO's disturbance against the 3% limit, and its supply shapes against the base's. |
 | `make flow-tests`, `make mutant-proofs` | Tests of the flow's report readers, and the proofs of the four mutants that no run kills. |
 | `make integration-figures`, `make power-sources` | The figures of the integration notes, and the IR feed points from the power grid. |
+| `make antenna-probe` | The kit's antenna deck on the final GDS with a diode counted only where it joins the gate, which sign-off does not run. |
 
 ## Layout
 
