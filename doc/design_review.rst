@@ -12,7 +12,8 @@ they then stood. R-16 was found after release 1.1, by a model of the status hand
 confirmed on the RTL by the check that now covers it. R-17 was found by a testbench check of
 the interface's figures. A case counts as covered only when the named run passes. "Passes on RTL" means
 that the named run passed in ``make bench`` on the RTL as it stood when this table was written,
-with all twelve runs passing. Sign-off figures are those of run R34.
+with all twelve runs passing. Sign-off figures are those of run R37, ``make signoff`` from a
+clean checkout of release 1.3, which rebuilt every database of R36.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +79,7 @@ with all twelve runs passing. Sign-off figures are those of run R34.
      - The job descriptor carries the repetition index, checked against the table. After
        ``rst_n`` the table is cleared in 64 cycles with ``job_ready`` low.
      - ``repetitions``, ``errors``, ``reset_core``
-     - passes on RTL and on the synthesized and final netlists of R34 (sign-off ``gatesim``,
+     - passes on RTL and on the synthesized and final netlists of R37 (sign-off ``gatesim``,
        24 of 24 items)
    * - DR-7
      - Two copies of the configuration drift apart under one-domain resets. Writes before
@@ -89,7 +90,7 @@ with all twelve runs passing. Sign-off figures are those of run R34.
        copied to a ``clk`` shadow on each write and after each reset, from a held copy that
        ``presetn`` does not reset. The ports stay not ready until the first copy arrives.
      - ``apb``, ``reset_core``, ``reset_apb``, ``reset_both``
-     - passes on RTL and on the synthesized and final netlists of R34 (sign-off ``gatesim``,
+     - passes on RTL and on the synthesized and final netlists of R37 (sign-off ``gatesim``,
        24 of 24 items)
    * - DR-8
      - Payloads of 1 to 11 bits use one (32,O) code repeated to 48 bits, and 12 to 22 bits
@@ -123,8 +124,8 @@ with all twelve runs passing. Sign-off figures are those of run R34.
      - The central band takes the core height less 1,159 um and must keep at least 560 um.
        The outer rows lie flush with the core edges, with no halo there.
      - Floorplan script, CI floorplan check
-     - passes in CI and on the final and ECO databases of R34 (band 798.96 um, utilization
-       56.90% and 56.91%)
+     - passes in CI and on the final and ECO databases of R37 (band 799.0 um, utilization
+       56.99% in both)
    * - DR-12
      - The SRAM inputs need 0.72 to 0.90 ns of hold at the slow corner. With balanced clocks
        about 730 input pins need delay cells, and the read path keeps only 0.65 to 0.80 ns
@@ -134,11 +135,11 @@ with all twelve runs passing. Sign-off figures are those of run R34.
        0.7 ns at the slow corner.
      - Clock report (``scripts/clock_report.tcl``) at the tree and on the extracted layout,
        hold-cell count of the tree stage, sign-off ``slack``
-     - passes on R34. Once extracted, every SRAM clock pin is 0.89 to 1.71 ns ahead of its
-       input registers at the slow corner (clock report excerpt of R34 in runs/), and hold is
-       met at both corners. There are 258 hold cells at the tree stage and 435 in the final
-       netlist. 42 of them drive SRAM data inputs of the three pins whose advance came out at
-       0.60 to 0.63 ns.
+     - passes on R37. Once extracted, every SRAM clock pin is 0.854 to 1.697 ns ahead of its
+       input registers at the slow corner (``final/final_clock.rpt`` of ``make signoff``), and
+       hold is met at both corners. There are 258 hold cells at the tree stage, 42 of them at
+       SRAM data inputs of the three pins whose advance came out at 0.60 to 0.63 ns there, and
+       437 delay cells in the final netlist.
    * - DR-13
      - Static IR drop grows with the clock. A base result between 2.906% and 3% fails at
        122.88 MHz, and the ECO may not touch the grid.
@@ -146,7 +147,7 @@ with all twelve runs passing. Sign-off figures are those of run R34.
      - A tighter base limit, now 2.7% (see R-6), and the drop at 122.88 MHz analysed from the
        first grid.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R34 (0.111% on ``VSS``) and on its ECO revision at 122.88 MHz (0.115%)
+     - passes on R37 (0.111% on ``VSS``) and on its ECO revision at 122.88 MHz (0.115%)
    * - DR-14
      - The output budget seemed to leave 0.2 ns after a 2.8 ns insertion delay. Port budgets
        count from the mean clock arrival, which takes insertion delay out of them, but port
@@ -156,8 +157,8 @@ with all twelve runs passing. Sign-off figures are those of run R34.
        500 ps of the mean arrival.
      - Sign-off ``clocks`` (port skew in both modes at every corner), and the clock report
        (``scripts/clock_report.tcl``) on the final layout in ``make signoff``
-     - passes on R34. In both revisions the 196 ``clk`` port registers lie within 0.435 ns of
-       the mean at the slow corner by sign-off, and within 0.457 ns with late derate by the
+     - passes on R37. In both revisions the 196 ``clk`` port registers lie within 0.432 ns of
+       the mean at the slow corner by sign-off, and within 0.454 ns with late derate by the
        clock report.
    * - R-1
      - Despreading left out the format 3 symbol rotation (90 degrees times
@@ -209,7 +210,7 @@ with all twelve runs passing. Sign-off figures are those of run R34.
      - minor
      - The base is held to 2.7% at 119.04 MHz, which scales to 2.79% at 122.88 MHz.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R34 (0.111% at 119.04 MHz) and on its ECO revision (0.115% at 122.88 MHz)
+     - passes on R37 (0.111% at 119.04 MHz) and on its ECO revision (0.115% at 122.88 MHz)
    * - R-7
      - After ``rst_n`` the interface drops every descriptor other than a subframe descriptor
        until the first one arrives. That includes the rotation descriptor, which must come
@@ -261,7 +262,7 @@ with all twelve runs passing. Sign-off figures are those of run R34.
        of the chip cross it, every 200 um (``make power-sources``). The segment between two
        feeds is therefore part of the analysis.
      - IR analysis in ``make signoff``
-     - passes on R34: 0.111% on ``VSS`` with those feed points
+     - passes on R37: 0.111% on ``VSS`` with those feed points
    * - R-12
      - The base sign-off configuration takes the locked 3% IR limit as it is. A base with
        2.95% therefore passes sign-off and then fails at 122.88 MHz. The fix of R-6 is not
@@ -270,7 +271,7 @@ with all twelve runs passing. Sign-off figures are those of run R34.
      - The base configuration carries a goal of 2.7% on ``ir_drop_pct``, since the locked
        limit cannot be tightened in place.
      - ``goals`` in ``make signoff``
-     - passes on R34 (0.111% against 2.7%)
+     - passes on R37 (0.111% against 2.7%)
    * - R-13
      - At 56% utilization the west and east margins beside the macro columns fall below the
        20 um halo once the standard-cell area after repair is under about 0.66 mm2, and the
@@ -293,10 +294,10 @@ with all twelve runs passing. Sign-off figures are those of run R34.
        than 5 ns of setup slack with up to 1.5 ns.
      - Post-CTS hold timing and hold-cell count, ``cts/hang.rpt``, and the clock report on the
        extracted layout
-     - passes on R34. There are 258 hold cells at the tree stage, of which 42 drive data
+     - passes on R37. There are 258 hold cells at the tree stage, of which 42 drive data
        inputs of the three SRAM pins whose advance came out at 0.60 to 0.63 ns (of 576 data
        inputs that balanced clocks would leave short). On the extracted layout every SRAM
-       clock pin is at least 0.89 ns ahead of its input registers at the slow corner.
+       clock pin is at least 0.854 ns ahead of its input registers at the slow corner.
 
    * - R-15
      - The Metal5 straps of the architecture over the cell area run parallel to the Metal1
@@ -308,7 +309,7 @@ with all twelve runs passing. Sign-off figures are those of run R34.
        test floorplan builds a complete grid. They reach only TopMetal1 and carry no cell
        current.
      - ``make pdn``, sign-off ``grid``
-     - passes on R34 (``grid``, 7 of 7 items)
+     - passes on R37 (``grid``, 7 of 7 items)
    * - R-16
      - With ``rst_n`` at the former minimum of 4 ``clk`` cycles, the status sender can leave
        reset while the receiver still acknowledges the request that the reset cleared (up to

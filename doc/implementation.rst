@@ -240,7 +240,8 @@ starts instead at the westernmost flip-flop inside the band on the ungated tree,
 tree reaches the channels late (run R19). The constraints are read again once the tree is
 built, so that repair works against the mean of the built tree. Setup is then repaired with a
 margin of 50 ps, and hold with a margin of 50 ps at the slow and fast corners. The stage
-reports the number of hold cells that it added (258 in run R35, and in the build of R34).
+reports the number of hold cells that it added (258 in runs R35 and R37, and in the build of
+R34).
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -277,13 +278,15 @@ the corner. The target of 0.7 ns is meant to clear the data inputs of every macr
 delay cells (entry R-14 of the design review). The larger advance costs nothing, because the
 input paths keep more than 5 ns of setup slack with any advance up to 1.5 ns.
 
-At the tree stage of the R34 build the advances are 0.601 to 1.215 ns. Three pins come out
+At the tree stage of the R34 build, which R35 and R37 rebuilt unchanged, the advances are
+0.601 to 1.215 ns. Three pins come out
 under the 0.65 ns that data inputs need (``u_est_bank1`` 0.601 ns, ``u_est_bank2`` 0.607 ns and
 RE bank 2 0.628 ns), and the hold repair of the stage puts a delay cell on 42 of their data
 inputs (14, 10 and 18 ``A_DIN`` pins). These 42 cells stay in the final netlists of both
 revisions. The ``A_CLK`` pins of the soft-bit banks come out furthest ahead (up to 1.215 ns),
 because they are also aimed 0.3 ns ahead of their read-data registers. On the extracted layout
-of R34 every SRAM clock pin is 0.89 to 1.71 ns ahead of its input registers at the slow corner.
+of R37 every SRAM clock pin is 0.854 to 1.697 ns ahead of its input registers at the slow
+corner (R34: 0.89 to 1.71 ns; the SRAM pin diodes of R36 changed the post-route repair).
 
 Power grid
 ----------
@@ -342,7 +345,7 @@ the ECO adds or enlarges. Sign-off measures the drop at the typical corner (1.2 
 is 32.4 mV on ``VDD`` and on ``VSS`` each.
 
 The table estimates the drop at 100 mW, about 2.4 times the 41.7 mW that sign-off measures at
-122.88 MHz (run R34). The current is spread over the area outside the macros and halos of run
+122.88 MHz (runs R34 and R37). The current is spread over the area outside the macros and halos of run
 R03 (3.34 mm2), with three times the mean density at the worst spot.
 
 .. list-table:: Drop on one rail at 100 mW (estimate)
@@ -366,7 +369,7 @@ R03 (3.34 mm2), with three times the mean density at the worst spot.
      - about 0.5 mV (0.04%)
 
 The grid is therefore far inside the budget. Sign-off measures 0.111% on ``VSS`` at
-119.04 MHz and 0.115% at 122.88 MHz (run R34). The sign-off analysis feeds each TopMetal1 strap
+119.04 MHz and 0.115% at 122.88 MHz (runs R34 and R37). The sign-off analysis feeds each TopMetal1 strap
 only where the TopMetal2 straps of the chip may cross it, every 200 um, starting 100 um from the
 south edge of the die (290 points for each net). ``make power-sources`` writes those points
 from the power grid into ``signoff/gyrfalcon_pucch.sources.toml``, which the sign-off
@@ -632,17 +635,20 @@ which covers a driver with no larger size where the electrical repair of round 1
 missing global route (RSZ-0074). No round buffers for setup, because buffering lost 0.1 ns of
 setup in run R19.
 
-On R34 the ECO stage started at 8.138 ns from a setup WNS of -0.150 ns (TNS -1.83 ns) at the
-slow corner and a hold WNS of 0.040 ns at the fast corner. Because the stage now counts the
-port budgets from the sign-off reference register, the 13 scan-enable ``SCE`` pins of
-``u_apb_regs``, which the flow times at the core clock and sign-off does not, are among the
-endpoints that it repairs. Round 1 added a buffer on a net over the fanout limit and sized up
-drivers on the 35 endpoints inside the setup margin, from those ``SCE`` pins (-0.150 ns) to
-the ``bank_rdata`` registers of the estimator. It added no hold cell. In all it added one
-instance and resized seven, and legalization also moved three of the resized ones. That
-touched 8 of 70,650 instances (0.011%). Once extracted, setup at 8.138 ns was +0.066 ns and
-hold +0.040 ns, the same figures as those of sign-off. Round 2 found all limits met and did not
-run.
+On R37, the clean build of release 1.3 (the same databases as R36), the ECO stage started at
+8.138 ns from a setup WNS of -0.100 ns (TNS -1.27 ns) at the slow corner and a hold WNS of
+0.037 ns at the fast corner. Because the stage counts the port budgets from the sign-off
+reference register, the scan-enable ``SCE`` pins of ``u_apb_regs``, which the flow times at
+the core clock and sign-off does not, are among the endpoints that it repairs. Round 1 found 10
+slew and 2 load misses on the extraction and mended them with one buffer, and sized up six
+drivers on the 25 endpoints inside the setup margin, of which the worst left after the round is
+``SCE`` of ``u_apb_regs.status[104]``. It added no hold cell. In all it added one instance
+and resized six, and legalization also moved three of the resized ones. That touched 7 of
+71,062 instances (0.010%). Once extracted, setup at 8.138 ns was +0.058 ns in the flow, whose
+worst path starts at ``scan_mode`` (a recovery check that sign-off's ``func`` mode does not
+have, since it holds ``scan_mode`` at 0), and +0.078 ns in sign-off, and hold was +0.040 ns in both.
+Round 2 found all limits met and did not run. On R34 the same round touched 8 of 70,650
+instances (0.011%) and reached +0.066 ns.
 
 An instance is any placed cell of the start database other than fill: standard cells, clock
 tree cells, hold cells, antenna diodes and the 13 SRAMs. An instance is touched when it is
@@ -664,7 +670,7 @@ TopMetal1 is the same in both databases. ``make eco-touched`` counts the touched
 also the sum of the four counts, which is how the sign-off goal counts. It fails when either
 exceeds 3% or an SRAM changed.
 
-.. list-table:: Checks of the ECO revision on R34
+.. list-table:: Checks of the ECO revision on R37
    :header-rows: 1
    :widths: 22 40 38
 
@@ -684,16 +690,16 @@ exceeds 3% or an SRAM changed.
      - 0 supply shapes added or removed
    * - ``make eco-touched``
      - Touched instances of the start database
-     - 8 of 70,650 (0.011%), no SRAM changed
+     - 7 of 71,062 (0.010%), no SRAM changed
    * - ``goals``
      - Touched share by the sum of the four counts
-     - 0.0156%, limit 3%
+     - 0.0141%, limit 3%
 
 The share that sign-off reports is larger, because it counts each of the three moved cells
 twice, once as resized and once as moved. The items of ``equiv``, ``frozen`` and ``goals``,
 with the output of ``make eco-touched`` and ``make grid-compare``, are in the ECO checks excerpt
-of R34 in runs/. The verdict lines of both sign-off runs are in the sign-off excerpt of R34
-there.
+of R34 in runs/, and R37's sign-off excerpt there gives the verdict lines of both sign-off runs
+and the project's checks of R37.
 
 What sign-off leaves out
 ------------------------

@@ -13,7 +13,8 @@ west and east edges and 11.34 um at the north and south edges. The implementatio
 derives these sizes. Coordinates on this page are in um from the die's lower-left corner in R0.
 
 Positions, delays and lengths on this page are those of the hand-off database of run R36, as
-``make integration-figures`` prints them. The ECO revision keeps the outline, pins, power grid
+``make integration-figures`` prints them. Run R37, ``make signoff`` from a clean checkout of
+release 1.3, rebuilt the same databases bit for bit. The ECO revision keeps the outline, pins, power grid
 and clock trees of the base.
 
 Pins and edges

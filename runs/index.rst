@@ -581,3 +581,14 @@ and endpoint counts that the run records do not give come from the runs' own sta
      - 0 (DRC and LVS clean)
      - 1.421
      - ``r36_release_excerpt.txt``
+   * - R37
+     - ``e364922`` (tag ``v1.3``), clean checkout
+     - every stage from an empty build, ``make signoff`` (SIGNOFF PASS for both, 31 and 32 checks, lock passed, faults 5 of 5 and 7 of 7, project checks passed), every database the same as R36's
+     - +0.205
+     - 0.00
+     - -0.100, -1.27, 15 (``final.rpt``); +0.078, 0.00, 0 (sign-off, ECO revision, 7 instances touched)
+     - +0.037
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1.421
+     - ``r37_clean_checkout_of_release_1_3.rst``

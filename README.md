@@ -14,8 +14,10 @@ chip's wire to a pin lies outside the block's own antenna check, and the LEF vie
 each pin's antenna areas. It also puts a diode in front of each SRAM input whose antenna ratio
 leaves too little room for the macro's own wire behind the pin, which the SRAM LEFs leave out.
 R36 took R35's databases up to the clock tree, whose inputs are unchanged, and rebuilt every
-later stage. Release 1.3 (tag `v1.3`) is R36's build, on which both revisions pass
-`signoff run --release` at commit `4afaa76`.
+later stage. Release 1.3 (tag `v1.3`, commit `e364922`) is R36's build, on which both revisions
+pass `signoff run --release` at commit `4afaa76`. Run R37, `make signoff` from a clean checkout
+of `v1.3`, rebuilt every database of R36 bit for bit, passed sign-off for both revisions and
+every project check, and ended with no error (runs/r37_clean_checkout_of_release_1_3.rst).
 
 Releases 1.2 (tag `v1.2`, R35's build), 1.1 (tag `v1.1`, R34) and 1.0 (tag `v1.0`, R31) have
 no port diodes. The specified minimum length of `rst_n` is 4 `pclk` cycles in every release
@@ -34,7 +36,9 @@ the strip that holds the wrapper of RE bank 2.
 
 All figures are from run R36 (`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
 with the flow of commit `9ad7b4b`, and `signoff run --release` at commit `4afaa76`) unless the
-last column says otherwise. runs/index.rst has the table of runs.
+last column says otherwise. R37 (`make signoff THREADS=8 SIGNOFF_JOBS=6` from a clean checkout
+of commit `e364922`, tag `v1.3`) gave the same databases and the same sign-off figures, except
+the RTL simulation's run time. runs/index.rst has the table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,7 +64,7 @@ last column says otherwise. runs/index.rst has the table of runs.
 | Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**, 32 checks, frozen logic, tree, pins and top layers unchanged. The `--record` run before it failed one faults item, because the touched-share goal still divided by R34's 70,650 instances (corrected in `4afaa76`). | R36 `--release` |
 | Release 1.3, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, lock compared, record 19 and 20 items within 2%, faults 5 of 5 and 7 of 7 | R36 `--release` at `4afaa76` |
 | Release 1.2, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, record 19 and 20 items within 2%, faults 4 of 4 and 6 of 6 | R35 `--release` at `291dfcd` |
-| `make signoff` | passes | R36's `--record` run ended with status 2, because the ECO configuration failed one faults item on the goal's instance count (corrected in `4afaa76`). Every project check passed. R35 from a clean checkout: exit 0, both configurations SIGNOFF PASS. | R36 `--record`, R35 |
+| `make signoff` | passes | exit without error from a clean checkout of release 1.3: both configurations SIGNOFF PASS (31 and 32 checks, lock compared, faults 5 of 5 and 7 of 7, record 19 and 20 items), every project check passed, every database the same as R36's | R37 at `e364922` |
 
 ## What is closed and what is open
 
@@ -89,9 +93,6 @@ Closed:
 Open:
 
 - No sign-off item, pending row or project check is open for either revision.
-- No `make signoff` from a clean checkout of release 1.3's commit has run yet. R36 took
-  R35's databases up to the clock tree, whose inputs the diodes leave unchanged, and R35
-  showed that a clean checkout rebuilds every database of R34 bit for bit.
 - Entry R-10 of the design review stays open for the chip. The base clock comes from a
   fractional divider, and every `clk` cycle, not only the mean, must be at least 8.4005 ns
   less the jitter share of the setup uncertainty (see the integration notes).
@@ -126,6 +127,9 @@ Known weaknesses, measured and not fixed:
   floorplan review.
 - The post-route stage's rip-up after an overflow has run on this design only. A second
   overflow in one pass ends the pass and keeps the database of the pass before it.
+- The ECO stage's log and `eco/eco.rpt` print the touched count against the budget ("7 of
+  2131 instances touched", where 2,131 is 3% of the start's 71,062), not against the start's
+  instance count. `make eco-touched` prints the share against the start (0.010%).
 - After an incremental global route overflows, OpenROAD writes a congestion report into a
   file of the working folder whose name is a few bytes of memory. The flow does not read it.
 - The decode queue check of the soft-bit combiner (DR-10) and the status copy check (R-16)
