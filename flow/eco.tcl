@@ -62,7 +62,7 @@ set handle [open $out_dir/eco.rpt w]
 puts $handle "ECO from $start_odb at $::clk_period ns, budget $budget of [dict size $start_cells] instances"
 close $handle
 set figures [corner_slack]
-report_round "start" $figures [count_changes $start_cells $start_cells] $budget
+report_round "start" $figures [count_changes $start_cells $start_cells] [dict size $start_cells]
 
 # Open a round on the routed wires, or return 0 where there is nothing
 # left to do or to spend
@@ -162,7 +162,7 @@ proc eco_end_round {} {
   write_db $out_dir/round$round.odb
 
   set figures [corner_slack]
-  report_round "round $round" $figures [count_changes $start_cells [cell_snapshot]] $budget
+  report_round "round $round" $figures [count_changes $start_cells [cell_snapshot]] [dict size $start_cells]
   puts "eco: round $round took [expr {([clock seconds] - $round_start) / 60}] min"
 }
 
@@ -205,7 +205,7 @@ foreach corner {slow fast} {
 
 # Reports on the extracted layout
 set figures [corner_slack]
-report_round "extracted after $round rounds" $figures $changes $budget
+report_round "extracted after $round rounds" $figures $changes [dict size $start_cells]
 report_stage_timing "eco at $::clk_period ns" $out_dir/timing.rpt
 report_path_classes $out_dir/paths.rpt
 report_block_utilization $out_dir/utilization.rpt
