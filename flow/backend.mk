@@ -16,7 +16,7 @@ VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v .spef _slow.
 
 .PHONY: cts grt route postroute final views clock-report
 
-cts: $(BUILD_DIR)/cts/cts.odb
+cts: $(BUILD_DIR)/cts/cts.odb $(BUILD_DIR)/cts/clock.ok
 grt: $(BUILD_DIR)/grt/grt.odb
 route: $(BUILD_DIR)/route/route.odb
 postroute: $(BUILD_DIR)/postroute/postroute.odb
@@ -27,12 +27,19 @@ views: $(VIEW_FILES)
 $(BUILD_DIR)/cts/inputs.md5: FORCE | $(BUILD_DIR)/place/place.odb
 	$(call write_digest,$(BUILD_DIR)/place/place.odb flow/cts.tcl $(BACKEND_SETTINGS) $(SDC_FILES),CLK_PERIOD=$(CLK_PERIOD))
 
-$(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.md5 $(BUILD_DIR)/place/place.odb scripts/clock_report.tcl
+$(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.md5 $(BUILD_DIR)/place/place.odb
 	$(call run_stage,cts,$(OPENROAD) -log $(BUILD_DIR)/cts/cts.log flow/cts.tcl)
-	CLOCK_STAGE=cts $(OPENROAD) scripts/clock_report.tcl || { rm -f $@; exit 1; }
+
+# The tree's clock report, which global routing waits for. A newer date of
+# the report script reruns the report, not the tree: a checkout laid anew
+# over a kept build/ gives every file a new date.
+$(BUILD_DIR)/cts/clock.ok: $(BUILD_DIR)/cts/cts.odb scripts/clock_report.tcl
+	rm -f $@
+	CLOCK_STAGE=cts $(OPENROAD) scripts/clock_report.tcl
+	touch $@
 
 # global route, repair on routed wires and antennas
-$(BUILD_DIR)/grt/inputs.md5: FORCE | $(BUILD_DIR)/cts/cts.odb
+$(BUILD_DIR)/grt/inputs.md5: FORCE | $(BUILD_DIR)/cts/cts.odb $(BUILD_DIR)/cts/clock.ok
 	$(call write_digest,$(BUILD_DIR)/cts/cts.odb flow/global_route.tcl $(BACKEND_SETTINGS) $(SDC_FILES),CLK_PERIOD=$(CLK_PERIOD))
 
 $(BUILD_DIR)/grt/grt.odb: $(BUILD_DIR)/grt/inputs.md5 $(BUILD_DIR)/cts/cts.odb
