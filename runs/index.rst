@@ -592,3 +592,14 @@ and endpoint counts that the run records do not give come from the runs' own sta
      - 0 (DRC and LVS clean)
      - 1.421
      - ``r37_clean_checkout_of_release_1_3.rst``
+   * - R38
+     - ``e2c2af8``, ``7a00afa``; R37's build to the final stage
+     - ECO stage again with the report's touched count against the start, and the tree's clock report as its own target; ``eco.odb`` the same as R37's, no sign-off run
+     -
+     -
+     - +0.058, 0.00, 0 (ECO stage's extraction, 7 instances touched, same as R37)
+     -
+     -
+     -
+     -
+     - ``r38_eco_report_and_tree_clock_report.rst``

@@ -18,6 +18,9 @@ later stage. Release 1.3 (tag `v1.3`, commit `e364922`) is R36's build, on which
 pass `signoff run --release` at commit `4afaa76`. Run R37, `make signoff` from a clean checkout
 of `v1.3`, rebuilt every database of R36 bit for bit, passed sign-off for both revisions and
 every project check, and ended with no error (runs/r37_clean_checkout_of_release_1_3.rst).
+After the release, commits `e2c2af8` (the ECO report's touched count) and `7a00afa` (the tree's
+clock report as its own make target) change no database on R37's build (R38); no full
+`make signoff` has run at them.
 
 Releases 1.2 (tag `v1.2`, R35's build), 1.1 (tag `v1.1`, R34) and 1.0 (tag `v1.0`, R31) have
 no port diodes. The specified minimum length of `rst_n` is 4 `pclk` cycles in every release
@@ -127,9 +130,10 @@ Known weaknesses, measured and not fixed:
   floorplan review.
 - The post-route stage's rip-up after an overflow has run on this design only. A second
   overflow in one pass ends the pass and keeps the database of the pass before it.
-- The ECO stage's log and `eco/eco.rpt` print the touched count against the budget ("7 of
-  2131 instances touched", where 2,131 is 3% of the start's 71,062), not against the start's
-  instance count. `make eco-touched` prints the share against the start (0.010%).
+- In release 1.3 the ECO stage's log and `eco/eco.rpt` print the touched count against the
+  budget ("7 of 2131 instances touched", where 2,131 is 3% of the start's 71,062). `make
+  eco-touched` gives the share against the start (0.010%). Commit `e2c2af8`, after the
+  release, prints "7 of 71062", with the same ECO database (R38).
 - After an incremental global route overflows, OpenROAD writes a congestion report into a
   file of the working folder whose name is a few bytes of memory. The flow does not read it.
 - The decode queue check of the soft-bit combiner (DR-10) and the status copy check (R-16)
