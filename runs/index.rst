@@ -594,12 +594,12 @@ and endpoint counts that the run records do not give come from the runs' own sta
      - ``r37_clean_checkout_of_release_1_3.rst``
    * - R38
      - ``e2c2af8``, ``7a00afa``; R37's build to the final stage
-     - ECO stage again with the report's touched count against the start, and the tree's clock report as its own target; ``eco.odb`` the same as R37's, no sign-off run
+     - ECO stage again with the report's touched count against the start, and the tree's clock report as its own target; ``eco.odb`` the same as R37's; ``make signoff`` at ``9fa71e5`` on that build (SIGNOFF PASS for both, project checks passed)
+     - +0.205
+     - 0.00
+     - +0.058, 0.00, 0 (ECO stage's extraction, 7 instances touched, same as R37); +0.078, 0.00, 0 (sign-off, ECO revision)
+     - +0.037
      -
-     -
-     - +0.058, 0.00, 0 (ECO stage's extraction, 7 instances touched, same as R37)
-     -
-     -
-     -
-     -
+     - 0 (DRC and LVS clean)
+     - 1.421
      - ``r38_eco_report_and_tree_clock_report.rst``

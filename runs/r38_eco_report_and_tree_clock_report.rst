@@ -50,5 +50,20 @@ this change. On the copy of R37's build, with the report script given a new date
      - ``make grt`` failed at ``cts/clock.ok`` (status 2) and did not write the global-route
        digest or start the stage
 
-No full ``make signoff`` has run at these commits. Release 1.3 (``v1.3``) keeps the former
-report wording and rule.
+make signoff at these commits
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6`` then ran in the same clone at commit ``9fa71e5``,
+on the kept build (R37's databases, the new ECO stage's outputs). It reran only the two clock
+reports and the views of the ECO revision, then both sign-off runs and the project's checks,
+and ended with no error::
+
+   SIGNOFF PASS gyrfalcon_pucch: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS gyrfalcon_pucch_eco: 32 passed; not applicable: rebuilt, levels
+   eco-touched: touched 7 of 71062 instances, 0.010% (limit 3.0%)
+   signoff: project checks passed
+
+The lock (2 of 2, 1 of 1), faults (5 of 5, 7 of 7) and record (19 of 19, 20 of 20) items passed.
+Of the 96 and 102 figures, every one equals R37's except the RTL simulation's run time. This
+run did not start from an empty build. Release 1.3 (``v1.3``) keeps the former report wording
+and rule.

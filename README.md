@@ -19,8 +19,9 @@ pass `signoff run --release` at commit `4afaa76`. Run R37, `make signoff` from a
 of `v1.3`, rebuilt every database of R36 bit for bit, passed sign-off for both revisions and
 every project check, and ended with no error (runs/r37_clean_checkout_of_release_1_3.rst).
 After the release, commits `e2c2af8` (the ECO report's touched count) and `7a00afa` (the tree's
-clock report as its own make target) change no database on R37's build (R38); no full
-`make signoff` has run at them.
+clock report as its own make target) change no database on R37's build (R38), and
+`make signoff` at commit `9fa71e5` on that kept build passed both configurations and every
+project check.
 
 Releases 1.2 (tag `v1.2`, R35's build), 1.1 (tag `v1.1`, R34) and 1.0 (tag `v1.0`, R31) have
 no port diodes. The specified minimum length of `rst_n` is 4 `pclk` cycles in every release
