@@ -33,7 +33,8 @@ module subframe_ctrl
     ST_EST_WAIT,
     ST_EQ_LOAD,
     ST_EQ_WAIT,
-    ST_SETTLE
+    ST_SETTLE,
+    ST_LOST
   } state_t;
 
   state_t state;
@@ -61,11 +62,32 @@ module subframe_ctrl
 
   assign index_next = last_job ? 5'd0 : list_index + 5'd1;
 
+  // A user's chain is open from the combine pass of its repetition 0 until a job of that user
+  // is in a list released unprocessed. A combine-pass job with a later repetition index whose
+  // user has no open chain is discarded: it is loaded as though it were repetition 0 and not
+  // final, so the combiner neither reads the sums that another transmission left nor takes a
+  // decode queue slot, and no result is sent.
+  logic [USERS-1:0] chain_open;
+  logic             discard;
+  job_t             load_job;
+
+  assign discard = (state == ST_EQ_LOAD) & ~list_job.rep_first & ~chain_open[list_job.user];
+
+  always_comb begin
+    load_job = list_job;
+    if (discard) begin
+      load_job.rep_first = 1'b1;
+      load_job.rep_final = 1'b0;
+    end
+  end
+
   // job register, shared by both passes
   logic job_load;
   logic job_clk;
   job_t job;
 
+  // a discarded final job still waits for a free queue slot, which keeps chain_open off the
+  // enable of the job register's clock gate
   assign job_load = (state == ST_EST_LOAD) | ((state == ST_EQ_LOAD) & ~(list_job.rep_final & queue_full));
 
   clock_gate u_job_gate (
@@ -79,7 +101,27 @@ module subframe_ctrl
     if (!rst_n) begin
       job <= '0;
     end else begin
-      job <= list_job;
+      job <= load_job;
+    end
+  end
+
+  // walk of a list released unprocessed: list_job follows list_index two cycles later
+  logic [1:0] lost_phase;
+  logic       lost_mark;
+
+  assign lost_mark = (state == ST_LOST) & (lost_phase == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_open <= '0;
+    end else begin
+      for (int u = 0; u < USERS; u++) begin
+        if (lost_mark && list_job.user == 6'(u)) begin
+          chain_open[u] <= 1'b0;
+        end else if (state == ST_EQ_LOAD && job_load && list_job.rep_first && list_job.user == 6'(u)) begin
+          chain_open[u] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -100,6 +142,7 @@ module subframe_ctrl
       err_pair      <= 1'b0;
       subframe_done <= 1'b0;
       job_last      <= 1'b0;
+      lost_phase    <= '0;
     end else begin
       half_release  <= '0;
       list_release  <= 1'b0;
@@ -113,6 +156,10 @@ module subframe_ctrl
           if (pair_ready) begin
             if (pair_match && list_count != '0) begin
               state <= ST_EST_LOAD;
+            end else if (!pair_match && !half_older && list_count != '0) begin
+              // walk the older list's jobs before it is released
+              state      <= ST_LOST;
+              lost_phase <= '0;
             end else begin
               state <= ST_SETTLE;
               if (pair_match || half_older) begin
@@ -161,6 +208,18 @@ module subframe_ctrl
         end
         ST_SETTLE: begin
           state <= ST_PAIR;
+        end
+        ST_LOST: begin
+          lost_phase <= lost_phase + 2'd1;
+          if (lost_mark) begin
+            lost_phase <= '0;
+            list_index <= index_next;
+            if (last_job) begin
+              list_release <= 1'b1;
+              err_pair     <= 1'b1;
+              state        <= ST_SETTLE;
+            end
+          end
         end
         default: begin
           state <= ST_PAIR;
