@@ -122,8 +122,9 @@ cycles of a faster clock gives short cycles, for example 8.138 ns from a 983.04 
 the base netlist is not signed off for them. Use a divider whose shortest cycle meets the
 limit, or run such a divider only with the ECO revision.
 
-``pclk`` must not be faster than ``clk``, because the configuration handshake relies on one
-``pclk`` cycle plus one idle cycle lasting longer than two ``clk`` cycles after ``rst_n``. Both
+``pclk`` must run at most half the frequency of ``clk``, because the configuration handshake
+relies on one ``pclk`` cycle plus one idle cycle lasting longer than three ``clk`` cycles after
+``rst_n``, two in which the receiver can still load and one for its synchronizer to resolve. Both
 clocks must run whenever either domain is out of reset.
 
 Each clock has its own tree inside the block, driven from its pin. The insertion delay from
@@ -353,8 +354,8 @@ diodes on the input ports and no antenna data in the LEF.
 What you must provide
 ---------------------
 
-- ``clk`` with the shortest cycle given above, ``pclk`` at 50 MHz at most and not faster than
-  ``clk``, and both at 25 MHz for a shift.
+- ``clk`` with the shortest cycle given above, ``pclk`` at 50 MHz at most and at most half the
+  frequency of ``clk``, and both at 25 MHz for a shift.
 - Clock trees that reach the block's ``clk`` and ``pclk`` pins ahead of your port registers by
   the block's mean insertion delay, or chip timing with the Liberty views that shows the port
   budgets met.

@@ -125,15 +125,16 @@ Clocks and resets
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its
 own domain. Hold ``rst_n`` low for at least 4 cycles of each clock, which is 4 ``pclk`` cycles
-because ``pclk`` is not faster than ``clk``, and ``presetn`` low for at least 4 ``pclk``
+because ``pclk`` is slower than ``clk``, and ``presetn`` low for at least 4 ``pclk``
 cycles, with the clocks running. ``rst_n`` must cover 4 ``pclk`` cycles because the status
 receiver in the ``pclk`` domain keeps its acknowledge of the request that ``rst_n`` cleared for
 up to 3 ``pclk`` cycles. A status sender released earlier can take that acknowledge for the
 answer to its new request, and the two sides of the status copy then run out of step until
 the next ``rst_n``. Both clocks must run whenever either domain is out
-of reset, because the configuration copy needs both. ``pclk`` must not be faster than ``clk``,
-because after ``rst_n`` the configuration handshake relies on one ``pclk`` cycle plus one idle
-cycle lasting longer than two ``clk`` cycles.
+of reset, because the configuration copy needs both. ``pclk`` must run at most half the
+frequency of ``clk``, because after ``rst_n`` the configuration handshake relies on one ``pclk``
+cycle plus one idle cycle lasting longer than three ``clk`` cycles, two in which the receiver
+can still load and one for its synchronizer to resolve.
 
 A reset of ``clk`` alone (``rst_n``) does the following:
 
@@ -184,12 +185,17 @@ decode is the first to use a new value is not defined, so change the configurati
 no subframe is being processed and no result is pending, or accept that one subframe may use
 both values.
 
-Status counters cross back the same way, in a loop that never stops. A read can be up to 12
-``pclk`` plus 9 ``clk`` cycles old. The seven counters cross together in one copy, taken in a
+Status counters cross back the same way, in a loop that runs while the ``clk`` domain is out
+of reset. During ``rst_n`` the counter registers keep the last set that arrived, and the first
+set after the release arrives at most 4 ``pclk`` plus 5 ``clk`` cycles after it. A read can be
+up to 12 ``pclk`` plus 9 ``clk`` cycles old, counted to the end of the read's setup phase, where
+``apb_prdata`` is registered. The seven counters cross together in one copy, taken in a
 single ``clk`` cycle, so every counter read between two status copies comes from the same set
 and a later read never shows an older set than an earlier one. After ``presetn`` the counter
-registers read 0 until the first status copy arrives, at most 8 ``pclk`` plus 9 ``clk`` cycles
-later. After ``presetn`` alone, ``CORE_LOADED`` reads 0 up to the second ``pclk`` cycle after
+registers read 0 until the first status copy arrives, at most 11 ``pclk`` plus 9 ``clk`` cycles
+after ``presetn`` is released at the port. That copy can carry the counts from when ``presetn``
+was asserted. From the second copy on, at most 19 ``pclk`` plus 18 ``clk`` cycles after the
+release, every read meets the age bound. After ``presetn`` alone, ``CORE_LOADED`` reads 0 up to the second ``pclk`` cycle after
 the domain leaves reset, and the counters read 0 up to the third. After ``rst_n``, the first
 status copy is requested at the end of the core's second cycle. The testbench checks these
 cycles.
@@ -389,8 +395,9 @@ index therefore leaves its user's state unchanged. Each dropped job counts one i
 A dropped job still counts toward its subframe's job count, so its list still closes. The
 tracker takes a descriptor every 2 cycles at most. After a user setup, a rotation descriptor or
 a job with no open list, ``job_ready`` is high again 2 cycles after the handshake. After a job
-of an open list it is high again after 5 cycles, and after a subframe descriptor after 3 cycles
-at the earliest.
+of an open list it is high again after 5 cycles. After a subframe descriptor it is high again 3
+cycles after the handshake when the next list in turn is free or the descriptor is out of range,
+and otherwise 2 cycles after that list is released.
 
 Pairing halves and lists
 ~~~~~~~~~~~~~~~~~~~~~~~~

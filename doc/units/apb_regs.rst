@@ -135,11 +135,16 @@ Status copy
 ``status_sender`` in the ``clk`` domain and ``status_receiver`` in the ``pclk`` domain use the
 same handshake in the other direction, with the seven counters (112 bits) as the data.
 ``core_counters`` keeps the counters in the ``clk`` domain. Each counts the one-cycle pulses of
-its event, stops at 65,535 and is cleared by ``rst_n``. The sender starts a new copy whenever the handshake has been idle for two cycles, so the loop never
-stops. One round takes at most 8 ``pclk`` + 9 ``clk`` cycles, and a counter read over APB can be
+its event, stops at 65,535 and is cleared by ``rst_n``. The sender starts a new copy whenever
+the handshake has been idle for two cycles, so the loop runs while the ``clk`` domain is out of
+reset. One round takes at most 8 ``pclk`` + 9 ``clk`` cycles, and a counter read over APB can be
 that much older than the count in the core, plus the 4 ``pclk`` cycles that the copy takes to
 arrive. The sender's ``held`` has no reset, and the receiver's copy is reset by ``presetn``, so
-after ``presetn`` the counter registers read 0 until the first round arrives.
+after ``presetn`` the counter registers read 0 until the first round arrives, at most 11
+``pclk`` + 9 ``clk`` cycles after ``presetn`` is released at the port. That round can carry the
+counts from when ``presetn`` was asserted, because the sender keeps its request and ``held``
+through ``presetn``. From the second round on, at most 19 ``pclk`` + 18 ``clk`` cycles after the
+release, every read meets the age bound.
 
 Crossings
 ^^^^^^^^^

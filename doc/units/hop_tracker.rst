@@ -54,7 +54,8 @@ finished, so the unit holds at most one. Take cycle 0 as the cycle of the handsh
      - cycle 2
    * - Subframe
      - Short list closed in cycle 1, new list opened in cycle 2 or as soon as a list is free
-     - cycle 3 at the earliest
+     - cycle 3 when the next list in turn is free or the descriptor is out of range, otherwise
+       2 cycles after that list is released
 
 ``err_desc`` and ``err_hop`` are one-cycle pulses in the cycle after the work that finds the
 error, one pulse per error. A subframe descriptor that closes a short list and is itself out of
@@ -69,7 +70,8 @@ Table sweep
 
 After ``rst_n`` the unit writes 0 to the 64 table words, one a cycle, in the first 64 cycles.
 ``job_ready`` can rise in cycle 64 at the earliest, counting the first cycle with ``rst_n``
-released as cycle 0. Every user is idle after the sweep.
+released as cycle 0, that is, the cycle that begins at the second ``clk`` edge after ``rst_n``
+is released at the port, so ``job_ready`` rises at the 66th edge at the earliest. Every user is idle after the sweep.
 
 Job lists
 ^^^^^^^^^
