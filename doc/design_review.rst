@@ -10,7 +10,8 @@ Entries DR-1 to DR-14 come from the first review, R-1 to R-6 from the second, an
 from the writing of the specification, against the interface, the unit sections and the RTL as
 they then stood. R-16 was found after release 1.1, by a model of the status handshake, and
 confirmed on the RTL by the check that now covers it. R-17 was found by a testbench check of
-the interface's figures. A case counts as covered only when the named run passes. "Passes on RTL" means
+the interface's figures. R-18 was found after release 1.3 by a directed case in which
+a user's repetition 0 was lost with its subframe. A case counts as covered only when the named run passes. "Passes on RTL" means
 that the named run passed in ``make bench`` on the RTL as it stood when this table was written,
 with all twelve runs passing. Sign-off figures are those of run R37, ``make signoff`` from a
 clean checkout of release 1.3, which rebuilt every database of R36.
@@ -335,6 +336,20 @@ clean checkout of release 1.3, which rebuilt every database of R36.
      - Descriptor timing check of the testbench (``job_ready`` high again exactly 2 or 5
        cycles after the handshake), every run
      - passes on RTL
+   * - R-18
+     - A job in a list released unprocessed, because its subframe was cut by an early
+       ``re_tlast`` or was the first after ``rst_n``, had already moved its user to the next
+       repetition. The user's next repetition was combined onto the sums of the user's earlier
+       transmission, or of the time before the reset, and its result carried that
+       transmission's bits.
+     - serious
+     - ``subframe_ctrl`` reads the jobs of a list released unprocessed and closes each user's
+       chain. The user's later repetitions are not combined and send no result until its next
+       repetition 0 (interface, Pairing halves and lists).
+     - ``lost_transmission`` case, played in ``errors`` after a reset of the core: three
+       trials of each case, every user once, results compared with the model and checked for
+       the bits of a user's previous result
+     - passes on RTL. The RTL of release 1.3 fails it.
 
 Open items
 ----------

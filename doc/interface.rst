@@ -409,6 +409,13 @@ counts one. The older is the half if ``(list - half) mod 10`` is 1 to 5, and the
 matching list in which no job was taken (a job count of 0, or every job dropped) releases its
 half without either pass and counts in ``CNT_SUBFRAMES``.
 
+The jobs of a list released unprocessed are lost, and so is the rest of each of their users'
+transmissions. A later job of such a user with a repetition index above 0 still runs through
+both passes, but its soft bits are added to no sums, a final repetition takes no decode queue
+slot, and no result is sent. The user's next job with repetition index 0 starts a new
+transmission as usual. The same holds for every user after ``rst_n``, so a result never carries
+sums from before the reset. The loss shows only as the one count of the list in ``ERR_PAIR``.
+
 Processing
 ~~~~~~~~~~
 

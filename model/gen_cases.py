@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pucch_model
 import transmitter as tx
+from pucch_model import JOBS_MAX, USERS
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -38,13 +39,14 @@ class Case:
         self.host = tx.Host(self.cell)
         self.sent = []
         self.parts = []
+        self.exact = False
         self.new_part(dtx_threshold=dtx_threshold, dtx_enable=dtx_enable)
 
     @property
     def part(self):
         return self.parts[-1]
 
-    def new_part(self, cell_id=None, group_hopping=None, dtx_threshold=None, dtx_enable=None):
+    def new_part(self, cell_id=None, group_hopping=None, dtx_threshold=None, dtx_enable=None, resync=True):
         if cell_id is not None:
             hopping = self.cell.group_hopping if group_hopping is None else group_hopping
             self.cell = tx.Cell(cell_id, hopping)
@@ -56,7 +58,8 @@ class Case:
         self.parts.append(Part(pucch_model.Config(self.cell.cell_id, dtx_threshold, dtx_enable)))
 
         # resynchronize ingest after the reset with one beat that carries re_tlast
-        self.part.beats.append((0, 0, 1))
+        if resync:
+            self.part.beats.append((0, 0, 1))
 
     def start(self, **fields):
         plan = tx.UserPlan(**fields)
@@ -141,6 +144,9 @@ class Case:
         for directory, _, names in os.walk(folder):
             size += sum(os.path.getsize(os.path.join(directory, name)) for name in names)
         good, total = self.decoded()
+        if self.exact and (good != total or total != len(self.sent)):
+            raise ValueError("%s: %d of %d results as sent, %d transmissions kept" % (self.name, good, total,
+                                                                                   len(self.sent)))
         subframes = sum(len(part.beats) for part in self.parts) // tx.BEATS_PER_SUBFRAME
         print("  %d part(s), %d subframes, %d results, %d as sent, %d bytes"
               % (len(self.parts), subframes, total, good, size), flush=True)
@@ -574,14 +580,124 @@ def restart(case, user, after_jobs=False, **fields):
         case.sent.append(plan)
 
 
+# Transmissions cut by a discarded subframe or by rst_n, each followed by a new one of its user.
+# Every transmission of a user carries new bits, so that the testbench can tell them apart.
+
+def lost_transmission():
+    case = Case("lost_transmission", cell_id=283, seed=1313, dtx_enable=False)
+    case.exact = True
+    payloads = {}
+    step = 0
+    for trial in range(LOST_TRIALS):
+        # a whole transmission, then the next with its repetition 0 in a subframe with an early re_tlast
+        user, prb, cover = lost_setting(case)
+        whole_plan(case, user, prb, cover, 4, LOST_RNTI_FIRST, payloads)
+        step = lost_subframes(case, 4, step)
+        lost = lost_plan(case, user, prb, cover, payloads)
+        discarded_subframe(case, step)
+        step = lost_subframes(case, 1, step + 1)
+        case.sent.remove(lost)
+
+        # a new transmission of the user
+        repetitions = int(case.rng.integers(1, 5))
+        whole_plan(case, user, prb, cover, repetitions, case.rnti(), payloads)
+        step = lost_subframes(case, repetitions, step)
+
+        # a whole transmission before rst_n, then the next with its repetition 0 in the subframe
+        # that ingest drops after it
+        user, prb, cover = lost_setting(case)
+        whole_plan(case, user, prb, cover, 4, LOST_RNTI_FIRST, payloads)
+        step = lost_subframes(case, 4, step)
+        case.new_part(resync=False)
+        lost = lost_plan(case, user, prb, cover, payloads)
+        step = lost_subframes(case, 2, step)
+        case.sent.remove(lost)
+
+        # a new transmission of the user
+        repetitions = int(case.rng.integers(1, 5))
+        whole_plan(case, user, prb, cover, repetitions, case.rnti(), payloads)
+        step = lost_subframes(case, repetitions, step)
+        case.new_part()
+
+    # every user loses a transmission, with up to 30 jobs in each lost list
+    lost_setting(case)
+    groups = [range(first, min(first + JOBS_MAX, USERS)) for first in range(0, USERS, JOBS_MAX)]
+    for users in groups:
+        for index, user in enumerate(users):
+            whole_plan(case, user, index // 5, index % 5, 2, case.rnti(), payloads)
+        step = lost_subframes(case, 2, step)
+    for users in groups:
+        lost = [lost_plan(case, user, index // 5, index % 5, payloads) for index, user in enumerate(users)]
+        discarded_subframe(case, step)
+        step = lost_subframes(case, 1, step + 1)
+        for plan in lost:
+            case.sent.remove(plan)
+    return case
+
+
+# Pick a user, PRB and cover, and hold the cell's cyclic shifts and groups in every slot
+def lost_setting(case):
+    row = [int(value) for value in case.rng.integers(0, 256, size=tx.SYMBOLS // 2)]
+    case.cell.shifts = [row] * 20
+    case.cell.groups = [int(value) for value in case.rng.integers(0, 30, size=2)] * 10
+    return int(case.rng.integers(0, USERS)), int(case.rng.integers(0, 6)), int(case.rng.integers(0, 5))
+
+
+# Bits that the user has not sent before in the case
+def fresh_payload(case, user, payloads):
+    used = payloads.setdefault(user, set())
+    bits = case.payload(LOST_PAYLOAD_SIZE)
+    while bits in used:
+        bits = case.payload(LOST_PAYLOAD_SIZE)
+    used.add(bits)
+    return bits
+
+
+def whole_plan(case, user, prb, cover, repetitions, rnti, payloads):
+    return case.start(user=user, payload_size=LOST_PAYLOAD_SIZE, payload=fresh_payload(case, user, payloads),
+                      rnti=rnti, repetitions=repetitions, hop_interval=16, prbs=(prb, prb), cover=cover,
+                      channels=case.channel_pair(), amplitude=LOST_FIRST_AMPLITUDE)
+
+
+def lost_plan(case, user, prb, cover, payloads):
+    return case.start(user=user, payload_size=LOST_PAYLOAD_SIZE, payload=fresh_payload(case, user, payloads),
+                      rnti=LOST_RNTI_LATER, repetitions=2, hop_interval=16, prbs=(prb, prb), cover=cover,
+                      channels=case.channel_pair(), amplitude=LOST_LATER_AMPLITUDE)
+
+
+# Send whole subframes from the given step and return the step after them
+def lost_subframes(case, count, step):
+    for index in range(count):
+        case.subframe((step + index) % 10, LOST_NOISE)
+    return step + count
+
+
+# Send the user setups ahead of the subframe descriptor, and re_tlast on a beat before the last
+def discarded_subframe(case, step):
+    plan = case.host.subframe(step % 10)
+    setups = [word for word in plan.descriptors if word >> 62 == 1]
+    case.part.descriptors += setups + [word for word in plan.descriptors if word >> 62 != 1]
+    last = int(case.rng.integers(1, tx.BEATS_PER_SUBFRAME - 1))
+    case.re_subframe(step % 10, plan.transmissions, LOST_NOISE, last_at=last)
+
+
 GENERATORS = [workload, latency, payloads, repetitions, multiuser, errors, reset_core, reset_apb,
-              reset_both, apb, backpressure, descriptors]
+              reset_both, apb, backpressure, descriptors, lost_transmission]
 
 # Levels of the received signal
 NOISE = 300.0
 SATURATING = 9000.0
 SATURATING_SOFT = 24000.0
 DTX_THRESHOLD = 64
+
+# Transmissions of the lost_transmission case
+LOST_TRIALS = 3
+LOST_NOISE = 100.0
+LOST_PAYLOAD_SIZE = 10
+LOST_FIRST_AMPLITUDE = 3000.0
+LOST_LATER_AMPLITUDE = 1800.0
+LOST_RNTI_FIRST = 0x2B61
+LOST_RNTI_LATER = 0x70C4
 
 # A cell and two subframes in which every data symbol has a non-zero shift and rotation
 MULTIUSER_CELL = 165

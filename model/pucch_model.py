@@ -479,8 +479,10 @@ class Receiver:
         self.ingest = Ingest(self.counters)
         self.tracker = Tracker(self.counters)
         self.estimates = {}
+        self.unknown = set()
         self.undefined = []
         self.accumulators = {}
+        self.chain_open = [False] * USERS
         self.results = []
         self.trace = []
 
@@ -507,6 +509,8 @@ class Receiver:
                 halves.popleft()
                 self.counters.bump("err_pair")
             else:
+                for job in job_list.jobs:
+                    self.chain_open[job.user] = False
                 lists.popleft()
                 self.counters.bump("err_pair")
 
@@ -516,17 +520,30 @@ class Receiver:
         # pass 1 over every job, then pass 2
         for job in job_list.jobs:
             key = (job.user, job.hop)
-            if not job.window_first and key not in self.estimates:
-                self.undefined.append(key)
+            if job.window_first:
+                self.unknown.discard(key)
+            elif key not in self.estimates:
+                self.unknown.add(key)
                 self.estimates[key] = [[(0, 0)] * SUBCARRIERS] * 2
             self.estimates[key] = fold_estimate(self.estimates.get(key), estimate(job, half), job)
 
         for job in job_list.jobs:
-            soft = equalize(job, params, half, self.estimates[(job.user, job.hop)])
+            key = (job.user, job.hop)
+
+            # a later repetition of a lost transmission restarts the sums and sends no result
+            lost = not job.rep_first and not self.chain_open[job.user]
+            self.chain_open[job.user] |= job.rep_first
+            if key in self.unknown and not lost:
+                self.undefined.append(key)
+
+            soft = equalize(job, params, half, self.estimates[key])
             soft = descramble(soft, self.config.cell_id, params.subframe, job.rnti)
             self.trace.append((params.subframe, job.user, job.rep_index, soft))
-            total = soft if job.rep_first else combine(self.accumulators.get(job.user, [0] * SOFT_BITS), soft)
-            if job.rep_final:
+            if job.rep_first or lost:
+                total = soft
+            else:
+                total = combine(self.accumulators.get(job.user, [0] * SOFT_BITS), soft)
+            if job.rep_final and not lost:
                 self.decode_slot(job, params.subframe, total)
             else:
                 self.accumulators[job.user] = total

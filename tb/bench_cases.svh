@@ -14,7 +14,8 @@
 // begins with what ingest and the tracker drop after a reset. The reset_apb case keeps the
 // configuration registers at their reset values, so that presetn can be pulsed under traffic.
 // The last part of the descriptors case holds its RE stream back until both job lists are
-// complete.
+// complete. The parts of the lost_transmission case after the first are offered once re_tready
+// and job_ready are high, and some begin with a whole subframe, which ingest drops.
 
   localparam int RE_DEPTH     = 131_072;
   localparam int JOB_DEPTH    = 16_384;

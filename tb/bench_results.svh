@@ -27,6 +27,12 @@
   longint      latency_worst     = -1;
   bit          log_latency       = 1'b0;
 
+  // With fresh_bits set, a result must not repeat the bits of its user's previous result, which
+  // a case sends only where each user's transmissions carry new bits. The record spans resets.
+  bit          fresh_bits        = 1'b0;
+  bit          user_has_bits [64];
+  logic [21:0] user_bits     [64];
+
   function automatic string describe_beat(input logic [31:0] beat);
     if (beat[31]) begin
       return $sformatf("header user %0d subframe %0d size %0d dtx %b", beat[30:25], beat[24:21],
@@ -71,7 +77,21 @@
       end
     end else begin
       record_result();
+      if (fresh_bits) begin
+        check_fresh_bits(beat);
+      end
     end
+  endtask
+
+  task automatic check_fresh_bits(input logic [31:0] payload);
+    logic [5:0] user = last_header[30:25];
+
+    if (user_has_bits[user] && payload[21:0] === user_bits[user]) begin
+      fail($sformatf("result user %0d subframe %0d carries bits %06h of the user's previous transmission",
+                     user, last_header[24:21], payload[21:0]));
+    end
+    user_has_bits[user] = 1'b1;
+    user_bits[user] = payload[21:0];
   endtask
 
   task automatic record_result();

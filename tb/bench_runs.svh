@@ -43,8 +43,9 @@
   endtask
 
   // Play every part of a case and check it exactly. A part after the first follows a reset of
-  // the core, as the case generator assumes.
-  task automatic play_case(input string name);
+  // the core, as the case generator assumes. With after_reset set, the case follows a finished
+  // one in the same run, after a reset of the core alone.
+  task automatic play_case(input string name, input bit after_reset = 1'b0);
     string dir = {case_root, "/", name};
 
     case (name)
@@ -62,10 +63,16 @@
                        re_gap_percent = 10;
                        job_gap_percent = 30;
                      end
+      "lost_transmission":
+                     fresh_bits = 1'b1;
       default:       ;
     endcase
 
-    power_up_with_case(dir);
+    if (after_reset) begin
+      restart_core_when_ready(dir);
+    end else begin
+      power_up_with_case(dir);
+    end
     wait (streams_running == 0);
     wait_for_results();
     check_counters();
@@ -82,7 +89,11 @@
     end
 
     for (int part = 2; readable($sformatf("%s/part%0d/meta.hex", dir, part)); part++) begin
-      cut_with_core_reset($sformatf("%s/part%0d", dir, part));
+      if (name == "lost_transmission") begin
+        restart_core_when_ready($sformatf("%s/part%0d", dir, part));
+      end else begin
+        cut_with_core_reset($sformatf("%s/part%0d", dir, part));
+      end
       wait (streams_running == 0);
       wait_for_results();
       check_counters();
@@ -123,6 +134,33 @@
       wait_config_loaded();
       note("the core fetched the configuration again after rst_n");
     end
+  endtask
+
+  // Pulse rst_n alone at its minimum length once the traffic before it is complete, write the
+  // next part's configuration and offer its traffic once re_tready and job_ready are both high.
+  task automatic restart_core_when_ready(input string next_dir);
+    longint released;
+
+    random_phase(clk_period_ns);
+    assert_core_reset();
+    scoring = 1'b0;
+    wait (streams_running == 0);
+    load_case(next_dir);
+    start_scoring();
+    release_core_reset();
+    released = cycle;
+    configure_from_case();
+
+    // wait for both ports
+    while ((re_tready !== 1'b1 || job_ready !== 1'b1) && cycle - released < stall_limit) begin
+      @(negedge clk);
+    end
+    if (re_tready !== 1'b1 || job_ready !== 1'b1) begin
+      fail($sformatf("re_tready %b job_ready %b %0d cycles after rst_n", re_tready, job_ready, cycle - released));
+    end
+    note($sformatf("rst_n pulsed after the traffic before it, new traffic offered %0d cycles after the release",
+                   cycle - released));
+    start_streams();
   endtask
 
   // cut traffic with both resets asserted together
@@ -944,6 +982,21 @@
     return -1;
   endfunction
 
+  // Job count of the given list (1 for the first), counting only lists that a valid subframe
+  // descriptor opens. It is the list's count in the core only where no job of the list is dropped.
+  function automatic int list_count(input int number);
+    int lists = 0;
+
+    for (int index = 0; index < job_total; index++) begin
+      logic [63:0] word = job_mem[index];
+      if (word[63:62] == 2'd0 && word[61:58] <= 4'd9 && word[57:53] != 5'd31) begin
+        lists++;
+        if (lists == number) return int'(word[57:53]);
+      end
+    end
+    return -1;
+  endfunction
+
   localparam int SUBFRAME_BEATS   = 1008;
   localparam int FULL_HOLD_CYCLES = 1000;
 
@@ -960,18 +1013,20 @@
 
   // The part's first two lists fill before any RE beat is offered, so neither can be released
   // and job_ready must stay low. The first half then carries the second list's subframe, which
-  // releases the first list unpaired in cycle 3 after its re_tlast (half full in cycle 2, pair
-  // released one cycle later). The third list then fills while the second is in its passes, and
-  // the release of the second shows on the RE stream, which stalls on the full buffer until
-  // re_tready rises in the cycle after the release.
+  // releases the first list unpaired in cycle 3n + 3 after its re_tlast, for a list of n jobs
+  // (half full in cycle 2, then three cycles a job to read the lost jobs, and the release one
+  // cycle later). The third list then fills while the second is in its passes, and the release
+  // of the second shows on the RE stream, which stalls on the full buffer until re_tready rises
+  // in the cycle after the release.
   task automatic check_full_lists();
     int         second      = list_end(2);
     int         third       = list_end(3);
+    int         lost_jobs   = list_count(1);
     logic [3:0] first_half  = re_mem[1][67:64];
     logic [3:0] second_half = re_mem[1 + SUBFRAME_BEATS][67:64];
     longint     released;
 
-    if (second < 0 || third < 0 || re_total < 1 + 2 * SUBFRAME_BEATS) begin
+    if (second < 0 || third < 0 || lost_jobs < 0 || re_total < 1 + 2 * SUBFRAME_BEATS) begin
       fail($sformatf("%s: the part needs three job lists and two subframes", case_dir));
       return;
     end
@@ -995,13 +1050,13 @@
     while (full_ready_at < 0 && !run_done) begin
       @(posedge clk);
     end
-    released = tlast_cycle[first_half] + 3;
+    released = tlast_cycle[first_half] + 3 * lost_jobs + 3;
     if (tlast_cycle[first_half] < 0 || full_ready_at <= released || full_ready_at > released + 2) begin
-      fail($sformatf("job_ready high in cycle %0d, the first list is released in cycle %0d (re_tlast of subframe %0d in %0d)",
-                     full_ready_at, released, first_half, tlast_cycle[first_half]));
+      fail($sformatf("job_ready high in cycle %0d, the first list of %0d jobs is released in cycle %0d (re_tlast of subframe %0d in %0d)",
+                     full_ready_at, lost_jobs, released, first_half, tlast_cycle[first_half]));
     end else begin
-      note($sformatf("job_ready high %0d cycles after re_tlast of subframe %0d released the first list",
-                     full_ready_at - tlast_cycle[first_half], first_half));
+      note($sformatf("job_ready high %0d cycles after re_tlast of subframe %0d released the first list of %0d jobs",
+                     full_ready_at - tlast_cycle[first_half], first_half, lost_jobs));
     end
 
     // the second list in its passes and the third complete
@@ -1068,8 +1123,13 @@
                    pclk_period_ns));
 
     case (test_name)
-      "workload", "latency", "payloads", "repetitions", "multiuser", "errors":
+      "workload", "latency", "payloads", "repetitions", "multiuser", "lost_transmission":
                       play_case(test_name);
+      // Sign-off takes twelve runs at most, so the errors run also plays the lost transmissions.
+      "errors":       begin
+                        play_case("errors");
+                        play_case("lost_transmission", 1'b1);
+                      end
       "reset_core":   run_reset_core();
       "reset_apb":    run_reset_apb();
       "reset_both":   run_reset_both();

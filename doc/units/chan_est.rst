@@ -73,8 +73,9 @@ antenna 0 Q in 31:16, antenna 1 I in 47:32 and antenna 1 Q in 63:48, each a sign
      - ``8*u + 4*h + (k div 4)``
 
 Addresses with ``k div 4 = 3`` are not used. After reset the store is not cleared. A word is
-defined once a job with ``window_first`` set has written it, so a test must begin every
-(user, hop position) with such a job.
+defined once a job with ``window_first`` set has written it. A combined transmission starts at a
+repetition 0, which has ``window_first`` set, so a result uses only words that its own
+transmission wrote as long as descriptor bit 17 marks the first job of each later hop window.
 
 The equalizer's requests and the estimator's own accesses never overlap, because the two passes
 never run at once. A request on ``est_rd_*`` is registered in ``chan_est`` before it reaches the

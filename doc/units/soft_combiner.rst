@@ -64,7 +64,8 @@ The job's ``rep_first`` and ``rep_final`` flags decide what each word does.
 
 Each half of a word is added as a signed 16-bit value, and the sum is clipped to -32768 and
 +32767. A final repetition leaves the accumulator as it was. It is never read again, because
-the user's next repetition 0 overwrites it.
+``subframe_ctrl`` passes a later repetition of the user as ``rep_first`` until a repetition 0
+has been through pass 2, and a repetition 0 overwrites it.
 
 Pipeline
 ^^^^^^^^

@@ -3,7 +3,7 @@ Subframe control
 
 ``subframe_ctrl`` pairs a full buffer half with a complete job list and runs the two passes
 over it. It holds a half pointer, which follows the order in which ``re_ingest`` fills the
-halves, a job index and one job register.
+halves, a job index, one job register and one bit for each user.
 
 Pairing
 ^^^^^^^
@@ -25,8 +25,10 @@ and the tracker drop other numbers.
      - Pass 1, then pass 2, then half and list released, ``subframe_done``.
    * - ``(list - half) mod 10`` is 1 to 5
      - Half released, ``err_pair``.
-   * - Otherwise
+   * - Otherwise, list count 0
      - List released, ``err_pair``.
+   * - Otherwise, list count 1 to 30
+     - List read for lost jobs, then released, ``err_pair``.
 
 Releases are one-cycle pulses on ``half_release[rd_half]`` and ``list_release``, with
 ``subframe_done`` or ``err_pair`` in the same cycle. The unit compares again in the cycle after
@@ -59,7 +61,22 @@ Take cycle 0 as the cycle in which the pair is found. Then:
   ``t + 2``, or later while ``queue_full`` holds it back.
 - After the last ``combine_done`` in cycle ``t``, the releases and ``subframe_done`` are in
   cycle ``t + 1``.
-- A matched pair with an empty list, and a mismatch, are released in cycle 1.
+- A matched pair with an empty list, and a mismatch, are released in cycle ``3n + 1``, where
+  ``n`` is the count of a list released unprocessed and 0 otherwise.
 
 ``est_done`` and ``combine_done`` are one-cycle pulses and must come at least one cycle after
 their start pulse.
+
+Lost transmissions
+^^^^^^^^^^^^^^^^^^
+
+The unit keeps one bit for each user, ``chain_open``, which is 0 after ``rst_n``. Pass 2 sets
+a user's bit when it loads a job of that user with ``rep_first`` set. Before a list with jobs
+is released unprocessed, the unit reads the jobs in order, one every three cycles, and clears
+the bit of each job's user.
+
+Pass 2 loads a job with ``rep_first`` clear whose user's bit is 0 as though ``rep_first`` were
+set and ``rep_final`` clear. The combiner then writes the job's words over the accumulator
+without reading it and takes no queue slot, so no result is sent. Such a job still waits while
+``queue_full`` is high if its ``rep_final`` is set, which keeps the bits off the enable of the
+job register's clock gate. Pass 1 runs such a job as usual.
