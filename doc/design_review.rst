@@ -366,8 +366,8 @@ The following stay open:
   mode can kill them, because each is proven equal to its module in functional mode
   (``scan_mode`` = ``scan_en`` = 0) with SBY (``make mutant-proofs``, also in CI). Mutant 107
   differs from ``hop_tracker`` with ``scan_en`` high outside scan mode.
-- The proofs take different lengths of time. Mutant 31 in ``soft_combiner`` and mutant 107 in
-  ``hop_tracker`` (106 in the name of the proof, from an earlier sample) are proven by PDR in
+- The proofs take different lengths of time. Mutant 32 in ``soft_combiner`` and mutant 107 in
+  ``hop_tracker`` (31 and 106 in the names of the proofs, from earlier samples) are proven by PDR in
   seconds, and mutant 96 in ``chan_est`` by signal correspondence and PDR in about 7 s. Mutant
   90 in ``rm_decoder`` is proven by induction over an invariant of 123 assertions in about seven
   to nine minutes on an idle machine. Its limit is 1,500 s, because one task ran past 840 s on a
