@@ -14,12 +14,13 @@ MACRO_GDS := $(foreach master,$(MACRO_MASTERS),$(firstword $(wildcard $(PLATFORM
 BACKEND_SETTINGS := $(FLOW_SETTINGS) flow/report.tcl flow/repair.tcl
 VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v .spef _slow.spef _fast.spef _func.sdc _shift.sdc _slow.lib _typ.lib _fast.lib)
 
-.PHONY: cts grt route postroute final views clock-report
+.PHONY: cts grt route postroute clocknets final views clock-report
 
 cts: $(BUILD_DIR)/cts/cts.odb $(BUILD_DIR)/cts/clock.ok
 grt: $(BUILD_DIR)/grt/grt.odb
 route: $(BUILD_DIR)/route/route.odb
 postroute: $(BUILD_DIR)/postroute/postroute.odb
+clocknets: $(BUILD_DIR)/clocknets/clocknets.odb
 final: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/final/clock.ok
 views: $(VIEW_FILES)
 
@@ -59,11 +60,18 @@ $(BUILD_DIR)/postroute/inputs.md5: FORCE | $(BUILD_DIR)/route/route.odb
 $(BUILD_DIR)/postroute/postroute.odb: $(BUILD_DIR)/postroute/inputs.md5 $(BUILD_DIR)/route/route.odb
 	$(call run_stage,postroute,$(OPENROAD) -log $(BUILD_DIR)/postroute/postroute.log flow/postroute.tcl)
 
-# final database, DEF, netlist and parasitics
-$(BUILD_DIR)/final/inputs.md5: FORCE | $(BUILD_DIR)/postroute/postroute.odb
-	$(call write_digest,$(BUILD_DIR)/postroute/postroute.odb flow/finish.tcl flow/incremental.tcl $(BACKEND_SETTINGS) $(SDC_FILES),CLK_PERIOD=$(CLK_PERIOD))
+# clock nets that the extraction shows over a slew or load limit
+$(BUILD_DIR)/clocknets/inputs.md5: FORCE | $(BUILD_DIR)/postroute/postroute.odb
+	$(call write_digest,$(BUILD_DIR)/postroute/postroute.odb flow/clock_nets.tcl flow/incremental.tcl $(BACKEND_SETTINGS) $(SDC_FILES),CLK_PERIOD=$(CLK_PERIOD))
 
-$(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/final/inputs.md5 $(BUILD_DIR)/postroute/postroute.odb
+$(BUILD_DIR)/clocknets/clocknets.odb: $(BUILD_DIR)/clocknets/inputs.md5 $(BUILD_DIR)/postroute/postroute.odb
+	$(call run_stage,clocknets,$(OPENROAD) -log $(BUILD_DIR)/clocknets/clocknets.log flow/clock_nets.tcl)
+
+# final database, DEF, netlist and parasitics
+$(BUILD_DIR)/final/inputs.md5: FORCE | $(BUILD_DIR)/clocknets/clocknets.odb
+	$(call write_digest,$(BUILD_DIR)/clocknets/clocknets.odb flow/finish.tcl flow/incremental.tcl $(BACKEND_SETTINGS) $(SDC_FILES),CLK_PERIOD=$(CLK_PERIOD))
+
+$(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/final/inputs.md5 $(BUILD_DIR)/clocknets/clocknets.odb
 	$(call run_stage,final,$(OPENROAD) -log $(BUILD_DIR)/final/final.log flow/finish.tcl)
 
 # Stream the GDS. KLayout finds the LEFs relative to the DEF's folder, so the

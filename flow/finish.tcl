@@ -5,7 +5,10 @@ source flow/report.tcl
 source flow/repair.tcl
 set_thread_count $threads
 
-open_stage $build_dir/postroute/postroute.odb
+open_stage $build_dir/clocknets/clocknets.odb
+if {![design_is_routed]} {
+  error "final: $build_dir/clocknets/clocknets.odb is not fully routed"
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

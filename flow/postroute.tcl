@@ -193,9 +193,13 @@ read_constraints_again
 lassign [pass_figures "extracted route"] figures misses
 set previous [concat [worst_figures $figures] [misses_total $misses]]
 
-set last_good $build_dir/route/route.odb
+# A pass that is dropped or changes nothing leaves the stage with the
+# database before it: this one, with the SRAM pin diodes, before pass 1
+set last_good $out_dir/start.odb
+write_db $last_good
 set pass 0
 set stop_reason "pass limit of $max_passes reached"
+set keep_last_good 0
 while {$pass < $max_passes} {
   if {[timing_met $figures] && [misses_total $misses] == 0} {
     set stop_reason "timing and electrical limits met"
@@ -247,9 +251,11 @@ while {$pass < $max_passes} {
   set repaired_cells [cell_snapshot]
   set pass_changes [count_changes $pass_cells $repaired_cells]
   if {[dict get $pass_changes touched] == 0} {
+    # Keep the database of the pass before. Repair can drop a net's wires
+    # without changing a cell: in run R39 pass 3 changed nothing and left
+    # one signal net unrouted in the database that the stage wrote.
     set stop_reason "pass $pass changed nothing"
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
+    set keep_last_good 1
     incr pass -1
     break
   }
@@ -306,7 +312,11 @@ set handle [open $round_report a]
 puts $handle "stopped after $pass passes, $stop_reason"
 close $handle
 
-write_db $out_dir/postroute.odb
+if {$keep_last_good} {
+  file copy -force $last_good $out_dir/postroute.odb
+} else {
+  write_db $out_dir/postroute.odb
+}
 
 # Reports on the last extraction
 report_stage_timing "post-route repair at $::clk_period ns" $out_dir/timing.rpt
