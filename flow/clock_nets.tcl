@@ -76,22 +76,31 @@ if {[llength $nets] == 0} {
 remove_fillers
 global_route -start_incremental
 estimate_changed_nets
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set index 0
 foreach net $nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
     error "clocknets: [$net getName] has no standard-cell driver"
   }
+  # The buffer is made in the database, because insert_buffer stopped on a
+  # floating-point exception in the detailed placer (Opendp::pointOffMacro)
+  # in this session on run R39. The driver moves to a new net, and the
+  # buffer drives the net's loads.
   lassign [[$driver getInst] getLocation] x y
-  set name [$net getName]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list [microns $x] [microns $y]] \
-    -buffer_name clocknets_buffer_$index -net_name clocknets_net_$index
-  foreach new_net [list $name clocknets_net_$index] {
-    [$block findNet $new_net] setSigType CLOCK
-  }
+  set buffer [odb::dbInst_create $block $buffer_master clocknets_buffer_$index]
+  set driver_net [odb::dbNet_create $block clocknets_net_$index]
+  $driver_net setSigType CLOCK
+  $driver disconnect
+  $driver connect $driver_net
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts "clocknets: buffered [$net getName] beside [[$driver getInst] getName]"
   incr index
 }
+global_connect
 legalize_changed $start_cells
 estimate_changed_nets
 
