@@ -7,9 +7,11 @@
 # of RE bank 3's read-data clock sat 238 um from its root buffer, at 0.30 ns
 # on the tree stage's estimate and 1.49 ns once extracted. This stage puts a
 # buffer beside the driver of every clock net that the extraction shows over
-# a slew or load limit, repairs setup by sizing and hold at both corners,
-# routes the changed nets and extracts again. With no such net it keeps the
-# post-route database as it is.
+# a slew or load limit, routes the changed nets and extracts again. With no
+# such net it keeps the post-route database as it is. It repairs no timing:
+# a hold repair in this session stopped on an inconsistent parasitics state
+# (EST-0104) on R39, so the stage reports the figures after the buffer, and
+# the final stage and sign-off judge them.
 source flow/config.tcl
 source flow/common.tcl
 source flow/report.tcl
@@ -75,7 +77,6 @@ if {[llength $nets] == 0} {
 # router gives them the clock layers.
 remove_fillers
 global_route -start_incremental
-estimate_changed_nets
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set index 0
 foreach net $nets {
@@ -102,16 +103,6 @@ foreach net $nets {
 }
 global_connect
 legalize_changed $start_cells
-estimate_changed_nets
-
-# Size for setup and repair hold on the new clock arrivals, with the
-# post-route stage's margins. The tree's cells stay where they are.
-set clock_cells [lock_clock_cells]
-repair_timing -setup -setup_margin $postroute_setup_margin -repair_tns 100 -skip_buffer_removal \
-  -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $postroute_hold_margin -setup_margin 0.0 -verbose
-legalize_changed $start_cells
-unlock_cells $clock_cells
 
 # Route the changed nets
 set repaired_cells [cell_snapshot]
