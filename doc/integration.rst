@@ -12,9 +12,8 @@ The outline was frozen at RTL freeze from the area of run R07. The core is 2,934
 west and east edges and 11.34 um at the north and south edges. The implementation section
 derives these sizes. Coordinates on this page are in um from the die's lower-left corner in R0.
 
-Positions, delays and lengths on this page are those of the hand-off database of run R36, as
-``make integration-figures`` prints them. Run R37, ``make signoff`` from a clean checkout of
-release 1.3, rebuilt the same databases bit for bit. The ECO revision keeps the outline, pins, power grid
+Positions, delays and lengths on this page are those of the final database of run R39, as
+``make integration-figures`` prints them. The ECO revision keeps the outline, pins, power grid
 and clock trees of the base.
 
 Pins and edges
@@ -22,9 +21,9 @@ Pins and edges
 
 Each signal pin is a Metal3 rectangle of 0.72 x 0.20 um at the die edge, on the west or east
 edge. The flow would put north and south pins on Metal2, but no pin is placed there. The pins
-lie within the central band less 40 um at each end, which in R36 is y = 631.26 to 1,349.46 on
+lie within the central band less 40 um at each end, which in R39 is y = 631.26 to 1,349.46 on
 both edges. Because the pin placer orders the pins of an edge by their connections, the
-interfaces interleave. The table gives the span of each group in R36. Take exact positions
+interfaces interleave. The table gives the span of each group in R39. Take exact positions
 from the LEF view.
 
 .. list-table::
@@ -34,37 +33,37 @@ from the LEF view.
    * - Pins
      - Edge
      - Count
-     - y in R36 (um)
+     - y in R39 (um)
      - Budget outside the block
    * - ``clk``, ``rst_n``
      - west
      - 2
-     - 1,324.26 (``clk``), 1,079.82 (``rst_n``)
+     - 1,348.62 (``clk``), 1,119.30 (``rst_n``)
      -
    * - ``re_tdata[63:0]``, ``re_tuser[3:0]``, ``re_tvalid``, ``re_tlast``, ``re_tready``
      - west
      - 71
-     - 1,052.10 to 1,349.46
+     - 1,049.58 to 1,327.62
      - 40% of the ``clk`` period
    * - ``job_data[63:0]``, ``job_valid``, ``job_ready``
      - west
      - 66
-     - 840.42 to 1,095.78
+     - 826.98 to 1,047.06
      - 45% of the ``clk`` period
    * - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``
      - west
      - 10
-     - 631.26 to 1,344.42
+     - 631.26 to 1,349.46
      - 50% of its chain's clock period (``scan_in``)
    * - ``res_tdata[31:0]``, ``res_tvalid``, ``res_tlast``, ``res_tready``
      - east
      - 35
-     - 821.10 to 910.98
+     - 799.26 to 902.58
      - 50% of the ``clk`` period
    * - ``pclk``, ``presetn``
      - east
      - 2
-     - 805.98 (``pclk``), 1,071.42 (``presetn``)
+     - 816.06 (``pclk``), 1,111.74 (``presetn``)
      -
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
        ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
@@ -86,10 +85,10 @@ hold, and you should check your side with the slow and fast Liberty views. In th
 mode each data and scan port has 50% of the 40 ns shift period.
 
 The block was timed with an ``sg13g2_buf_2`` driving each input and 15 fF on each output. Each
-port has a buffer at the pin, and each output is driven from a flip-flop. On R36 the outputs
-meet their budgets at all three corners, with a worst setup slack of 1.67 ns at the slow
-corner (``scan_out[0]``) and a worst hold slack of 0.086 ns at the fast corner
-(``res_tdata[20]``). These figures come from the flow's extraction, scaled by corner. On R36
+port has a buffer at the pin, and each output is driven from a flip-flop. On R39 the outputs
+meet their budgets at all three corners, with a worst setup slack of 2.28 ns at the slow
+corner (``scan_out[1]``) and a worst hold slack of 0.060 ns at the fast corner
+(``res_tdata[29]``). These figures come from the flow's extraction, scaled by corner. On R36
 the flow's slack agrees with sign-off's to the picosecond in both revisions, on the worst 20
 endpoints of each check with port endpoints included (``make slack-agreement`` and
 ``make eco-slack-agreement``).
@@ -128,8 +127,8 @@ relies on one ``pclk`` cycle plus one idle cycle lasting longer than three ``clk
 clocks must run whenever either domain is out of reset.
 
 Each clock has its own tree inside the block, driven from its pin. The insertion delay from
-the pin to the registers' clock pins on R36's extracted layout is given below, over the
-11,134 ``clk`` and 200 ``pclk`` registers. These are late arrivals, with the 5% derate. The
+the pin to the registers' clock pins on R39's extracted layout is given below, over the
+11,201 ``clk`` and 200 ``pclk`` registers. These are late arrivals, with the 5% derate. The
 figures change with each run of the base revision.
 
 .. list-table::
@@ -142,26 +141,26 @@ figures change with each run of the base revision.
      - ``pclk`` mean (ns)
      - ``pclk`` range (ns)
    * - slow (1.08 V, 125 C)
-     - 3.294
-     - 2.692 to 4.171
-     - 0.731
-     - 0.717 to 0.746
+     - 3.265
+     - 2.672 to 4.082
+     - 0.715
+     - 0.694 to 0.735
    * - typical (1.20 V, 25 C)
-     - 2.109
-     - 1.734 to 2.677
-     - 0.468
-     - 0.459 to 0.479
+     - 2.081
+     - 1.709 to 2.614
+     - 0.459
+     - 0.444 to 0.472
    * - fast (1.32 V, -40 C)
-     - 1.437
-     - 1.181 to 1.828
-     - 0.315
-     - 0.306 to 0.327
+     - 1.408
+     - 1.153 to 1.800
+     - 0.309
+     - 0.298 to 0.319
 
-The port budgets count from the mean arrival without derate, which on R36 is 3.137 ns for
-``clk`` and 0.696 ns for ``pclk`` at the slow corner. They assume that your registers at the
+The port budgets count from the mean arrival without derate, which on R39 is 3.110 ns for
+``clk`` and 0.681 ns for ``pclk`` at the slow corner. They assume that your registers at the
 block's ports are clocked at that time. Your tree must therefore reach the block's clock pins
 earlier than those registers by about the mean insertion delay. The 196 ``clk`` registers on
-port paths lie within 0.44 ns of the mean at the slow corner (the limit is 0.5 ns). The Liberty views
+port paths lie within 0.43 ns of the mean at the slow corner (the limit is 0.5 ns). The Liberty views
 carry the insertion delay in their arcs, and chip timing with them accounts for it.
 
 Resets
@@ -238,7 +237,7 @@ north, and chain 7 holds the ``pclk`` flip-flops, so no chain crosses clocks. Ea
 at ``scan_in[i]`` on the west edge and ends at ``scan_out[i]`` on the east edge. To shift, set
 ``scan_mode`` and ``scan_en`` to 1 and run both clocks at 25 MHz.
 
-.. list-table:: Chain lengths in R36's final netlist
+.. list-table:: Chain lengths in R39's final netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -247,30 +246,30 @@ at ``scan_in[i]`` on the west edge and ends at ``scan_out[i]`` on the east edge.
      - Flip-flops
    * - 0
      - ``clk``
-     - 1,591
+     - 1,600
    * - 1
      - ``clk``
-     - 1,591
+     - 1,600
    * - 2
      - ``clk``
-     - 1,591
+     - 1,600
    * - 3
      - ``clk``
-     - 1,592
+     - 1,601
    * - 4
      - ``clk``
-     - 1,591
+     - 1,600
    * - 5
      - ``clk``
-     - 1,593
+     - 1,602
    * - 6
      - ``clk``
-     - 1,585
+     - 1,598
    * - 7
      - ``pclk``
      - 200
 
-All 11,334 flip-flops are on chains. The lengths change with each run, and
+All 11,401 flip-flops are on chains. The lengths change with each run, and
 ``make scan-check`` gives them for the netlist that you receive. It traces each chain of the final
 netlist, prints its length and shifts a pattern through it.
 
@@ -326,8 +325,8 @@ scaled, the spread of the kit's own minimum and maximum rule sets. Treat them, a
 fast Liberty views timed on them, as estimates. Sign-off scales its own extraction in the same
 way. Each Liberty view is written in an OpenROAD session of its own, with only its corner's
 libraries and parasitics loaded, because with several corners loaded the fast view takes the
-slow clock-to-output. In R36's views the clock-to-output of ``res_tvalid`` at the smallest
-load of its table is 4.05 ns in the slow view, 2.54 ns in the typical and 1.71 ns in the fast.
+slow clock-to-output. In R39's views the clock-to-output of ``res_tvalid`` at the smallest
+load of its table is 3.65 ns in the slow view, 2.30 ns in the typical and 1.56 ns in the fast.
 
 The LEF is written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. It gives the
 die outline, each signal pin as its Metal3 rectangle, and ``VDD`` and ``VSS`` as their

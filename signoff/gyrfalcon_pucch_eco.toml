@@ -210,10 +210,10 @@ max = 8.138
 
 # At most 3% of the start's instances touched over all rounds. The count is
 # that of the final database, fill aside, as the ECO stage and make
-# eco-touched count it (71,062 in run R36), and make eco-touched fails when
+# eco-touched count it (71,275 in run R39), and make eco-touched fails when
 # the start holds another. Sign-off counts a cell both resized and moved
 # twice, so this goal is the stricter of the two.
 [[goal]]
 figure = "eco_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 71062"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 71275"
 max = 3.0

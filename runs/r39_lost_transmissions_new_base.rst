@@ -1,0 +1,107 @@
+R39: lost transmissions, and a new base from synthesis
+=====================================================
+
+What failed
+-----------
+
+A job is taken when ``hop_tracker`` accepts it: its check state writes the user's next
+expected index and window count into the user table at once. When ``subframe_ctrl`` released
+that job's list unprocessed, because the half of its subframe never came (a subframe cut by an
+early ``re_tlast``, or the first subframe after ``rst_n``, which ingest drops), nothing undid
+this. The user's next repetition left the list with ``rep_first`` = 0, so ``soft_combiner``
+added it to the sums that the user's previous transmission had left, and ``chan_est`` folded
+its estimate into the stored one. The result then carried the bits of the earlier
+transmission. On the ``subframe_ctrl`` of commit ``073c848`` (the RTL of R36 and R37):
+
+- the ``errors`` run fails: users 24 and 25, whose repetition 4 was in the list of the cut
+  subframe 4, gave results from the earlier sums;
+- the new ``lost_transmission`` case fails on a result that carries the previous
+  transmission's bits.
+
+Fix
+---
+
+Commit ``6541471``: ``subframe_ctrl`` keeps one chain bit per user (reset 0). Pass 2 sets it
+when it loads a repetition 0. A list released unprocessed is walked before its release, three
+cycles a job, and each job clears its user's bit, so a list of n jobs is released in cycle
+3n + 1 (was: cycle 1). A pass-2 job that is not a repetition 0 and whose user's bit is clear is
+loaded as a first repetition that is not final: it is processed into no sums that are read
+again and sends no result. The user's next repetition 0 opens the chain again. The interface's
+pairing section states this outcome once. Commit ``63f16fe`` brings the specification, the
+reference model, the cases and the testbench: the new case ``lost_transmission`` (three
+repetitions 0 lost to an early ``re_tlast``, three lost as the first subframe after
+``rst_n``, each followed by the final repetition of another transmission that must give no
+result and by a new transmission that must decode, then every user losing a transmission),
+played in the ``errors`` run after a reset of the core. With ``6541471`` all twelve runs pass.
+
+The change alters the netlist function, which the ECO at 122.88 MHz keeps frozen, so R39 is a
+new base from synthesis, and the ECO revision is built again on it. Synthesis, floorplan,
+power grid, placement and every later stage ran in one clone at commit ``0bbc510`` (RTL equal
+to ``6541471``): ``make final views eco eco-views THREADS=8``. The flow, the constraints and
+the ECO rounds (``eco/round1.tcl``, ``eco/round2.tcl``) are unchanged.
+
+Stage times at 8 threads: synthesis 81 s, placement 1,382 s, clock tree 317 s, global route
+2,760 s, detailed route 3,660 s, post-route 4,951 s (passes of 36 and 17 minutes, and a third
+that changed nothing), final 401 s.
+
+.. list-table:: Stage figures of R39 at 8.4005 ns, slow corner unless noted
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Synthesis
+     - 47,316 logic cells, 11,401 flip-flops (R36: 46,993 and 11,334)
+   * - Placement
+     - setup WNS +0.274 ns, utilization 52.96%, 62,048 cells
+   * - Clock tree
+     - setup WNS +0.059 ns, hold WNS +0.050 ns (fast), utilization 56.05%
+   * - Global route
+     - before repair -1.267 ns; after, setup +0.164 ns, hold +0.051 ns, overflow 0,
+       utilization 56.91%, 71,031 cells
+   * - Detailed route
+     - 0 router violations, 0 antenna violations after one repair round
+   * - Post-route
+     - 56 SRAM pin diodes; setup +0.101 ns, hold +0.072 ns (slow) and +0.042 ns (fast) on
+       pass 2's extraction; 2 slew misses left; at 8.138 ns -0.162 ns, TNS -2.81 ns,
+       19 endpoints; utilization 56.96%, 71,261 cells
+
+Two misses of the first final stage
+-----------------------------------
+
+The final stage's report on that post-route database read::
+
+   final at slow: setup WNS 0.101 ns, TNS 0.00 ns, hold WNS -0.027 ns
+   final at fast: setup WNS 2.720 ns, TNS 0.00 ns, hold WNS -0.018 ns
+   clkbuf_0_u_re_ingest.u_bank3.rdata_clk/A    1.00    1.52   -0.52 (VIOLATED)
+   u_re_ingest.u_bank3.u_rdata_gate.u_cell/GCLK    1.00    1.51   -0.51 (VIOLATED)
+
+Hold. The worst hold path, ``u_rm_decoder.g_engine[2].u_engine.fold_result[10]`` to the scan
+input of ``u_core_reset.stage1``, had 0.04 pF on its first net in pass 2's extraction (slack
++0.16 ns) and none in the final one (-0.03 ns). That net had no wire in ``postroute.odb``:
+``design_is_routed`` reads 0 on it and 1 on ``pass2.odb``. Pass 3 ran its repairs, changed
+no cell, and the stage then wrote the session's database, in which the repair had dropped
+the net's wires. The stage now keeps the database of the pass before when a pass changes
+nothing, as it already did for a pass that could not be routed, and that database before
+pass 1 is ``start.odb``, with the SRAM pin diodes (before: ``route.odb``, without them). The
+final stage now fails a database that is not fully routed; on this ``postroute.odb`` it
+stops with that error.
+
+Slew. The clock gate of RE bank 3's read data (``sg13g2_slgcp_1``, the only size) sits at
+y = 374.22 um, 238 um below the root buffer of its 64 registers (a ``sg13g2_buf_16`` at
+y = 612.36 um). Every other clock gate lies within 20 um of its loads. The tree stage's
+estimate put that root buffer's input at 0.303 ns, the slowest tree pin of the design, and
+the extraction at 1.49 ns. The post-route passes repair signal nets only. The new stage
+``flow/clock_nets.tcl``, between post-route and final, buffers each clock net over a slew
+or load limit beside its driver (``sg13g2_buf_8``), routes the changed nets and extracts
+again. Its first form called ``insert_buffer``, which stopped on a floating-point exception in
+the detailed placer (``dpl::Opendp::pointOffMacro``), so the buffer is now made in the
+database. Its second form then sized for setup and repaired hold, and the hold repair stopped
+with ``[ERROR EST-0104] inconsistent parasitics state``. The stage now repairs no timing; it
+reports the extracted figures after the buffer, and the final stage and sign-off judge them.
+
+Because pass 3 changed nothing, the corrected post-route stage keeps ``pass2.odb``. R39's
+``postroute.odb`` was replaced by hand with ``pass2.odb`` (MD5 ``5fcf4a16``), the stage's
+digest written by ``make`` with the corrected script, and the database given a newer date,
+so that the post-route stage, 83 minutes, did not run again. The rest of R39 ran from there
+with ``make final views eco eco-views THREADS=8`` at commit ``876f35d``. A build from an empty
+``build/`` runs the corrected stage itself.
