@@ -103,5 +103,37 @@ Because pass 3 changed nothing, the corrected post-route stage keeps ``pass2.odb
 ``postroute.odb`` was replaced by hand with ``pass2.odb`` (MD5 ``5fcf4a16``), the stage's
 digest written by ``make`` with the corrected script, and the database given a newer date,
 so that the post-route stage, 83 minutes, did not run again. The rest of R39 ran from there
-with ``make final views eco eco-views THREADS=8`` at commit ``876f35d``. A build from an empty
+with ``make final views eco eco-views THREADS=8`` at commit ``bdabf4e``. A build from an empty
 ``build/`` runs the corrected stage itself.
+
+The clock-net stage found the one net and buffered it (1 cell added) in 1,287 s::
+
+   clock nets over their limits: 1: u_re_ingest.u_bank3.rdata_clk
+   extracted after the repair at slow: setup WNS 0.101 ns, TNS 0.00 ns, hold WNS 0.163 ns
+   extracted after the repair at fast: setup WNS 2.721 ns, TNS 0.00 ns, hold WNS 0.042 ns
+   after the repair: electrical misses max_slew 0, max_capacitance 0, max_fanout 0
+
+.. list-table:: Final stage, before and after the two fixes
+   :header-rows: 1
+
+   * - Figure
+     - First final stage (pass 3's database)
+     - Final stage of R39
+   * - Setup WNS at 8.4005 ns
+     - +0.101 ns
+     - +0.101 ns
+   * - Hold WNS, slow and fast corner
+     - -0.027 ns, -0.018 ns
+     - +0.163 ns, +0.042 ns
+   * - Slew misses
+     - 2 (1.52 ns on one clock net)
+     - 0
+   * - At 8.138 ns
+     - -0.162 ns, TNS -2.81 ns, 19 endpoints
+     - -0.162 ns, TNS -2.80 ns, 19 endpoints
+   * - Unrouted nets
+     - 1
+     - 0
+   * - Utilization, cells
+     - 56.96%, 71,261
+     - 56.96%, 71,262

@@ -8,28 +8,30 @@ to 22 bits. Results leave on a second AXI4-Stream. Jobs arrive as 64-bit descrip
 configuration is over APB on its own clock. The base revision runs at 119.04 MHz, and a timing
 ECO on the routed database raises it to 122.88 MHz.
 
-Both revisions are signed off on run R36, whose flow is that of commit `9ad7b4b` and whose
-sign-off configuration is that of commit `4afaa76`. R36 puts a diode on every input port net that reaches a gate, because the
-chip's wire to a pin lies outside the block's own antenna check, and the LEF view now gives
-each pin's antenna areas. It also puts a diode in front of each SRAM input whose antenna ratio
-leaves too little room for the macro's own wire behind the pin, which the SRAM LEFs leave out.
-R36 took R35's databases up to the clock tree, whose inputs are unchanged, and rebuilt every
-later stage. Release 1.3 (tag `v1.3`, commit `e364922`) is R36's build, on which both revisions
-pass `signoff run --release` at commit `4afaa76`. Run R37, `make signoff` from a clean checkout
-of `v1.3`, rebuilt every database of R36 bit for bit, passed sign-off for both revisions and
-every project check, and ended with no error (runs/r37_clean_checkout_of_release_1_3.rst).
-After the release, commits `e2c2af8` (the ECO report's touched count) and `7a00afa` (the tree's
-clock report as its own make target) change no database on R37's build (R38), and
-`make signoff` at commit `9fa71e5` on that kept build passed both configurations and every
-project check.
+The current RTL closes a lost transmission when a list of jobs is released unprocessed: the
+user's later repetitions are combined into no sums and send no result until its next
+repetition 0 (commit `6541471`, specification and testbench in `63f16fe`). Earlier RTL could
+decode such a user from the sums of its previous transmission. That change alters the netlist,
+so run R39 laid the block out again from synthesis with the flow of commit `bdabf4e`, and built
+the ECO revision on that base. R39 also brought two flow fixes. The post-route stage now keeps
+the last pass's database when a pass changes nothing (R39's third pass had dropped one net's
+wires), and a new stage between post-route and final buffers a clock net that the extraction
+shows over its slew limit (R39's RE bank 3 read-data clock, 1.49 ns). The R39 record in runs/
+gives the figures and the steps.
 
-Releases 1.2 (tag `v1.2`, R35's build), 1.1 (tag `v1.1`, R34) and 1.0 (tag `v1.0`, R31) have
-no port diodes. The specified minimum length of `rst_n` is 4 `pclk` cycles in every release
-(entry R-16 of the design review). At 4 `clk` cycles the status copy from the core to the APB
-registers can run out of step, which a check that `make bench` binds into the design shows.
-The integration notes of release 1.1 and earlier still give 4 `clk` cycles.
+R39's base and ECO databases are built, and its sign-off run (`make signoff`) has not finished
+at this commit, so neither revision of the current RTL is signed off yet. R39's flow figures
+are in its record. The targets table below still gives R36's signed-off figures, which hold
+for the RTL before the change only.
 
-![Routed block, run R36](runs/r36_final.png)
+Release 1.3 (tag `v1.3`, commit `e364922`, run R36) and the earlier releases hold the RTL
+before the lost-transmission change. Both revisions of R36 passed `signoff run --release`, and
+run R37 rebuilt R36 from a clean checkout of `v1.3`. Their figures are in the run table. No
+release has been cut from R39. The specified minimum length of `rst_n` is 4 `pclk` cycles in
+every release (entry R-16 of the design review). The integration notes of release 1.1 and
+earlier still give 4 `clk` cycles.
+
+![Routed block, run R39](runs/r39_final.png)
 
 The SRAM columns hold the RE buffer, the estimates and the soft bits, from west to east, in
 four rows. The logic is placed in the central band, and the wrappers of the outer banks sit in
@@ -38,7 +40,7 @@ the strip that holds the wrapper of RE bank 2.
 
 ## Targets and results
 
-All figures are from run R36 (`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
+These are R36's figures, for the RTL before the lost-transmission change. All figures are from run R36 (`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
 with the flow of commit `9ad7b4b`, and `signoff run --release` at commit `4afaa76`) unless the
 last column says otherwise. R37 (`make signoff THREADS=8 SIGNOFF_JOBS=6` from a clean checkout
 of commit `e364922`, tag `v1.3`) gave the same databases and the same sign-off figures, except
@@ -84,8 +86,8 @@ Closed:
   and the worst 20 port endpoints of each mode, check and timing corner (slow and fast), the
   flow's slack equals sign-off's to the picosecond (`make slack-agreement`,
   `make eco-slack-agreement`).
-- Sign-off of both revisions, with the locked limits compared. There is no signoff/pending
-  file, because nothing is pending.
+- Sign-off of both revisions of R36 (the RTL before the lost-transmission change), with the
+  locked limits compared. There is no signoff/pending file, because nothing is pending.
 - Antenna protection at the pins. Every input port that reaches a gate has a diode, the LEF
   gives each pin's gate and diffusion area, and the floorplan check fails a routed database
   with an input port without a diode. SRAM inputs whose ratio leaves too little room for the
@@ -96,7 +98,8 @@ Closed:
 
 Open:
 
-- No sign-off item, pending row or project check is open for either revision.
+- Sign-off of both revisions of the current RTL (R39). The R36 sign-off in the table is of
+  the RTL before the lost-transmission change.
 - Entry R-10 of the design review stays open for the chip. The base clock comes from a
   fractional divider, and every `clk` cycle, not only the mean, must be at least 8.4005 ns
   less the jitter share of the setup uncertainty (see the integration notes).
@@ -120,9 +123,11 @@ Known weaknesses, measured and not fixed:
 - The flow's timer counts an antenna diode as a fanout load, and sign-off does not. In R34
   the post-route stage ended with one net at 9 against 8 (`fanout34287`), which the ECO round
   buffered. R36's post-route stage ended with no fanout miss.
-- Utilization is 56.99% after the ECO, 552 um2 under the floorplan check's 57%. A later ECO
-  that adds more than about a hundred cells fails that check. R36's first post-route, with
-  three times as many SRAM pin diodes, reached 57.0009% after the ECO.
+- Utilization is 56.96% in R39's final database, about 2,500 um2 under the floorplan
+  check's 57% (R36: 56.99%). A later change that adds a few hundred cells fails that check.
+- A clock gate has one size, and the tree can put a gated clock's root buffer far from its
+  gate. The post-route passes repair signal nets only, and the clock-net stage that follows
+  buffers such a net. In R39 it was one net, found only on the extracted wires.
 - `make antenna-probe` reads two standard-cell gates at 200.3 and 200.4 against the ratio of
   200, within its tolerance of 220. The probe is not part of `make signoff`. The LEF gives no
   partial metal area, so the block's own wire behind a pin stays outside the chip's antenna
@@ -160,7 +165,7 @@ result is rebuilt from the committed files.
 | `make bench` | Builds the testbench with Verilator and runs the twelve runs. |
 | `make cases`, `make model-check` | Regenerates the test cases from the reference model, and runs the model's self-test. |
 | `make synth`, `make place` | Runs the flow to synthesis or placement under `build/gyrfalcon_pucch/`. |
-| `make postroute`, `make final` | The post-route repair on extracted wires, and the final database, GDS and clock report. |
+| `make postroute`, `make clocknets`, `make final` | The post-route repair on extracted wires, the buffering of clock nets that the extraction shows over a limit, and the final database, GDS and clock report. |
 | `make eco`, `make eco-views` | The ECO rounds under `eco/` on the final database at 8.138 ns, and the ECO revision's views. |
 | `make views` | The base's hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode. |
 | `make signoff` | Rebuilds both revisions to GDS and views, runs `signoff` on both configurations, then the project's own checks on both final databases. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, in separate runs. |
