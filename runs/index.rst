@@ -603,3 +603,14 @@ and endpoint counts that the run records do not give come from the runs' own sta
      - 0 (DRC and LVS clean)
      - 1.421
      - ``r38_eco_report_and_tree_clock_report.rst``
+   * - R39
+     - ``6541471`` RTL, flow of ``bdabf4e``; post-route database taken by hand as pass 2's
+     - every stage from synthesis for the lost-transmission RTL; first final stage with an unrouted net (hold -0.027 ns) and a clock net at 1.52 ns; corrected post-route rule and new clock-net stage (1 buffer); final, ECO
+     - +0.101
+     - 0.00
+     - -0.162, -2.80, 19 (``final.rpt``)
+     - +0.042
+     - 0
+     - 0 (router)
+     - 1.419
+     - ``r39_lost_transmissions_new_base.rst``
