@@ -142,6 +142,13 @@ Known weaknesses, measured and not fixed:
   release, prints "7 of 71062", with the same ECO database (R38).
 - After an incremental global route overflows, OpenROAD writes a congestion report into a
   file of the working folder whose name is a few bytes of memory. The flow does not read it.
+- The testbench's check that a result does not repeat its user's previous bits relies on the
+  case generator giving each new transmission new bits. Its count of jobs in a list, used for
+  the release time of a list released unprocessed, is an approximation. On the RTL before the
+  lost-transmission change, the `lost_transmission` case was seen to fail on its first trial
+  only, because the bench stops at 12 errors.
+- A discarded final repetition still passes through the soft-bit combiner and waits for a
+  free decode queue slot like any other job, although it sends no result.
 - The decode queue check of the soft-bit combiner (DR-10) and the status copy check (R-16)
   run in `make bench` only, because sign-off's bench may not reach inside the design.
   Sign-off's `faults` check runs the status copy check once, on the shorter reset.
