@@ -1,17 +1,4 @@
-# Clock nets over the slew limit on the routed wires
-#
-# The post-route passes size and buffer signal nets only. A clock gate has
-# one size (sg13g2_slgcp_1), and where the tree's root buffer of a gated
-# clock lies far from its gate, the routed wire between them can break the
-# 1.0 ns slew limit although the tree's estimate met it: in run R39 the gate
-# of RE bank 3's read-data clock sat 238 um from its root buffer, at 0.30 ns
-# on the tree stage's estimate and 1.49 ns once extracted. This stage puts a
-# buffer beside the driver of every clock net that the extraction shows over
-# a slew or load limit, routes the changed nets and extracts again. With no
-# such net it keeps the post-route database as it is. It repairs no timing:
-# a hold repair in this session stopped on an inconsistent parasitics state
-# (EST-0104) on R39, so the stage reports the figures after the buffer, and
-# the final stage and sign-off judge them.
+# Clock nets over their limits
 source flow/config.tcl
 source flow/common.tcl
 source flow/report.tcl
@@ -46,7 +33,10 @@ read_constraints_again
 set start_cells [cell_snapshot]
 report_round "extracted start" [corner_slack] [count_changes $start_cells $start_cells] [dict size $start_cells]
 
-# The clock nets that the extraction shows over a slew or load limit
+# Find the clock nets over a slew or load limit. A clock gate has one size
+# (sg13g2_slgcp_1), and the post-route passes repair signal nets only. In
+# R39 the read-data clock gate of RE bank 3 sat 238 um from its root buffer,
+# 0.30 ns on the tree's estimate and 1.49 ns once extracted.
 set nets {}
 foreach miss [concat [slew_misses] [capacitance_misses]] {
   set iterm [$block findITerm [lindex $miss 0]]
@@ -74,7 +64,9 @@ if {[llength $nets] == 0} {
 }
 
 # Buffer each net beside its driver. Both halves stay clock nets, so the
-# router gives them the clock layers.
+# router gives them the clock layers. The stage repairs no timing, because
+# a hold repair here stopped on an inconsistent parasitics state (EST-0104)
+# after the database edit, so the final stage and sign-off judge the result.
 remove_fillers
 global_route -start_incremental
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
