@@ -83,8 +83,9 @@ no cell, and the stage then wrote the session's database, in which the repair ha
 the net's wires. The stage now keeps the database of the pass before when a pass changes
 nothing, as it already did for a pass that could not be routed, and that database before
 pass 1 is ``start.odb``, with the SRAM pin diodes (before: ``route.odb``, without them). The
-final stage now fails a database that is not fully routed; on this ``postroute.odb`` it
-stops with that error.
+clock-net stage and the final stage now fail a database that is not fully routed. Their test,
+``design_is_routed``, was run alone on both databases (0 on that ``postroute.odb``, 1 on
+``pass2.odb``). Neither stage has been run on the unrouted database.
 
 Slew. The clock gate of RE bank 3's read data (``sg13g2_slgcp_1``, the only size) sits at
 y = 374.22 um, 238 um below the root buffer of its 64 registers (a ``sg13g2_buf_16`` at
