@@ -85,7 +85,11 @@ nothing, as it already did for a pass that could not be routed, and that databas
 pass 1 is ``start.odb``, with the SRAM pin diodes (before: ``route.odb``, without them). The
 clock-net stage and the final stage now fail a database that is not fully routed. Their test,
 ``design_is_routed``, was run alone on both databases (0 on that ``postroute.odb``, 1 on
-``pass2.odb``). Neither stage has been run on the unrouted database.
+``pass2.odb``). The clock-net stage, run by hand on a copy of the unrouted database, stopped at once::
+
+   Error: clock_nets.tcl, 26 clocknets: build/gyrfalcon_pucch/postroute/postroute.odb is not fully routed
+
+The final stage's own copy of the test has not been run on a bad database.
 
 Slew. The clock gate of RE bank 3's read data (``sg13g2_slgcp_1``, the only size) sits at
 y = 374.22 um, 238 um below the root buffer of its 64 registers (a ``sg13g2_buf_16`` at
