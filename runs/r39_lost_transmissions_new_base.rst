@@ -142,3 +142,37 @@ The clock-net stage found the one net and buffered it (1 cell added) in 1,287 s:
    * - Utilization, cells
      - 56.96%, 71,261
      - 56.96%, 71,262
+
+ECO revision
+------------
+
+The ECO stage started at 8.138 ns from -0.162 ns (TNS -2.80 ns, 19 endpoints) and met it in
+round 1, which resized 10 cells and moved 5 of them (10 of 71,275 instances, 0.014%). Round 2
+did not run::
+
+   extracted after 1 rounds at slow: setup WNS 0.028 ns, TNS 0.00 ns, hold WNS 0.161 ns
+   extracted after 1 rounds at fast: setup WNS 2.589 ns, TNS 0.00 ns, hold WNS 0.042 ns
+
+Utilization after the ECO is 56.96%. The touched-share goal of the ECO configuration now
+divides by 71,275.
+
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` started at commit
+``8b9edd3`` on this build. When this record was written, 26 checks of the base and 27 of the
+ECO revision had passed and none had failed. Among them are ``lvs``, ``equiv``, ``frozen``,
+``slack``, ``corners``, ``electrical``, ``ir`` and ``bench``. Layout DRC, ``lock``, ``faults``,
+``goals`` and ``record`` had not finished, nor had the project's checks that ``make signoff``
+runs after them. The static IR drop read from the runs' logs is 1.02 mV on ``VDD`` and
+1.50 mV on ``VSS`` for the base, and 1.05 mV and 1.55 mV for the ECO revision.
+
+Not run on R39: ``make antenna-probe``, and ``signoff run --release``.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` passed at commit ``0bbc510`` (7 of 7 steps). At commit
+``9456e7c``, run at two threads beside the sign-off run, it failed one step: the proof of mutant
+90 ran past its limit of 1,500 s (``TIMEOUT after 1502 s``). ``make mutant-proofs`` alone in
+the same checkout then passed all 5 checks.

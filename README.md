@@ -19,10 +19,10 @@ wires), and a new stage between post-route and final buffers a clock net that th
 shows over its slew limit (R39's RE bank 3 read-data clock, 1.49 ns). The R39 record in runs/
 gives the figures and the steps.
 
-R39's base and ECO databases are built, and its sign-off run (`make signoff`) has not finished
-at this commit, so neither revision of the current RTL is signed off yet. R39's flow figures
-are in its record. The targets table below still gives R36's signed-off figures, which hold
-for the RTL before the change only.
+R39's base and ECO databases are built. Its `make signoff` run had passed 26 checks of the
+base and 27 of the ECO revision, with none failed, when this commit was made, and layout DRC,
+the lock comparison, the faults, the goals and the record had not finished. Neither revision
+of the current RTL is therefore signed off at this commit.
 
 Release 1.3 (tag `v1.3`, commit `e364922`, run R36) and the earlier releases hold the RTL
 before the lost-transmission change. Both revisions of R36 passed `signoff run --release`, and
@@ -40,37 +40,34 @@ the strip that holds the wrapper of RE bank 2.
 
 ## Targets and results
 
-These are R36's figures, for the RTL before the lost-transmission change. All figures are from run R36 (`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
-with the flow of commit `9ad7b4b`, and `signoff run --release` at commit `4afaa76`) unless the
-last column says otherwise. R37 (`make signoff THREADS=8 SIGNOFF_JOBS=6` from a clean checkout
-of commit `e364922`, tag `v1.3`) gave the same databases and the same sign-off figures, except
-the RTL simulation's run time. runs/index.rst has the table of runs.
+All figures are from run R39, the layout of the current RTL, with the flow of commit `bdabf4e`
+(`make final views eco eco-views THREADS=8`, then `make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`), unless the last column says otherwise. R36's figures, for the RTL
+before the lost-transmission change, are in the run table (runs/index.rst) and its records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.205 ns, hold WNS +0.037 ns, both modes and corners | R36 sign-off |
-| Base at the ECO clock | 122.88 MHz (8.138 ns), before the ECO | setup WNS -0.100 ns, TNS -1.27 ns, 15 failing endpoints, hold met. The worst paths start at `scan_mode` and `scan_en`, which sign-off's `func` mode holds at 0. | R36, final stage's report |
-| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.078 ns, hold WNS +0.040 ns, both modes and corners | R36 ECO sign-off |
-| ECO disturbance | at most 3% of instances | 7 of 71,062 (0.010%): 1 added, 6 resized, 3 of those also moved. Sign-off reads 0.014%, because it counts a cell both resized and moved twice. | R36 ECO |
+| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.101 ns, hold WNS +0.042 ns in the final stage's report. Sign-off's `slack` and `corners` checks pass. | R39 |
+| Base at the ECO clock | 122.88 MHz (8.138 ns), before the ECO | setup WNS -0.162 ns, TNS -2.80 ns, 19 failing endpoints, hold met | R39, final stage's report |
+| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.028 ns, hold WNS +0.042 ns on the ECO stage's extraction. Sign-off's `slack` and `corners` checks pass. | R39 |
+| ECO disturbance | at most 3% of instances | 10 of 71,275 (0.014%): 10 resized, 5 of those also moved, in round 1. Round 2 did not run, because timing and the electrical limits were met. | R39 ECO stage |
 | Outline | 3:2 at 56% of the area after repair | core 2,934.72 x 1,958.04 um, die 2,954.88 x 1,980.72 um (5,852,790 um2), frozen | R07 area |
-| Utilization | 56% | 56.99% after routing, 56.99% after the ECO (the floorplan check allows 57%) | R36 |
-| Standard cells | about 31,000 (estimate) | 71,049 placed cells, with tree, repair, hold and antenna cells | R36 |
-| Antenna diodes on input ports | | 179 of the 179 input ports that reach a gate | R36 floorplan check |
-| Antenna ratio with diodes counted where they join | 200 (`make antenna-probe` fails over 220) | 200.4 at most, at two standard-cell gates, none inside the SRAMs (R35: 238.7) | R36 `make antenna-probe` |
+| Utilization | 56% | 56.96% after routing, 56.96% after the ECO (the floorplan check allows 57%) | R39 |
+| Standard cells | about 31,000 (estimate) | 71,262 placed cells, with tree, repair, hold and antenna cells (47,316 logic cells and 11,401 flip-flops after synthesis) | R39 |
+| Antenna diodes on input ports | | 179 of the 179 input ports that reach a gate | R39 floorplan check |
+| Antenna ratio with diodes counted where they join | 200 (`make antenna-probe` fails over 220) | not run on R39 (R36: 200.4 at most) | |
 | Subframe throughput | at most 119,040 cycles | 19,143 cycles (`bench_subframe_cycles`) | `make bench` |
 | Result latency | at most 4,500 cycles | 1,369 cycles (`bench_result_latency_cycles`) | `make bench` |
-| Static IR drop, base | 3% (block held to 2.7%) | 0.086% on `VDD`, 0.111% on `VSS` | R36 sign-off |
-| Static IR drop at 8.138 ns | 3% | 0.089% on `VDD`, 0.115% on `VSS` | R36 ECO sign-off |
-| Power | | 40.5 mW at 8.4005 ns, 41.7 mW at 8.138 ns (workload, typical corner) | R36 sign-off |
-| Clock-pin slew, typical corner | 150 ps | 132.0 ps, worst of 11,334 register clock pins | R36 sign-off |
-| SRAM clock advance | 0.65 ns for the SRAM input hold | 0.854 ns or more at the slow corner, every SRAM clock pin | R36 clock report |
-| Port registers from the mean arrival | 0.5 ns | 0.432 ns (`clk`), 0.013 ns (`pclk`) | R36 sign-off |
-| Slew, load and fanout | 1.0 ns (SDC) and Liberty's limits | met in both revisions | R36 sign-off |
-| Sign-off, base | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, lock compared, DRC 0, LVS clean, faults 5 of 5 | R36 `--record` |
-| Sign-off, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**, 32 checks, frozen logic, tree, pins and top layers unchanged. The `--record` run before it failed one faults item, because the touched-share goal still divided by R34's 70,650 instances (corrected in `4afaa76`). | R36 `--release` |
-| Release 1.3, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, lock compared, record 19 and 20 items within 2%, faults 5 of 5 and 7 of 7 | R36 `--release` at `4afaa76` |
-| Release 1.2, both revisions | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 31 and 32 checks, record 19 and 20 items within 2%, faults 4 of 4 and 6 of 6 | R35 `--release` at `291dfcd` |
-| `make signoff` | passes | exit without error from a clean checkout of release 1.3: both configurations SIGNOFF PASS (31 and 32 checks, lock compared, faults 5 of 5 and 7 of 7, record 19 and 20 items), every project check passed, every database the same as R36's | R37 at `e364922` |
+| Static IR drop, base | 3% (block held to 2.7%) | 0.085% (1.02 mV) on `VDD`, 0.125% (1.50 mV) on `VSS` | R39 sign-off |
+| Static IR drop at 8.138 ns | 3% | 0.088% (1.05 mV) on `VDD`, 0.129% (1.55 mV) on `VSS` | R39 sign-off |
+| Power | | not read from R39's unfinished sign-off run (R36: 40.5 mW at 8.4005 ns) | R39 sign-off |
+| Clock-pin slew, typical corner | 150 ps | 122 ps, worst of 11,401 register clock pins (226 ps at the slow corner) | R39 clock report |
+| SRAM clock advance | 0.65 ns for the SRAM input hold | 0.788 ns or more at the slow corner, every SRAM clock pin | R39 clock report |
+| Port registers from the mean arrival | 0.5 ns | 0.450 ns (`clk`), 0.018 ns (`pclk`), with late derate | R39 clock report |
+| Slew, load and fanout | 1.0 ns (SDC) and Liberty's limits | met in both revisions (sign-off's `electrical` check) | R39 |
+| Sign-off, base | SIGNOFF PASS | not finished. 26 checks passed (LVS, equivalence, timing, IR, bench, coverage and mutants among them), and `drc`, `lock`, `faults`, `goals` and `record` were still running or waiting when this commit was made | R39 `--record` |
+| Sign-off, ECO revision | SIGNOFF PASS | not finished. 27 checks passed (`frozen` among them), and `drc`, `lock`, `faults`, `goals` and `record` were still running or waiting | R39 `--record` |
+| `make signoff` | passes | running at this commit; its project checks had not started | R39 |
 
 ## What is closed and what is open
 
@@ -98,8 +95,9 @@ Closed:
 
 Open:
 
-- Sign-off of both revisions of the current RTL (R39). The R36 sign-off in the table is of
-  the RTL before the lost-transmission change.
+- Sign-off of both revisions of the current RTL (R39), whose run had not finished (see the
+  targets table). No release holds the current RTL.
+- `make antenna-probe` has not been run on R39's GDS.
 - Entry R-10 of the design review stays open for the chip. The base clock comes from a
   fractional divider, and every `clk` cycle, not only the mean, must be at least 8.4005 ns
   less the jitter share of the setup uncertainty (see the integration notes).
@@ -115,15 +113,15 @@ Known weaknesses, measured and not fixed:
   RTL is frozen, so the chip must hold `rst_n` for 4 `pclk` cycles (R-16).
 
 - The flow times the `scan_mode` and `scan_en` paths at the core clock, and sign-off does
-  not. At 8.138 ns they are the worst paths in the flow (-0.100 ns in R36), and the ECO round
+  not. At 8.138 ns they are the worst paths in the flow (-0.162 ns in R39), and the ECO round
   sizes their drivers although neither mode needs it.
-- The clock-pin slew reaches 192 ps at the slow corner in R36 (157 ps in R34), above the
-  150 ps that sign-off and the clock report hold at the typical corner (132.0 ps there). The
+- The clock-pin slew reaches 226 ps at the slow corner in R39 (192 ps in R36), above the
+  150 ps that sign-off and the clock report hold at the typical corner (122 ps there). The
   SDC sets no clock-path slew limit, so no limit applies at the slow corner.
 - The flow's timer counts an antenna diode as a fanout load, and sign-off does not. In R34
   the post-route stage ended with one net at 9 against 8 (`fanout34287`), which the ECO round
-  buffered. R36's post-route stage ended with no fanout miss.
-- Utilization is 56.96% in R39's final database, about 2,500 um2 under the floorplan
+  buffered. R39's post-route stage ended with no fanout miss.
+- Utilization is 56.96% in R39's final and ECO databases, about 2,400 um2 under the floorplan
   check's 57% (R36: 56.99%). A later change that adds a few hundred cells fails that check.
 - A clock gate has one size, and the tree can put a gated clock's root buffer far from its
   gate. The post-route passes repair signal nets only, and the clock-net stage that follows
@@ -149,6 +147,9 @@ Known weaknesses, measured and not fixed:
   only, because the bench stops at 12 errors.
 - A discarded final repetition still passes through the soft-bit combiner and waits for a
   free decode queue slot like any other job, although it sends no result.
+- The proof of mutant 90 (`make mutant-proofs`) ran past its 1,500 s limit in a CI run at
+  commit `9456e7c` while a sign-off run loaded the machine, and that CI run failed. The same
+  target passed alone afterwards in the same checkout, and CI passed at commit `0bbc510`.
 - The decode queue check of the soft-bit combiner (DR-10) and the status copy check (R-16)
   run in `make bench` only, because sign-off's bench may not reach inside the design.
   Sign-off's `faults` check runs the status copy check once, on the shorter reset.
