@@ -14,7 +14,9 @@ the interface's figures. R-18 was found after release 1.3 by a directed case in 
 a user's repetition 0 was lost with its subframe. A case counts as covered only when the named run passes. "Passes on RTL" means
 that the named run passed in ``make bench`` on the RTL as it stood when this table was written,
 with all twelve runs passing. Sign-off figures are those of run R37, ``make signoff`` from a
-clean checkout of release 1.3, which rebuilt every database of R36.
+clean checkout of release 1.3, which rebuilt every database of R36 on the RTL before the fix
+of R-18. Run R39 lays out the current RTL. Its sign-off had not finished when this table was
+last updated, so no entry gives R39 as passed.
 
 .. list-table::
    :header-rows: 1

@@ -240,8 +240,7 @@ starts instead at the westernmost flip-flop inside the band on the ungated tree,
 tree reaches the channels late (run R19). The constraints are read again once the tree is
 built, so that repair works against the mean of the built tree. Setup is then repaired with a
 margin of 50 ps, and hold with a margin of 50 ps at the slow and fast corners. The stage
-reports the number of hold cells that it added (258 in runs R35 and R37, and in the build of
-R34).
+reports the number of hold cells that it added (362 in run R39).
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -278,14 +277,13 @@ the corner. The target of 0.7 ns is meant to clear the data inputs of every macr
 delay cells (entry R-14 of the design review). The larger advance costs nothing, because the
 input paths keep more than 5 ns of setup slack with any advance up to 1.5 ns.
 
-At the tree stage of the R34 build, which R35 and R37 rebuilt unchanged, the advances are
-0.601 to 1.215 ns. Three pins come out
-under the 0.65 ns that data inputs need (``u_est_bank1`` 0.601 ns, ``u_est_bank2`` 0.607 ns and
-RE bank 2 0.628 ns), and the hold repair of the stage puts a delay cell on 42 of their data
-inputs (14, 10 and 18 ``A_DIN`` pins). These 42 cells stay in the final netlists of both
-revisions. The ``A_CLK`` pins of the soft-bit banks come out furthest ahead (up to 1.215 ns),
-because they are also aimed 0.3 ns ahead of their read-data registers. On the extracted layout
-of R37 every SRAM clock pin is 0.854 to 1.697 ns ahead of its input registers at the slow
+At the tree stage of R39 the advances are 0.526 to 1.282 ns. Three pins come out under the
+0.65 ns that data inputs need (``u_est_bank1`` 0.526 ns, RE bank 1 0.594 ns and the user table
+0.634 ns). The hold repair of the stage puts a delay cell on 97 data inputs. Of these, 86 are at
+the first two pins (36 and 50 ``A_DIN`` pins) and 11 at ``u_est_bank2`` and RE bank 2 (3 and 8),
+and none is at the user table. These 97 cells stay in the final netlists of both revisions. The
+``B_CLK`` pin of soft-bit bank 3 comes out furthest ahead (1.282 ns). On the extracted layout of
+R39 every SRAM clock pin is 0.788 to 1.608 ns ahead of its input registers at the slow
 corner (R34: 0.89 to 1.71 ns; the SRAM pin diodes of R36 changed the post-route repair).
 
 Power grid
@@ -496,6 +494,15 @@ detailed router refuses marked guides (DRT-0352). Where the global routes miss p
 incomplete routes (RSZ-0074, EST-0104). ``make flow-tests`` runs the congestion report reader
 on written reports, which include an entry without its box. The ECO rounds use the same steps.
 
+The clock-net stage (``flow/clock_nets.tcl``, ``make clocknets``) runs between the post-route
+and final stages, and the final stage reads its database. It extracts the post-route database,
+puts a ``sg13g2_buf_8`` beside the driver of each clock net that is over a slew or load limit,
+routes the changed nets and extracts again. The stage is needed because the post-route passes
+repair signal nets only, and in run R39 the extraction put 1.49 ns of slew on the input of the
+root buffer behind the read-data clock gate of RE bank 3, which lay 238 um away. The stage
+repairs no timing, and the final stage and sign-off check the result. When no clock net is over
+a limit, it passes the post-route database on unchanged.
+
 SRAM read paths
 ~~~~~~~~~~~~~~~
 
@@ -635,18 +642,16 @@ which covers a driver with no larger size where the electrical repair of round 1
 missing global route (RSZ-0074). No round buffers for setup, because buffering lost 0.1 ns of
 setup in run R19.
 
-On R37, the clean build of release 1.3 (the same databases as R36), the ECO stage started at
-8.138 ns from a setup WNS of -0.100 ns (TNS -1.27 ns) at the slow corner and a hold WNS of
-0.037 ns at the fast corner. Because the stage counts the port budgets from the sign-off
-reference register, the scan-enable ``SCE`` pins of ``u_apb_regs``, which the flow times at
-the core clock and sign-off does not, are among the endpoints that it repairs. Round 1 found 10
-slew and 2 load misses on the extraction and mended them with one buffer, and sized up six
-drivers on the 25 endpoints inside the setup margin, of which the worst left after the round is
-``SCE`` of ``u_apb_regs.status[104]``. It added no hold cell. In all it added one instance
-and resized six, and legalization also moved three of the resized ones. That touched 7 of
-71,062 instances (0.010%). Once extracted, setup at 8.138 ns was +0.058 ns in the flow, whose
-worst path starts at ``scan_mode`` (a recovery check that sign-off's ``func`` mode does not
-have, since it holds ``scan_mode`` at 0), and +0.078 ns in sign-off, and hold was +0.040 ns in both.
+On R39 the ECO stage started at 8.138 ns from a setup WNS of -0.162 ns (TNS -2.80 ns) at the
+slow corner and a hold WNS of 0.042 ns at the fast corner. Because the stage counts the port
+budgets from the sign-off reference register, the scan-enable ``SCE`` pins of ``u_apb_regs``,
+which the flow times at the core clock and sign-off does not, are among the endpoints that it
+repairs. Round 1 found 2 slew misses and 1 load miss on the extraction, and its electrical
+repair added or resized no cell. It sized up ten drivers on the 20 endpoints inside the setup
+margin, of which the worst left after the round is ``RESET_B`` of ``u_apb_regs.status[82]``. It
+added no hold cell. In all it resized ten instances, and legalization also moved five of them.
+That touched 10 of 71,275 instances (0.014%). Once extracted, setup at 8.138 ns was +0.028 ns in
+the flow, on a path from ``u_hop_tracker`` to ``u_descrambler``, and hold was +0.042 ns.
 Round 2 found all limits met and did not run. On R34 the same round touched 8 of 70,650
 instances (0.011%) and reached +0.066 ns.
 
