@@ -162,7 +162,7 @@ Sign-off
 ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` started at commit
 ``8b9edd3`` on this build. When this record was written, 26 checks of the base and 27 of the
 ECO revision had passed and none had failed. Among them are ``lvs``, ``equiv``, ``frozen``,
-``slack``, ``corners``, ``electrical``, ``ir`` and ``bench``. Layout DRC, ``lock``, ``faults``,
+``slack``, ``corners``, ``electrical``, ``ir`` and ``bench``. The base's layout DRC passed later (3 of 3 items, 7,110 s). The ECO revision's DRC, ``lock``, ``faults``,
 ``goals`` and ``record`` had not finished, nor had the project's checks that ``make signoff``
 runs after them. The static IR drop read from the runs' logs is 1.02 mV on ``VDD`` and
 1.50 mV on ``VSS`` for the base, and 1.05 mV and 1.55 mV for the ECO revision.

@@ -19,8 +19,8 @@ wires), and a new stage between post-route and final buffers a clock net that th
 shows over its slew limit (R39's RE bank 3 read-data clock, 1.49 ns). The R39 record in runs/
 gives the figures and the steps.
 
-R39's base and ECO databases are built. Its `make signoff` run had passed 26 checks of the
-base and 27 of the ECO revision, with none failed, when this commit was made, and layout DRC,
+R39's base and ECO databases are built. Its `make signoff` run had passed 27 checks of the
+base (layout DRC among them) and 27 of the ECO revision, with none failed, when this commit was made, and the ECO revision's DRC,
 the lock comparison, the faults, the goals and the record had not finished. Neither revision
 of the current RTL is therefore signed off at this commit.
 
@@ -65,7 +65,7 @@ before the lost-transmission change, are in the run table (runs/index.rst) and i
 | SRAM clock advance | 0.65 ns for the SRAM input hold | 0.788 ns or more at the slow corner, every SRAM clock pin | R39 clock report |
 | Port registers from the mean arrival | 0.5 ns | 0.450 ns (`clk`), 0.018 ns (`pclk`), with late derate | R39 clock report |
 | Slew, load and fanout | 1.0 ns (SDC) and Liberty's limits | met in both revisions (sign-off's `electrical` check) | R39 |
-| Sign-off, base | SIGNOFF PASS | not finished. 26 checks passed (LVS, equivalence, timing, IR, bench, coverage and mutants among them), and `drc`, `lock`, `faults`, `goals` and `record` were still running or waiting when this commit was made | R39 `--record` |
+| Sign-off, base | SIGNOFF PASS | not finished. 27 checks passed (DRC 3 of 3 after 7,110 s, LVS, equivalence, timing, IR, bench, coverage and mutants among them), and `lock`, `faults`, `goals` and `record` were still running or waiting when this commit was made | R39 `--record` |
 | Sign-off, ECO revision | SIGNOFF PASS | not finished. 27 checks passed (`frozen` among them), and `drc`, `lock`, `faults`, `goals` and `record` were still running or waiting | R39 `--record` |
 | `make signoff` | passes | running at this commit; its project checks had not started | R39 |
 
