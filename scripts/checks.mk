@@ -117,6 +117,9 @@ flow-tests:
 # The kit's antenna deck with a diode counted only where it joins the gate at
 # the layer being checked. Sign-off's deck and the kit's own count a driver
 # that only a higher metal joins. The deck is written to the build folder.
+# KLayout takes a relative report path from the input's folder, so both paths
+# are given absolute, and an error line in its log fails the probe, since
+# KLayout exits 0 after a failed report write.
 ANTENNA_GDS ?= $(BUILD_DIR)/final/final.gds
 ANTENNA_DEF ?= $(BUILD_DIR)/final/final.def
 ANTENNA_DIR ?= build/antenna
@@ -130,6 +133,9 @@ antenna-probe:
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	@grep -q '"d" => diode' $(ANTENNA_DIR)/strict.drc || { echo "probe: the kit's deck no longer has the expected lines"; exit 2; }
 	@echo "probe: running it on $(ANTENNA_GDS)"
-	@klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(DESIGN) \
-	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/klayout.log 2>&1 || { echo "probe: klayout failed, see $(ANTENNA_DIR)/klayout.log"; exit 2; }
+	@rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	@klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(DESIGN) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/klayout.log 2>&1 || { echo "probe: klayout failed, see $(ANTENNA_DIR)/klayout.log"; exit 2; }
+	@! grep -q '^ERROR' $(ANTENNA_DIR)/klayout.log || { echo "probe: klayout reported an error, see $(ANTENNA_DIR)/klayout.log"; exit 2; }
+	@test -s $(ANTENNA_DIR)/antenna.lyrdb || { echo "probe: klayout wrote no report"; exit 2; }
 	@$(PYTHON_EXE) scripts/antenna_probe.py $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_GDS) $(ANTENNA_DEF) 200 220
