@@ -790,3 +790,5 @@ inside SRAMs, behind input pins of RE banks 0 and 3, estimate banks 0 and 3 and 
 
 On R36's GDS, with the post-route stage's SRAM pin diodes, the probe finds four gate shapes
 (two gates) at or over 200, both in standard cells (200.4 at most), and none inside the SRAMs.
+On R39's GDS it finds two gate shapes at or over 200, both in standard cells at 200.2, near
+(492, 1358) um, and none inside the SRAMs.

@@ -167,7 +167,21 @@ ECO revision had passed and none had failed. Among them are ``lvs``, ``equiv``, 
 runs after them. The static IR drop read from the runs' logs is 1.02 mV on ``VDD`` and
 1.50 mV on ``VSS`` for the base, and 1.05 mV and 1.55 mV for the ECO revision.
 
-Not run on R39: ``make antenna-probe``, and ``signoff run --release``.
+Antenna probe
+-------------
+
+``make antenna-probe`` on R39's final GDS first stopped in its Python reader: KLayout had taken
+the relative report path from the GDS's folder, could not write the report, and still exited
+0. Commit ``ad581d4`` gives KLayout absolute paths and fails the probe on an error line in
+KLayout's log. The probe was then run at commit ``fe88ceb`` with an absolute ``ANTENNA_DIR``,
+which is what that commit now does (1,750 s)::
+
+   probe: 13 macros read from build/gyrfalcon_pucch/final/final.def
+   probe: ratio   200.2 at (492.34, 1357.61) um, standard cells
+   probe: ratio   200.2 at (493.23, 1359.08) um, standard cells
+   probe: 2 gate shapes at or over 200, 0 over 220
+
+No gate inside an SRAM is at or over 200 (R36: four shapes in standard cells, 200.4 at most).
 
 CI
 --

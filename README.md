@@ -55,7 +55,7 @@ before the lost-transmission change, are in the run table (runs/index.rst) and i
 | Utilization | 56% | 56.96% after routing, 56.96% after the ECO (the floorplan check allows 57%) | R39 |
 | Standard cells | about 31,000 (estimate) | 71,262 placed cells, with tree, repair, hold and antenna cells (47,316 logic cells and 11,401 flip-flops after synthesis) | R39 |
 | Antenna diodes on input ports | | 179 of the 179 input ports that reach a gate | R39 floorplan check |
-| Antenna ratio with diodes counted where they join | 200 (`make antenna-probe` fails over 220) | not run on R39 (R36: 200.4 at most) | |
+| Antenna ratio with diodes counted where they join | 200 (`make antenna-probe` fails over 220) | 200.2 at most, 2 gate shapes at or over 200, both in standard cells, none over 220 | R39 final GDS |
 | Subframe throughput | at most 119,040 cycles | 19,143 cycles (`bench_subframe_cycles`) | `make bench` |
 | Result latency | at most 4,500 cycles | 1,369 cycles (`bench_result_latency_cycles`) | `make bench` |
 | Static IR drop, base | 3% (block held to 2.7%) | 0.085% (1.02 mV) on `VDD`, 0.125% (1.50 mV) on `VSS` | R39 sign-off |
@@ -97,7 +97,6 @@ Open:
 
 - Sign-off of both revisions of the current RTL (R39), whose run had not finished (see the
   targets table). No release holds the current RTL.
-- `make antenna-probe` has not been run on R39's GDS.
 - Entry R-10 of the design review stays open for the chip. The base clock comes from a
   fractional divider, and every `clk` cycle, not only the mean, must be at least 8.4005 ns
   less the jitter share of the setup uncertainty (see the integration notes).
@@ -126,8 +125,8 @@ Known weaknesses, measured and not fixed:
 - A clock gate has one size, and the tree can put a gated clock's root buffer far from its
   gate. The post-route passes repair signal nets only, and the clock-net stage that follows
   buffers such a net. In R39 it was one net, found only on the extracted wires.
-- `make antenna-probe` reads two standard-cell gates at 200.3 and 200.4 against the ratio of
-  200, within its tolerance of 220. The probe is not part of `make signoff`. The LEF gives no
+- `make antenna-probe` reads two standard-cell gate shapes at 200.2 on R39 (R36: 200.3 and
+  200.4) against the ratio of 200, within its tolerance of 220. The probe is not part of `make signoff`. The LEF gives no
   partial metal area, so the block's own wire behind a pin stays outside the chip's antenna
   check.
 - The user table still sits on RE bank 2's pin face, above the strip. Moving it needs a new
