@@ -160,12 +160,23 @@ Sign-off
 --------
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` started at commit
-``8b9edd3`` on this build. When this record was written, 26 checks of the base and 27 of the
-ECO revision had passed and none had failed. Among them are ``lvs``, ``equiv``, ``frozen``,
-``slack``, ``corners``, ``electrical``, ``ir`` and ``bench``. The base's layout DRC passed later (3 of 3 items, 7,110 s). The ECO revision's DRC, ``lock``, ``faults``,
-``goals`` and ``record`` had not finished, nor had the project's checks that ``make signoff``
-runs after them. The static IR drop read from the runs' logs is 1.02 mV on ``VDD`` and
-1.50 mV on ``VSS`` for the base, and 1.05 mV and 1.55 mV for the ECO revision.
+``8b9edd3`` on this build, in a working folder beside which the locked limits were not in
+place, so that its ``lock`` check could not compare them. 26 checks of the base and 27 of the
+ECO revision passed and none failed. Among them are ``lvs``, ``equiv``, ``frozen``,
+``slack``, ``corners``, ``electrical``, ``ir`` and ``bench``. The base's layout DRC passed
+(3 of 3 items, 7,110 s). The ECO revision's DRC, ``lock``, ``faults``, ``goals`` and
+``record`` had not finished, nor had the project's checks that ``make signoff`` runs after
+them, when the run was stopped. The static IR drop read from the runs' logs is 1.02 mV on
+``VDD`` and 1.50 mV on ``VSS`` for the base, and 1.05 mV and 1.55 mV for the ECO revision.
+
+The same command at commit ``fe88ceb`` ran the clock-net stage again, because a comment in
+``flow/clock_nets.tcl`` had changed (1,152 s, the same net and the same figures), and then
+the final, GDS, view and ECO stages, whose figures equal those above. Its sign-off runs were
+started again with the locked limits in place. The base had passed ``macros``, ``power``,
+``routing`` and ``lvs``, with none failed, when a stop of the machine ended the run. The
+build folder did not survive that stop.
+
+``signoff run --release`` has not been run on R39.
 
 Antenna probe
 -------------

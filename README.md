@@ -19,10 +19,11 @@ wires), and a new stage between post-route and final buffers a clock net that th
 shows over its slew limit (R39's RE bank 3 read-data clock, 1.49 ns). The R39 record in runs/
 gives the figures and the steps.
 
-R39's base and ECO databases are built. Its `make signoff` run had passed 27 checks of the
-base (layout DRC among them) and 27 of the ECO revision, with none failed, when this commit was made, and the ECO revision's DRC,
-the lock comparison, the faults, the goals and the record had not finished. Neither revision
-of the current RTL is therefore signed off at this commit.
+R39's base and ECO databases were built. Its `make signoff` run had passed 27 checks of the
+base (layout DRC among them) and 27 of the ECO revision, with none failed, when it was cut off
+by a stop of its machine, and the ECO revision's DRC, the lock comparison, the faults, the
+goals and the record had not finished. Neither revision of the current RTL is therefore signed
+off at this commit.
 
 Release 1.3 (tag `v1.3`, commit `e364922`, run R36) and the earlier releases hold the RTL
 before the lost-transmission change. Both revisions of R36 passed `signoff run --release`, and
@@ -65,9 +66,9 @@ before the lost-transmission change, are in the run table (runs/index.rst) and i
 | SRAM clock advance | 0.65 ns for the SRAM input hold | 0.788 ns or more at the slow corner, every SRAM clock pin | R39 clock report |
 | Port registers from the mean arrival | 0.5 ns | 0.450 ns (`clk`), 0.018 ns (`pclk`), with late derate | R39 clock report |
 | Slew, load and fanout | 1.0 ns (SDC) and Liberty's limits | met in both revisions (sign-off's `electrical` check) | R39 |
-| Sign-off, base | SIGNOFF PASS | not finished. 27 checks passed (DRC 3 of 3 after 7,110 s, LVS, equivalence, timing, IR, bench, coverage and mutants among them), and `lock`, `faults`, `goals` and `record` were still running or waiting when this commit was made | R39 `--record` |
-| Sign-off, ECO revision | SIGNOFF PASS | not finished. 27 checks passed (`frozen` among them), and `drc`, `lock`, `faults`, `goals` and `record` were still running or waiting | R39 `--record` |
-| `make signoff` | passes | running at this commit; its project checks had not started | R39 |
+| Sign-off, base | SIGNOFF PASS | not finished. 27 checks passed (DRC 3 of 3 after 7,110 s, LVS, equivalence, timing, IR, bench, coverage and mutants among them), and `lock`, `faults`, `goals` and `record` had not finished when the run was cut off | R39 `--record` |
+| Sign-off, ECO revision | SIGNOFF PASS | not finished. 27 checks passed (`frozen` among them), and `drc`, `lock`, `faults`, `goals` and `record` had not finished when the run was cut off | R39 `--record` |
+| `make signoff` | passes | cut off before its project checks started | R39 |
 
 ## What is closed and what is open
 
