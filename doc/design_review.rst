@@ -13,10 +13,9 @@ confirmed on the RTL by the check that now covers it. R-17 was found by a testbe
 the interface's figures. R-18 was found after release 1.3 by a directed case in which
 a user's repetition 0 was lost with its subframe. A case counts as covered only when the named run passes. "Passes on RTL" means
 that the named run passed in ``make bench`` on the RTL as it stood when this table was written,
-with all twelve runs passing. Sign-off figures are those of run R37, ``make signoff`` from a
-clean checkout of release 1.3, which rebuilt every database of R36 on the RTL before the fix
-of R-18. Run R39 lays out the current RTL. Its sign-off had not finished when this table was
-last updated, so no entry gives R39 as passed.
+with all twelve runs passing. Sign-off figures are those of run R39, which lays out the
+current RTL, from its sign-off with the steps of ``make signoff`` at commit ``5e24d90`` on a
+rebuild of R39 from an empty ``build/``. Both revisions passed there.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +81,7 @@ last updated, so no entry gives R39 as passed.
      - The job descriptor carries the repetition index, checked against the table. After
        ``rst_n`` the table is cleared in 64 cycles with ``job_ready`` low.
      - ``repetitions``, ``errors``, ``reset_core``
-     - passes on RTL and on the synthesized and final netlists of R37 (sign-off ``gatesim``,
+     - passes on RTL and on the synthesized and final netlists of R39 (sign-off ``gatesim``,
        24 of 24 items)
    * - DR-7
      - Two copies of the configuration drift apart under one-domain resets. Writes before
@@ -93,7 +92,7 @@ last updated, so no entry gives R39 as passed.
        copied to a ``clk`` shadow on each write and after each reset, from a held copy that
        ``presetn`` does not reset. The ports stay not ready until the first copy arrives.
      - ``apb``, ``reset_core``, ``reset_apb``, ``reset_both``
-     - passes on RTL and on the synthesized and final netlists of R37 (sign-off ``gatesim``,
+     - passes on RTL and on the synthesized and final netlists of R39 (sign-off ``gatesim``,
        24 of 24 items)
    * - DR-8
      - Payloads of 1 to 11 bits use one (32,O) code repeated to 48 bits, and 12 to 22 bits
@@ -127,8 +126,8 @@ last updated, so no entry gives R39 as passed.
      - The central band takes the core height less 1,159 um and must keep at least 560 um.
        The outer rows lie flush with the core edges, with no halo there.
      - Floorplan script, CI floorplan check
-     - passes in CI and on the final and ECO databases of R37 (band 799.0 um, utilization
-       56.99% in both)
+     - passes in CI and on the final and ECO databases of R39 (band 799.0 um, utilization
+       56.96% in both)
    * - DR-12
      - The SRAM inputs need 0.72 to 0.90 ns of hold at the slow corner. With balanced clocks
        about 730 input pins need delay cells, and the read path keeps only 0.65 to 0.80 ns
@@ -138,11 +137,11 @@ last updated, so no entry gives R39 as passed.
        0.7 ns at the slow corner.
      - Clock report (``scripts/clock_report.tcl``) at the tree and on the extracted layout,
        hold-cell count of the tree stage, sign-off ``slack``
-     - passes on R37. Once extracted, every SRAM clock pin is 0.854 to 1.697 ns ahead of its
-       input registers at the slow corner (``final/final_clock.rpt`` of ``make signoff``), and
-       hold is met at both corners. There are 258 hold cells at the tree stage, 42 of them at
-       SRAM data inputs of the three pins whose advance came out at 0.60 to 0.63 ns there, and
-       437 delay cells in the final netlist.
+     - passes on R39. Once extracted, every SRAM clock pin is 0.788 to 1.608 ns ahead of its
+       input registers at the slow corner (``final/final_clock.rpt``), and hold is met at both
+       corners. There are 362 hold cells at the tree stage, 97 of them driving SRAM pins (the
+       lowest advances there were 0.696, 0.714 and 0.773 ns), and 512 delay cells in the final
+       netlist.
    * - DR-13
      - Static IR drop grows with the clock. A base result between 2.906% and 3% fails at
        122.88 MHz, and the ECO may not touch the grid.
@@ -150,7 +149,7 @@ last updated, so no entry gives R39 as passed.
      - A tighter base limit, now 2.7% (see R-6), and the drop at 122.88 MHz analysed from the
        first grid.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R37 (0.111% on ``VSS``) and on its ECO revision at 122.88 MHz (0.115%)
+     - passes on R39 (0.125% on ``VSS``) and on its ECO revision at 122.88 MHz (0.129%)
    * - DR-14
      - The output budget seemed to leave 0.2 ns after a 2.8 ns insertion delay. Port budgets
        count from the mean clock arrival, which takes insertion delay out of them, but port
@@ -160,8 +159,8 @@ last updated, so no entry gives R39 as passed.
        500 ps of the mean arrival.
      - Sign-off ``clocks`` (port skew in both modes at every corner), and the clock report
        (``scripts/clock_report.tcl``) on the final layout in ``make signoff``
-     - passes on R37. In both revisions the 196 ``clk`` port registers lie within 0.432 ns of
-       the mean at the slow corner by sign-off, and within 0.454 ns with late derate by the
+     - passes on R39. In both revisions the 196 ``clk`` port registers lie within 0.430 ns of
+       the mean at the slow corner by sign-off, and within 0.451 ns with late derate by the
        clock report.
    * - R-1
      - Despreading left out the format 3 symbol rotation (90 degrees times
@@ -213,7 +212,7 @@ last updated, so no entry gives R39 as passed.
      - minor
      - The base is held to 2.7% at 119.04 MHz, which scales to 2.79% at 122.88 MHz.
      - IR analysis at both clocks in ``make signoff``
-     - passes on R37 (0.111% at 119.04 MHz) and on its ECO revision (0.115% at 122.88 MHz)
+     - passes on R39 (0.125% at 119.04 MHz) and on its ECO revision (0.129% at 122.88 MHz)
    * - R-7
      - After ``rst_n`` the interface drops every descriptor other than a subframe descriptor
        until the first one arrives. That includes the rotation descriptor, which must come
@@ -265,7 +264,7 @@ last updated, so no entry gives R39 as passed.
        of the chip cross it, every 200 um (``make power-sources``). The segment between two
        feeds is therefore part of the analysis.
      - IR analysis in ``make signoff``
-     - passes on R37: 0.111% on ``VSS`` with those feed points
+     - passes on R39: 0.125% on ``VSS`` with those feed points
    * - R-12
      - The base sign-off configuration takes the locked 3% IR limit as it is. A base with
        2.95% therefore passes sign-off and then fails at 122.88 MHz. The fix of R-6 is not
@@ -274,7 +273,7 @@ last updated, so no entry gives R39 as passed.
      - The base configuration carries a goal of 2.7% on ``ir_drop_pct``, since the locked
        limit cannot be tightened in place.
      - ``goals`` in ``make signoff``
-     - passes on R37 (0.111% against 2.7%)
+     - passes on R39 (0.125% against 2.7%)
    * - R-13
      - At 56% utilization the west and east margins beside the macro columns fall below the
        20 um halo once the standard-cell area after repair is under about 0.66 mm2, and the
@@ -297,10 +296,10 @@ last updated, so no entry gives R39 as passed.
        than 5 ns of setup slack with up to 1.5 ns.
      - Post-CTS hold timing and hold-cell count, ``cts/hang.rpt``, and the clock report on the
        extracted layout
-     - passes on R37. There are 258 hold cells at the tree stage, of which 42 drive data
-       inputs of the three SRAM pins whose advance came out at 0.60 to 0.63 ns (of 576 data
-       inputs that balanced clocks would leave short). On the extracted layout every SRAM
-       clock pin is at least 0.854 ns ahead of its input registers at the slow corner.
+     - passes on R39. There are 362 hold cells at the tree stage, of which 97 drive SRAM pins
+       (of 576 data inputs that balanced clocks would leave short), where the lowest advances
+       were 0.696, 0.714 and 0.773 ns. On the extracted layout every SRAM clock pin is at least
+       0.788 ns ahead of its input registers at the slow corner.
 
    * - R-15
      - The Metal5 straps of the architecture over the cell area run parallel to the Metal1
@@ -312,7 +311,7 @@ last updated, so no entry gives R39 as passed.
        test floorplan builds a complete grid. They reach only TopMetal1 and carry no cell
        current.
      - ``make pdn``, sign-off ``grid``
-     - passes on R37 (``grid``, 7 of 7 items)
+     - passes on R39 (``grid``, 7 of 7 items)
    * - R-16
      - With ``rst_n`` at the former minimum of 4 ``clk`` cycles, the status sender can leave
        reset while the receiver still acknowledges the request that the reset cleared (up to
@@ -351,7 +350,8 @@ last updated, so no entry gives R39 as passed.
      - ``lost_transmission`` case, played in ``errors`` after a reset of the core: three
        trials of each case, every user once, results compared with the model and checked for
        the bits of a user's previous result
-     - passes on RTL. The RTL of release 1.3 fails it.
+     - passes on RTL and on the synthesized and final netlists of R39 (sign-off ``gatesim``,
+       whose ``errors`` runs play the case). The RTL of release 1.3 fails it.
 
 Open items
 ----------

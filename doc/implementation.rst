@@ -342,8 +342,8 @@ with the clock, 2.7% becomes at most 2.79% at 122.88 MHz, which leaves 0.21% for
 the ECO adds or enlarges. Sign-off measures the drop at the typical corner (1.2 V), where 2.7%
 is 32.4 mV on ``VDD`` and on ``VSS`` each.
 
-The table estimates the drop at 100 mW, about 2.4 times the 41.7 mW that sign-off measures at
-122.88 MHz (runs R34 and R37). The current is spread over the area outside the macros and halos of run
+The table estimates the drop at 100 mW, about 2.4 times the 41.1 mW that sign-off measures at
+122.88 MHz (run R39; R37: 41.7 mW). The current is spread over the area outside the macros and halos of run
 R03 (3.34 mm2), with three times the mean density at the worst spot.
 
 .. list-table:: Drop on one rail at 100 mW (estimate)
@@ -366,8 +366,8 @@ R03 (3.34 mm2), with three times the mean density at the worst spot.
      -
      - about 0.5 mV (0.04%)
 
-The grid is therefore far inside the budget. Sign-off measures 0.111% on ``VSS`` at
-119.04 MHz and 0.115% at 122.88 MHz (runs R34 and R37). The sign-off analysis feeds each TopMetal1 strap
+The grid is therefore far inside the budget. Sign-off measures 0.125% on ``VSS`` at
+119.04 MHz and 0.129% at 122.88 MHz (run R39; R37: 0.111% and 0.115%). The sign-off analysis feeds each TopMetal1 strap
 only where the TopMetal2 straps of the chip may cross it, every 200 um, starting 100 um from the
 south edge of the die (290 points for each net). ``make power-sources`` writes those points
 from the power grid into ``signoff/gyrfalcon_pucch.sources.toml``, which the sign-off
@@ -675,7 +675,7 @@ TopMetal1 is the same in both databases. ``make eco-touched`` counts the touched
 also the sum of the four counts, which is how the sign-off goal counts. It fails when either
 exceeds 3% or an SRAM changed.
 
-.. list-table:: Checks of the ECO revision on R37
+.. list-table:: Checks of the ECO revision on R39
    :header-rows: 1
    :widths: 22 40 38
 
@@ -683,7 +683,7 @@ exceeds 3% or an SRAM changed.
      - Compared
      - Result
    * - ``equiv``
-     - Ports, the 70 outputs, and the next state, clock and reset of each of the 11,334
+     - Ports, the 70 outputs, and the next state, clock and reset of each of the 11,401
        registers and the 3,798 macro inputs
      - 6 of 6 items pass
    * - ``frozen``
@@ -695,25 +695,25 @@ exceeds 3% or an SRAM changed.
      - 0 supply shapes added or removed
    * - ``make eco-touched``
      - Touched instances of the start database
-     - 7 of 71,062 (0.010%), no SRAM changed
+     - 10 of 71,275 (0.014%), no SRAM changed
    * - ``goals``
      - Touched share by the sum of the four counts
-     - 0.0141%, limit 3%
+     - 0.021%, limit 3%
 
-The share that sign-off reports is larger, because it counts each of the three moved cells
-twice, once as resized and once as moved. The items of ``equiv``, ``frozen`` and ``goals``,
-with the output of ``make eco-touched`` and ``make grid-compare``, are in the ECO checks excerpt
-of R34 in runs/, and R37's sign-off excerpt there gives the verdict lines of both sign-off runs
-and the project's checks of R37.
+The share that sign-off reports is larger, because it counts each of the five moved cells
+twice, once as resized and once as moved. R39's sign-off excerpt in runs/ gives the verdict
+lines of both sign-off runs, the output of ``make eco-touched`` and ``make grid-compare``, and
+the project's checks of R39. The ECO checks excerpt of R34 there lists the items of
+``equiv``, ``frozen`` and ``goals`` in full.
 
 What sign-off leaves out
 ------------------------
 
-Sign-off prints a note wherever a check leaves something out or estimates it. The runs of R36
-on both revisions give the notes below, the same as R34's. The last column names the
+Sign-off prints a note wherever a check leaves something out or estimates it. The runs of R39
+on both revisions give the notes below. The last column names the
 project's check or test on the same point, where there is one.
 
-.. list-table:: Notes of R36's sign-off runs
+.. list-table:: Notes of R39's sign-off runs
    :header-rows: 1
    :widths: 16 52 32
 
@@ -722,7 +722,7 @@ project's check or test on the same point, where there is one.
      - Own check or test
    * - ``equiv``, ``rtl``
      - Compared with ``scan_en`` = ``scan_mode`` = 0 only, and the eight ``scan_out`` ports
-       are not compared. In ``rtl``, 18 of 37,811 compare points (``dft_out_value`` bits)
+       are not compared. In ``rtl``, 18 of 38,006 compare points (``dft_out_value`` bits)
        rest on 20,000 random cycles instead of a proof.
      - ``make scan-check`` shifts every chain on both final netlists
    * - ``crossings``
@@ -753,6 +753,10 @@ project's check or test on the same point, where there is one.
    * - ``mutants``
      - Four mutants survive every run.
      - ``make mutant-proofs`` proves each equal in functional mode
+   * - ``faults``
+     - The project is over 3 GB, so the copies in which the bad inputs are built lack 57
+       built files of over 1 MB (56 for the ECO revision).
+     - Not covered. Every bad input failed its check (5 of 5 base, 7 of 7 ECO).
 
 Antennas beyond sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -88,7 +88,7 @@ The block was timed with an ``sg13g2_buf_2`` driving each input and 15 fF on eac
 port has a buffer at the pin, and each output is driven from a flip-flop. On R39 the outputs
 meet their budgets at all three corners, with a worst setup slack of 2.28 ns at the slow
 corner (``scan_out[1]``) and a worst hold slack of 0.060 ns at the fast corner
-(``res_tdata[29]``). These figures come from the flow's extraction, scaled by corner. On R36
+(``res_tdata[29]``). These figures come from the flow's extraction, scaled by corner. On R39
 the flow's slack agrees with sign-off's to the picosecond in both revisions, on the worst 20
 endpoints of each check with port endpoints included (``make slack-agreement`` and
 ``make eco-slack-agreement``).
@@ -218,15 +218,15 @@ own limit leaves after that share. The measured drop is far below it.
      - ``VSS``
      - Power
      - Block's share
-   * - R36 sign-off, 119.04 MHz
-     - 0.086% (1.03 mV)
-     - 0.111% (1.33 mV)
-     - 40.5 mW
+   * - R39 sign-off, 119.04 MHz
+     - 0.085% (1.02 mV)
+     - 0.125% (1.50 mV)
+     - 39.8 mW
      - 2.7%
-   * - ECO revision of R36 sign-off, 122.88 MHz
-     - 0.089% (1.07 mV)
-     - 0.115% (1.37 mV)
-     - 41.7 mW
+   * - ECO revision of R39 sign-off, 122.88 MHz
+     - 0.087% (1.05 mV)
+     - 0.129% (1.55 mV)
+     - 41.1 mW
      - 2.79%
 
 Scan
@@ -345,9 +345,10 @@ check. The 18 input pins that reach no cell (``apb_paddr[1:0]`` and ``apb_pwdata
 carry no area and have no diode. Your gates that the output pins drive are protected only by
 your own antenna check, with the outputs' diffusion areas from the LEF.
 
-Both revisions are signed off on R36, the base at 119.04 MHz and the ECO revision at
-122.88 MHz, and the views built from R36's databases are the hand-off views of release 1.3.
-Releases 1.1 and 1.2 (R34's views, which R35 rebuilt the same) and 1.0 (R31's) have no
+Both revisions are signed off on R39, the base at 119.04 MHz and the ECO revision at
+122.88 MHz, and the views built from R39's databases are the hand-off views of release 1.4.
+Release 1.3 has R36's views, with the same antenna data and the RTL before the fix of the
+design review's entry R-18. Releases 1.1 and 1.2 (R34's views, which R35 rebuilt the same) and 1.0 (R31's) have no
 diodes on the input ports and no antenna data in the LEF.
 
 What you must provide

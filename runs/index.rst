@@ -614,3 +614,14 @@ and endpoint counts that the run records do not give come from the runs' own sta
      - 0 (router)
      - 1.419
      - ``r39_lost_transmissions_new_base.rst``
+   * - R39
+     - ``5e24d90``, clone with an empty build; ``02389e4`` for the release run
+     - every stage again from synthesis, post-route database bit-identical to the first build's; ``make signoff``'s steps with ``--record`` (SIGNOFF PASS for both, 30 and 31 checks, lock passed, faults 5 of 5 and 7 of 7, project checks passed), then ``make signoff`` with ``--release`` (SIGNOFF PASS, 31 and 32 checks, project checks passed); release 1.4
+     - +0.101
+     - 0.00
+     - -0.162, -2.80, 19 (``final.rpt``); +0.028, 0.00, 0 (sign-off, ECO revision, 10 instances touched)
+     - +0.042
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1.419
+     - ``r39_signoff_excerpt.txt``, ``r39_release_excerpt.txt``

@@ -1,5 +1,5 @@
 R39: lost transmissions, and a new base from synthesis
-=====================================================
+======================================================
 
 What failed
 -----------
@@ -176,7 +176,83 @@ started again with the locked limits in place. The base had passed ``macros``, `
 ``routing`` and ``lvs``, with none failed, when a stop of the machine ended the run. The
 build folder did not survive that stop.
 
-``signoff run --release`` has not been run on R39.
+Rebuild and sign-off at ``5e24d90``
+-----------------------------------
+
+At commit ``5e24d90`` a clone with an empty ``build/`` on a new machine ran the steps of
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``, with the locked limits in
+place beside it. A driver script ran them in this order, so that the base's sign-off started
+as soon as its database and views were ready, while the ECO stage ran::
+
+   make final views THREADS=8
+   signoff run signoff/gyrfalcon_pucch.toml -j 6 --record > build/signoff/base.log   (background)
+   make eco eco-views THREADS=8
+   signoff run signoff/gyrfalcon_pucch_eco.toml -j 6 --record --out build/signoff/eco > build/signoff/eco.log
+   then the project checks of make signoff, in its order
+
+The corrected post-route stage ran itself here: passes of 16 and 8 minutes, then "stopped
+after 2 passes, pass 3 changed nothing". Its ``postroute.odb`` has the MD5 ``5fcf4a16`` of the
+database that had been put in place by hand, and every stage printed the figures given above
+(placement +0.274 ns, clock tree +0.059 and +0.050 ns, global route +0.164 and +0.051 ns,
+post-route +0.101 ns, the clock-net stage's one net, final +0.101 and +0.042 ns and -0.162 ns
+at 8.138 ns, ECO round 1 with 10 of 71,275 touched and +0.028 ns). Stage times at 8 threads on
+this machine: synthesis 32 s, placement 659 s, clock tree 133 s, global route 1,223 s, detailed
+route 2,058 s, post-route 2,328 s, clock nets 522 s, final 202 s, ECO 574 s. The base's
+sign-off took 52 minutes (DRC 2,938 s), the ECO revision's 53 (DRC 2,980 s), and the project
+checks 21.
+
+Both revisions passed, with the lock compared::
+
+   SIGNOFF PASS gyrfalcon_pucch: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS gyrfalcon_pucch_eco: 31 passed; not applicable: rebuilt, levels, record
+   signoff: project checks passed
+
+runs/r39_signoff_excerpt.txt holds the lines of the log, and runs/signoff.csv the figures.
+
+.. list-table:: Sign-off figures of R39
+   :header-rows: 1
+
+   * - Figure
+     - Base, 8.4005 ns
+     - ECO revision, 8.138 ns
+   * - Setup and hold slack
+     - 0.101 ns, 0.042 ns
+     - 0.028 ns, 0.042 ns
+   * - Power (typical corner, workload run)
+     - 39.8 mW
+     - 41.1 mW
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 1.02 mV (0.085%), 1.50 mV (0.125%)
+     - 1.05 mV (0.087%), 1.55 mV (0.129%)
+   * - ``clk`` port registers from the mean, slow corner
+     - 0.429 ns
+     - 0.430 ns
+   * - Synthesized cells, timed endpoints
+     - 50,400, 70,327
+     - 50,400, 70,327
+   * - ECO changes (``eco_touched_pct``)
+     -
+     - 15 of 71,275 (0.021%): each resize and each move counts
+
+The base's power and IR at 8.138 ns (``signoff run --only power,ir``) equal the ECO revision's:
+41.1 mW, 1.05 and 1.55 mV. ``.ci/run`` with an empty ``HOME`` passed at ``5e24d90`` (7 of 7
+steps, 13 minutes), run with ``THREADS=4 BACKGROUND_JOBS=3`` beside the flow.
+
+Release 1.4
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` then ran on the same build
+at commit ``02389e4``, which adds the sign-off figures to ``runs/signoff.csv``. ``make`` found
+every flow stage up to date. Both revisions passed, with ``record`` comparing the figures of
+that file (19 of 19 and 20 of 20 items), and the project checks passed again, in 43 minutes::
+
+   SIGNOFF PASS gyrfalcon_pucch: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS gyrfalcon_pucch_eco: 32 passed; not applicable: rebuilt, levels
+   signoff: project checks passed
+
+A release run leaves out the kit's extra DRC rules on a block of over 10,000 cells, which
+the ``--record`` run above ran and passed on both revisions. runs/r39_release_excerpt.txt
+holds the lines of the log. Release 1.4 is the commit that records this run, tagged ``v1.4``.
 
 Antenna probe
 -------------
@@ -197,7 +273,8 @@ No gate inside an SRAM is at or over 200 (R36: four shapes in standard cells, 20
 CI
 --
 
-``.ci/run`` with an empty ``HOME`` passed at commit ``0bbc510`` (7 of 7 steps). At commit
+``.ci/run`` with an empty ``HOME`` passed at commit ``0bbc510`` (7 of 7 steps), and at
+``5e24d90`` (see above). At commit
 ``9456e7c``, run at two threads beside the sign-off run, it failed one step: the proof of mutant
 90 ran past its limit of 1,500 s (``TIMEOUT after 1502 s``). ``make mutant-proofs`` alone in
 the same checkout then passed all 5 checks.

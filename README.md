@@ -19,16 +19,18 @@ wires), and a new stage between post-route and final buffers a clock net that th
 shows over its slew limit (R39's RE bank 3 read-data clock, 1.49 ns). The R39 record in runs/
 gives the figures and the steps.
 
-R39's base and ECO databases were built. Its `make signoff` run had passed 27 checks of the
-base (layout DRC among them) and 27 of the ECO revision, with none failed, when it was cut off
-by a stop of its machine, and the ECO revision's DRC, the lock comparison, the faults, the
-goals and the record had not finished. Neither revision of the current RTL is therefore signed
-off at this commit.
+Both revisions of R39 are signed off: `signoff run` gave SIGNOFF PASS on the base (30 checks
+passed) and on the ECO revision (31 passed), with the locked limits compared, and the project's
+own checks of `make signoff` passed. That sign-off ran at commit `5e24d90` on a rebuild of R39
+from an empty `build/`, whose post-route database is bit-identical to the one of the first
+build and whose stage figures are the same (runs/r39_signoff_excerpt.txt).
 
-Release 1.3 (tag `v1.3`, commit `e364922`, run R36) and the earlier releases hold the RTL
-before the lost-transmission change. Both revisions of R36 passed `signoff run --release`, and
-run R37 rebuilt R36 from a clean checkout of `v1.3`. Their figures are in the run table. No
-release has been cut from R39. The specified minimum length of `rst_n` is 4 `pclk` cycles in
+Release 1.4 (tag `v1.4`, run R39) holds the current RTL. Both revisions of R39 passed `make
+signoff SIGNOFF_FLAGS=--release` at commit `02389e4` (SIGNOFF PASS, 31 and 32 checks, with the
+project checks passed; runs/r39_release_excerpt.txt). Release 1.3 (tag `v1.3`, commit
+`e364922`, run R36) and the earlier releases hold the RTL before the lost-transmission change.
+Both revisions of R36 passed `signoff run --release`, and run R37 rebuilt R36 from a clean
+checkout of `v1.3`. Their figures are in the run table. The specified minimum length of `rst_n` is 4 `pclk` cycles in
 every release (entry R-16 of the design review). The integration notes of release 1.1 and
 earlier still give 4 `clk` cycles.
 
@@ -42,16 +44,17 @@ the strip that holds the wrapper of RE bank 2.
 ## Targets and results
 
 All figures are from run R39, the layout of the current RTL, with the flow of commit `bdabf4e`
-(`make final views eco eco-views THREADS=8`, then `make signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--record`), unless the last column says otherwise. R36's figures, for the RTL
+(`make final views eco eco-views THREADS=8`), and from its sign-off with the steps of `make
+signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` at commit `5e24d90` on a rebuild of
+R39 from an empty `build/`, unless the last column says otherwise. R36's figures, for the RTL
 before the lost-transmission change, are in the run table (runs/index.rst) and its records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.101 ns, hold WNS +0.042 ns in the final stage's report. Sign-off's `slack` and `corners` checks pass. | R39 |
+| Core clock, base | 119.04 MHz (8.4005 ns) | setup WNS +0.101 ns, hold WNS +0.042 ns in the final stage's report; sign-off's `setup_slack_ns` 0.101 and `hold_slack_ns` 0.042. Sign-off's `slack` and `corners` checks pass. | R39 |
 | Base at the ECO clock | 122.88 MHz (8.138 ns), before the ECO | setup WNS -0.162 ns, TNS -2.80 ns, 19 failing endpoints, hold met | R39, final stage's report |
-| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.028 ns, hold WNS +0.042 ns on the ECO stage's extraction. Sign-off's `slack` and `corners` checks pass. | R39 |
-| ECO disturbance | at most 3% of instances | 10 of 71,275 (0.014%): 10 resized, 5 of those also moved, in round 1. Round 2 did not run, because timing and the electrical limits were met. | R39 ECO stage |
+| Core clock, after ECO | 122.88 MHz (8.138 ns) | setup WNS +0.028 ns, hold WNS +0.042 ns on the ECO stage's extraction; sign-off's `setup_slack_ns` 0.028 and `hold_slack_ns` 0.042. Sign-off's `slack` and `corners` checks pass. | R39 |
+| ECO disturbance | at most 3% of instances | 10 of 71,275 instances (0.014%): 10 resized, 5 of those also moved, in round 1. Round 2 did not run, because timing and the electrical limits were met. Sign-off's `eco_touched_pct` counts each resize and each move, 15 changes or 0.021%. | R39 ECO stage and sign-off |
 | Outline | 3:2 at 56% of the area after repair | core 2,934.72 x 1,958.04 um, die 2,954.88 x 1,980.72 um (5,852,790 um2), frozen | R07 area |
 | Utilization | 56% | 56.96% after routing, 56.96% after the ECO (the floorplan check allows 57%) | R39 |
 | Standard cells | about 31,000 (estimate) | 71,262 placed cells, with tree, repair, hold and antenna cells (47,316 logic cells and 11,401 flip-flops after synthesis) | R39 |
@@ -60,15 +63,15 @@ before the lost-transmission change, are in the run table (runs/index.rst) and i
 | Subframe throughput | at most 119,040 cycles | 19,143 cycles (`bench_subframe_cycles`) | `make bench` |
 | Result latency | at most 4,500 cycles | 1,369 cycles (`bench_result_latency_cycles`) | `make bench` |
 | Static IR drop, base | 3% (block held to 2.7%) | 0.085% (1.02 mV) on `VDD`, 0.125% (1.50 mV) on `VSS` | R39 sign-off |
-| Static IR drop at 8.138 ns | 3% | 0.088% (1.05 mV) on `VDD`, 0.129% (1.55 mV) on `VSS` | R39 sign-off |
-| Power | | not read from R39's unfinished sign-off run (R36: 40.5 mW at 8.4005 ns) | R39 sign-off |
+| Static IR drop at 8.138 ns | 3% | 0.087% (1.05 mV) on `VDD`, 0.129% (1.55 mV) on `VSS`, in the ECO revision and in the base timed at 8.138 ns | R39 sign-off |
+| Power | | 39.8 mW at 8.4005 ns, 41.1 mW for the ECO revision at 8.138 ns (typical corner, workload run; R36: 40.5 and 41.7 mW) | R39 sign-off |
 | Clock-pin slew, typical corner | 150 ps | 122 ps, worst of 11,401 register clock pins (226 ps at the slow corner) | R39 clock report |
 | SRAM clock advance | 0.65 ns for the SRAM input hold | 0.788 ns or more at the slow corner, every SRAM clock pin | R39 clock report |
-| Port registers from the mean arrival | 0.5 ns | 0.450 ns (`clk`), 0.018 ns (`pclk`), with late derate | R39 clock report |
+| Port registers from the mean arrival | 0.5 ns | 0.450 ns (`clk`), 0.018 ns (`pclk`), with late derate; sign-off's `clocks` check 0.429 ns and 0.018 ns at the slow corner (0.430 ns in the ECO revision) | R39 clock report and sign-off |
 | Slew, load and fanout | 1.0 ns (SDC) and Liberty's limits | met in both revisions (sign-off's `electrical` check) | R39 |
-| Sign-off, base | SIGNOFF PASS | not finished. 27 checks passed (DRC 3 of 3 after 7,110 s, LVS, equivalence, timing, IR, bench, coverage and mutants among them), and `lock`, `faults`, `goals` and `record` had not finished when the run was cut off | R39 `--record` |
-| Sign-off, ECO revision | SIGNOFF PASS | not finished. 27 checks passed (`frozen` among them), and `drc`, `lock`, `faults`, `goals` and `record` had not finished when the run was cut off | R39 `--record` |
-| `make signoff` | passes | cut off before its project checks started | R39 |
+| Sign-off, base | SIGNOFF PASS | SIGNOFF PASS: 30 passed (lock 2 of 2, DRC 3 of 3, LVS, equivalence, timing, IR, bench, coverage, mutants and faults among them); not applicable: frozen, rebuilt, levels, record | R39 `--record` at `5e24d90` |
+| Sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS: 31 passed (lock 1 of 1, frozen 10 of 10 among them); not applicable: rebuilt, levels, record | R39 `--record` at `5e24d90` |
+| `make signoff` | passes | project checks passed (slack agreement of both revisions, base's power and IR at 8.138 ns, flow tests, scan, four-state reset, floorplan, clock report, ECO disturbance and grid) | R39 at `5e24d90` |
 
 ## What is closed and what is open
 
@@ -84,8 +87,9 @@ Closed:
   and the worst 20 port endpoints of each mode, check and timing corner (slow and fast), the
   flow's slack equals sign-off's to the picosecond (`make slack-agreement`,
   `make eco-slack-agreement`).
-- Sign-off of both revisions of R36 (the RTL before the lost-transmission change), with the
-  locked limits compared. There is no signoff/pending file, because nothing is pending.
+- Sign-off of both revisions of R39, the current RTL, with the locked limits compared, and
+  of R36 (the RTL before the lost-transmission change). There is no signoff/pending file,
+  because nothing is pending.
 - Antenna protection at the pins. Every input port that reaches a gate has a diode, the LEF
   gives each pin's gate and diffusion area, and the floorplan check fails a routed database
   with an input port without a diode. SRAM inputs whose ratio leaves too little room for the
@@ -96,8 +100,6 @@ Closed:
 
 Open:
 
-- Sign-off of both revisions of the current RTL (R39), whose run had not finished (see the
-  targets table). No release holds the current RTL.
 - Entry R-10 of the design review stays open for the chip. The base clock comes from a
   fractional divider, and every `clk` cycle, not only the mean, must be at least 8.4005 ns
   less the jitter share of the setup uncertainty (see the integration notes).
@@ -149,7 +151,8 @@ Known weaknesses, measured and not fixed:
   free decode queue slot like any other job, although it sends no result.
 - The proof of mutant 90 (`make mutant-proofs`) ran past its 1,500 s limit in a CI run at
   commit `9456e7c` while a sign-off run loaded the machine, and that CI run failed. The same
-  target passed alone afterwards in the same checkout, and CI passed at commit `0bbc510`.
+  target passed alone afterwards in the same checkout, and CI passed at commits `0bbc510` and
+  `5e24d90`.
 - The decode queue check of the soft-bit combiner (DR-10) and the status copy check (R-16)
   run in `make bench` only, because sign-off's bench may not reach inside the design.
   Sign-off's `faults` check runs the status copy check once, on the shorter reset.
