@@ -273,8 +273,9 @@ No gate inside an SRAM is at or over 200 (R36: four shapes in standard cells, 20
 CI
 --
 
-``.ci/run`` with an empty ``HOME`` passed at commit ``0bbc510`` (7 of 7 steps), and at
-``5e24d90`` (see above). At commit
+``.ci/run`` with an empty ``HOME`` passed at commit ``0bbc510`` (7 of 7 steps), at
+``5e24d90`` (see above), and at ``6d7f9a5``, the commit tagged ``v1.4`` (7 of 7 steps,
+804 s, alone on the machine at 8 threads). At commit
 ``9456e7c``, run at two threads beside the sign-off run, it failed one step: the proof of mutant
 90 ran past its limit of 1,500 s (``TIMEOUT after 1502 s``). ``make mutant-proofs`` alone in
 the same checkout then passed all 5 checks.

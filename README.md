@@ -151,8 +151,8 @@ Known weaknesses, measured and not fixed:
   free decode queue slot like any other job, although it sends no result.
 - The proof of mutant 90 (`make mutant-proofs`) ran past its 1,500 s limit in a CI run at
   commit `9456e7c` while a sign-off run loaded the machine, and that CI run failed. The same
-  target passed alone afterwards in the same checkout, and CI passed at commits `0bbc510` and
-  `5e24d90`.
+  target passed alone afterwards in the same checkout, and CI passed at commits `0bbc510`,
+  `5e24d90` and `6d7f9a5` (release 1.4).
 - The decode queue check of the soft-bit combiner (DR-10) and the status copy check (R-16)
   run in `make bench` only, because sign-off's bench may not reach inside the design.
   Sign-off's `faults` check runs the status copy check once, on the shorter reset.
